@@ -1,0 +1,63 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 6.666
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = ["axi_clk"]
+modes = ["func"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.port]]
+name = ["bundle_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["pulse_*", "tile_*"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[goal]]
+figure = "parallel_updates_per_lane"
+value = "bench_parallel_updates_per_cycle / bench_lanes"
+min = 0.98
+
+[[goal]]
+figure = "bench_spread_updates_per_cycle"
+min = 3.9
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 40
