@@ -1,0 +1,330 @@
+Birch-SAU implementation plan
+=============================
+
+Birch-SAU is the backprojection scatter-accumulate slot of the radar imaging
+DSP. It sits against the register-file side of the VLIW core, which issues one
+bundle of eight lane operations per cycle. Each lane computes the contribution
+of one radar pulse to one pixel of a 32 x 32 tile, the top merges the
+contributions aimed at the same pixel, and four image banks accumulate them.
+The slot is built in IHP SG13G2 for 150 MHz at the slow corner (1.08 V,
+125 C), with hold also met at the fast corner.
+
+What the ports and registers show is specified in the Birch-SAU interface.
+This document gives the structure, the pipeline, the clocks, the floorplan
+and the budgets, and derives the main sizes and margins.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module and sign-off level
+     - ``birch_sau``
+   * - hardened partition
+     - ``sau_part``, instances ``u_part0`` to ``u_part3``
+   * - package
+     - ``birch_sau_pkg``
+   * - sizing parameter
+     - ``LANES_PER_PART``, 1 to 2, set to 2
+   * - derived sizes
+     - ``PARTS`` = 4, ``BANKS`` = 4, ``LANES`` = 8
+   * - SRAM wrapper
+     - ``sram_2p_256x32`` around ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+   * - cell wrappers
+     - ``clock_gate`` (``sg13g2_slgcp_1``), ``sync_2ff``, ``reset_sync``,
+       ``reset_test_mux``
+   * - modes
+     - ``func``, ``shift``
+   * - clocks
+     - ``clk`` (150 MHz), ``axi_clk`` (75 MHz)
+
+The partition is instantiated four times with no parameter override.
+Partition ``b`` holds bank ``b`` and lanes ``2b`` and ``2b+1``. Each lane owns
+two SRAMs (even and odd samples of both echo windows) and each bank two (I and
+Q accumulators), so the slot holds 24 SRAMs.
+
+Pipeline
+--------
+
+The latency from the edge that accepts a bundle to the edge that writes the
+bank is fixed at 38 edges, two under the specification's limit of 40. The
+compiler schedules tile reads against this figure, so no stage may be added
+without taking one out elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - where
+   * - E0
+     - bundle skid buffer entry
+     - south strip
+   * - E1
+     - pairwise pixel compare and per-bank demand
+     - south strip
+   * - E2
+     - admission and issue
+     - south strip
+   * - E3, E4
+     - lane operation transport
+     - spine
+   * - E5
+     - partition input pin register (lane stage L0)
+     - partition
+   * - E6 to E27
+     - lane stages L1 to L22
+     - partition
+   * - E28
+     - partition output pin register (L23)
+     - partition
+   * - E29
+     - merge compare, replicated for each adder tree
+     - spine centre
+   * - E30, E31
+     - merge adder trees
+     - spine centre
+   * - E32
+     - bank queue head, after the crossbar
+     - spine centre
+   * - E33
+     - partition bank pin register (P0)
+     - partition
+   * - E34
+     - band register, drives the SRAM read port
+     - partition
+   * - E35
+     - SRAM read
+     - partition
+   * - E36
+     - read data register at the SRAM pins
+     - partition
+   * - E37
+     - sum register, drives the SRAM write port
+     - partition
+   * - E38
+     - SRAM write
+     - partition
+
+The transport from the partition output pins to the merge and the compare
+share one cycle, since the merge sits at the die centre where the partitions
+present their pins. The read data leaves under a nanosecond of its cycle at
+the slow corner (clock to data 5.25 to 5.57 ns), so it goes straight into a
+register at the SRAM pins, and every SRAM input comes from a register in the
+band beside it.
+
+Lane stages
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - work
+   * - L1
+     - pixel position relative to the antenna (``dx``, ``dy``, ``dz``)
+   * - L2, L3
+     - three squares in carry-save form, then their sum ``S``
+   * - L4 to L14
+     - square root, two result bits a stage, 21 bits
+   * - L15, L16
+     - window offset, sample index and fraction, validity, phase product
+   * - L17
+     - SRAM read address registers
+   * - L18
+     - SRAM read; quarter-wave table lookup
+   * - L19
+     - read data registers
+   * - L20
+     - interpolation
+   * - L21, L22
+     - rotation products and final sums
+
+All geometry of a window is used at or before L18, so a new record may start
+loading once the SRAM read of the window's last operation has passed. For an
+operation admitted at edge A that read is at A + 21.
+
+Bank
+~~~~
+
+A bank update reads port B of the I and Q SRAMs and writes port A three edges
+later. The SRAM's read data is undefined when a read and a write of one
+address fall on the same edge, and a same-pixel update at distance 1, 2 or 3
+reads before the earlier write lands. The bank therefore forwards the newest
+of the three sums in flight. The tile sweep's read-and-clear runs through the
+same pipeline and takes part in forwarding.
+
+Queues and admission
+--------------------
+
+A bank takes one update per cycle. The lane pipeline never stalls, so
+admission keeps an exact model of each bank queue,
+``B = max(B - 1, 0) + n_b``, where ``n_b`` is the number of distinct pixels
+of bank ``b`` in the admitted bundle. A bundle can name up to eight distinct
+pixels of one bank, so a queue of eight entries, head included, always takes
+one bundle into an empty queue. Deeper queues would only help bursts aimed at
+one bank, which the compiler avoids.
+
+Spread bundles with two pixels in each bank give ``n_b`` = 2. The backlog
+grows by one each cycle until it reaches eight, after which a bundle is
+admitted every second cycle and the banks run at four updates per cycle. The
+queue wait, up to seven cycles, then adds to the fixed latency.
+Pulse-parallel bundles name one pixel, so each is one bank write, and
+consecutive pixels rotate over the four banks. They are admitted every cycle
+and give eight updates per cycle.
+
+A refused bundle waits in a three-entry skid buffer. ``bundle_ready`` is a
+register, so the refusal is seen one cycle late; it is high only while two
+entries are free, which leaves room for the bundle that arrives during that
+cycle.
+
+Echo loading rate
+~~~~~~~~~~~~~~~~~
+
+Eight updates per cycle use up eight windows every 1,024 cycles. The
+release of a window set waits for the last read of the set, 21 edges after
+its last bundle is admitted, and the header of the next record for that
+window waits for the release. The eight records of the next set therefore
+have about 1,000 cycles, which holds records of at most 120 beats (a
+header, two geometry beats and 117 sample beats, so 234 samples) with
+margin.
+
+Clocks
+------
+
+``clk`` enters on its south-edge pin and runs up the spine to the four
+partition clock pins and the top's registers. ``axi_clk`` is divided from
+``clk`` outside the slot and arrives in phase with it, so the functional
+constraints declare it as a generated clock of the ``clk`` port, divided by 2,
+on its own port. The AXI ports are timed against ``axi_clk`` with 5.3 ns of
+its 13.3 ns period outside.
+
+The configuration and status registers are in the ``clk`` domain. The two
+clocks are synchronous and edge-aligned, so the crossing is an ordinary timed
+path with no synchroniser. An ``axi_clk`` signal is seen at two ``clk`` edges,
+so the ``clk`` side takes the phase of ``axi_clk`` from a toggle register in the
+AXI domain and acts on each write once.
+
+Partition trees are built inside the partitions. The top balances its own
+registers against the insertion delay that the partition timing views give.
+The ``axi_clk`` tree serves only the AXI slave and is balanced with the
+``clk`` registers that exchange data with it. Port budgets count from the
+mean clock arrival at the port registers, so the integration notes give the
+insertion delay for the chip's clock tree to match.
+
+Resets
+~~~~~~
+
+``rst_n`` asserts asynchronously in the ``clk`` domain and is released through
+``reset_sync``. It also resets the AXI domain. The AXI domain's reset, the
+AND of ``axi_rst_n`` and ``rst_n``, is synchronised to ``axi_clk`` at both
+edges, and every AXI register uses it synchronously, so an asynchronous
+assertion never changes a register that launches into the ``clk`` domain
+between edges. Partitions receive the ``clk`` domain's reset through two
+registered stages along the spine, no more than the data transport, and
+register it once more at their pin.
+
+Test
+~~~~
+
+Scan is mux-D and full, with separate chains for ``clk`` and ``axi_clk``, so
+no chain needs a lockup latch. A chain holds at most 1,500 flops. Each
+partition has four chains of its own, declared as ports in the RTL, and the
+top has three on ``clk`` and one on ``axi_clk``. In shift mode both clock ports
+carry the 50 MHz tester clock, ``scan_en`` and ``test_mode`` are 1, clock gates
+are open, and every reset pin, in the partitions too, follows its reset port
+through ``reset_test_mux``, so shift data never reaches a reset.
+
+Floorplan
+---------
+
+The slot is one rectangle of about 1.4 to 1 within 7.0 mm2. All wide
+interfaces sit on the long south edge, in the core's pin order. West to east
+that order is AXI4-Lite and resets, pulse port, ``clk`` and ``axi_clk``,
+bundle port, tile port, then scan. The bundle pins lie under the spine
+because the bundle is the widest and most latency-critical interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - plan
+   * - south strip
+     - full width, about 140 um: interface registers, admission, AXI slave,
+       configuration, reset synchronisers
+   * - spine
+     - about 320 um wide, centred, from the strip to the north edge:
+       transport, merge, queues, crossbar, tile sweep
+   * - partitions
+     - four, two each side of the spine, stacked, channels at most 40 um
+   * - orientation
+     - ``u_part0`` lower right R0, ``u_part1`` upper right MX, ``u_part2``
+       lower left MY, ``u_part3`` upper left R180
+
+Each partition has all its pins on the edge that faces the spine (west in its
+own frame), with the signal pins in the half nearest the die centre. The
+mirrored placement then brings every partition's pins to the die centre,
+where the merge, queues and crossbar sit, so one pin set serves four
+instances at the same distance. The longest top wires are the spine runs
+between the strip and the centre, about 1.1 mm; they stay in the top's own
+region, run north and south on Metal4 and TopMetal1, and are pipelined. No
+top signal crosses a partition or an SRAM.
+
+Inside a partition the six SRAMs (702.83 x 136.97 um each) form one column
+against the outer edge, in three facing pairs: lane 0 even and odd, lane 1
+even and odd, bank I and Q. Each pair turns its pin edges toward a band of
+logic between them, which holds the registers at the SRAM pins. The rest of
+the logic fills the partition between the column and the pin edge.
+
+Area
+~~~~
+
+A provisional partition of 1,395 x 1,033 um holds its SRAMs (0.578 mm2) and
+leaves about 0.82 mm2 for cells after halos. At the specification's 62%
+utilisation that is about 0.51 mm2 of final cell area, scan, clock tree and
+repair included. The partition and die outlines are re-derived from the first
+synthesis; the derivation and its figures are kept in the floorplan run
+record. The 7.0 mm2 outline and the 62% utilisation stand as targets, and a
+miss is recorded with its figures.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on
+TopMetal1, with Metal5 straps crossing the SRAMs' Metal4 supply pins. The top
+routes signals on Metal1 to TopMetal1 and carries power on TopMetal2 straps,
+joined to the partitions' TopMetal1 pins and, in the strip and spine, to
+TopMetal1 straps and Metal1 rails. TopMetal2 lines wider than 5 um keep 5 um
+from a neighbour that runs alongside for over 50 um (the kit's TM2.bR).
+
+The static IR-drop limit of 2% is shared between the levels, since their
+drops add: 1% for the top grid and 1% inside a partition. Each level's
+sign-off configuration carries its own 1%.
+
+Budgets
+-------
+
+Every partition port is registered next to its pin on both sides, so a
+partition boundary path is one register, a wire and one register. The port
+budgets of the partition are derived from the top floorplan for the farthest
+pin and are given, with their derivation, in the Birch-SAU partition budgets.
+They are held unchanged through flat timing.
+
+Verification
+------------
+
+The reference model is a bit-exact Python model of the slot, described in the
+Birch-SAU reference model. It generates the cases that the top testbench
+reads. The testbench is written from the interface, checks every tile beat,
+the counters and the latency, and has ten runs: a sustained pulse-parallel
+workload that loads the next window set while the current one is read (it
+prints the throughput and latency figures and gives the activity for power),
+a spread workload, random bundles with merges and bank conflicts, tile
+unloads against updates in flight, window edges and loads against reads,
+AXI accesses, malformed pulse records, and each reset alone and both
+together. The partition is tested in place by the same testbench. The bank
+forwarding is also proved formally. The accumulation is commutative and the
+forwarding is a pipeline hazard, so no protocol model is needed.
