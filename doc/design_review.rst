@@ -1,0 +1,184 @@
+Birch-SAU design review
+=======================
+
+The plan was reviewed twice before the RTL was written, each time by readers
+who had only the requirements and the plan, and who worked concrete cases
+through it. Every finding below gives the failing case, its severity, the fix
+now in the plan or the reason for none, and the test or run that covers it.
+Runs named ``+test=...`` are runs of the top testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Spread bundles every cycle: the seventh bundle is refused two cycles
+       after it was accepted, with two more accepted behind it, and one
+       bundle is lost at each refusal.
+     - serious
+     - Three-entry skid buffer ahead of admission; ``bundle_ready``
+       registered high only while two entries are free.
+     - ``+test=random`` at full rate, every accepted operation counted
+       through the tile and ``PERF_BUNDLES``
+   * - R2
+     - A tile unload starts while updates are still in the pipeline, so the
+       last updates of a tile land in the next one.
+     - serious
+     - The unload lowers ``bundle_ready``; the sweep waits for an in-flight
+       counter (up at admission, down at each bank write) to read zero.
+     - ``+test=unload``: a spread burst filling one queue and a final
+       pulse-parallel bundle, each unloaded at once
+   * - R3
+     - Full records of 129 beats and more cannot keep eight windows a
+       1,024-cycle tile supplied; the rate falls to 7.88.
+     - serious
+     - Variable-length records; eight updates per cycle hold with records
+       of at most 120 beats, as the interface states.
+     - ``+test=workload`` loads the next set during the run and prints
+       ``parallel_updates_per_cycle``
+   * - R4
+     - Sample index 255 reads word 0 of the other window, and indices
+       outside the window read a wrong neighbour.
+     - serious
+     - Valid indices end at 254; the even-SRAM address never carries into
+       the window bit; an operation outside the loaded range contributes
+       zero and still writes.
+     - ``+test=window``: indices 0, 254, 255 and outside the window while
+       the other window loads
+   * - R5
+     - ``rst_n`` clears the configuration while the AXI slave completes a
+       write; an asynchronous ``axi_rst_n`` changes a register that a live
+       ``clk`` register samples.
+     - serious
+     - ``rst_n`` also resets the AXI domain; the AXI domain's reset is
+       synchronised at both edges and used synchronously.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``
+   * - R6
+     - In shift mode a 0 shifted through a partition's reset register clears
+       the partition mid-shift.
+     - serious
+     - In test mode every reset pin, in the partitions too, follows its reset
+       port through ``reset_test_mux``.
+     - Scan shift simulation through every chain, at both levels (after
+       the chains are stitched in layout)
+   * - R7
+     - A pulse load writes a word of a window that a lane is reading, and the
+       undefined read is accumulated.
+     - serious
+     - Window states per lane and window; a record waits until the window's
+       last read has passed, and bundles wait for a loaded window.
+     - ``+test=window``: records and reads of one window pressed together
+   * - R8
+     - A lane does not fit 11,000 cells, and the partition's cell area
+       exceeds 0.51 mm2.
+     - serious
+     - Widths come from the reference model's error bound; the merge
+       recomputes its compares; cells and area are counted at the first
+       synthesis and the outline is re-derived, with the 7.0 mm2 and 62%
+       targets kept.
+     - First synthesis run record
+   * - R9
+     - Pulse and tile outputs appear to lose the partition clock latency from
+       their 3.6 ns budget.
+     - not a fault
+     - Budgets count from the mean clock arrival at the registers, so only
+       the port registers' skew binds. The integration notes give the
+       insertion delay.
+     - Sign-off port budget and clock checks at every corner
+   * - R10
+     - The bank stage needs four edges, not three.
+     - minor
+     - Corrected; the latency table is now exact at 38 (see S5).
+     - ``latency_cycles`` figure of ``+test=workload``
+   * - R11
+     - SRAM read data leaves under 1 ns of its cycle, and its data input
+       hold is up to 1 ns.
+     - serious
+     - Read data registered at the SRAM pins with nothing between; SRAM
+       inputs from registers in the band; SRAM clock pins fed early.
+     - Placed timing at the slow corner and hold at the fast corner on every
+       SRAM pin
+   * - R12
+     - An AXI strobe acts on two ``clk`` edges: a write-1-to-clear loses an
+       event and a command acts twice.
+     - minor
+     - The ``clk`` side takes the phase of ``axi_clk`` from a toggle register
+       and acts on each write once; an event at the edge of a clear wins.
+     - ``+test=axi``: ``CMD`` acting once, a W1C clear swept across its
+       event
+
+Two remarks were not shown as faults: a generated clock on the ``axi_clk``
+port may draw a timer warning, and the pin order must come from the core's
+interface definition. The order is written into the floorplan's pin file.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With ownership tied only to admitted reads, a header for the next
+       pulse of a window holds the bundles still meant for the current one,
+       which then read the new pulse; a bundle issued before its own header
+       reads the previous pulse.
+     - serious
+     - A last-use bit in the lane operation releases the window; bundles
+       wait for a FULL window and records for an EMPTY one, so both ports
+       wait on valid/ready alone.
+     - ``+test=window``; every case's streams rely on it
+   * - S2
+     - An accepted bundle that waits in the skid buffer for a loading window
+       is not yet in the in-flight count, so the sweep starts without it.
+     - serious
+     - The sweep also waits for the skid buffer and admission to be empty.
+     - ``+test=unload``: the last bundle waits for a record held back until
+       after the unload command
+   * - S3
+     - A short record leaves samples of an earlier pulse beyond its end,
+       and operations there interpolate stale data.
+     - serious
+     - Each window stores the first and last sample that its record loaded;
+       an operation contributes zero unless n and n+1 lie in that range.
+     - ``+test=window``: a 100-beat record after a full one, with operations
+       at and beyond its end
+   * - S4
+     - With every SRAM input registered, the write lands three edges after
+       the read, and forwarding from two writes misses a same-pixel update
+       at distance 3.
+     - serious
+     - Forwarding from the three sums in flight; the write edge is stated as
+       read + 3.
+     - Formal proof of the bank forwarding at distances 1 to 4 with
+       collision read data left free; bank unit test
+   * - S5
+     - The registers that the plan requires elsewhere (merge compare, second
+       bank input register, sum register) bring the latency to 42.
+     - serious
+     - The merge compare shares the transport cycle at the die centre, the
+       queue head is the crossbar's register, the lane has 24 edges with its
+       pin registers, and every register is in the table: 38 edges.
+     - ``latency_cycles`` figure and the latency checker of the testbench
+   * - S6
+     - An asynchronous ``axi_rst_n`` falling just before an ``axi_clk``
+       edge can let a write strobe through with some address or data bits
+       cleared.
+     - serious
+     - The AXI domain's reset is synchronised at both edges and every AXI
+       register uses it synchronously.
+     - ``+test=reset_axi`` and the AXI unit test; structural, since the
+       simulation is zero-delay
