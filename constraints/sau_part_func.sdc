@@ -1,0 +1,35 @@
+create_clock -name clk -period 6.666 [get_ports clk]
+
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# scan and test controls are held low in functional use
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# spine side
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# operations, loads, bank updates, configuration and the registered reset
+set_input_delay {*}$outside -max 4.0 [get_ports {op_* load_* upd_* cfg_* rst_n}]
+set_input_delay {*}$outside -min 0.0 [get_ports {op_* load_* upd_* cfg_* rst_n}]
+
+# lane results and bank reads
+set_output_delay {*}$outside -max 4.0 [get_ports {res_* rd_* wr_done}]
+set_output_delay {*}$outside -min 0.0 [get_ports {res_* rd_* wr_done}]
+
+# scan ports carry no traffic here but keep the data ports' budget
+set_input_delay {*}$outside -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
