@@ -46,6 +46,7 @@ def study(rng, cases, samples, k_limit):
     names = ("phase index", "phase", "interpolation rounding", "interpolation",
              "contribution datapath", "contribution")
     figures = {name: Figures() for name in names}
+    bias = 0j
 
     for _ in range(cases):
         window = model.Window(
@@ -93,7 +94,10 @@ def study(rng, cases, samples, k_limit):
         figures["interpolation"].add(abs(complex(result.vI, result.vQ) - interpolated))
         figures["contribution datapath"].add(abs(fixed - stepped_exact))
         figures["contribution"].add(abs(fixed - exact))
-    return figures
+
+        # floors of steps 7 and 9 against the table's own rotation
+        bias += fixed - stepped * complex(result.c, result.s) / 32768
+    return figures, bias / figures["phase"].count
 
 
 SCENARIOS = (
@@ -104,7 +108,7 @@ SCENARIOS = (
 ROWS = (
     ("phase index", "rotation phase, integer R", "rad"),
     ("phase", "rotation phase, exact R", "rad"),
-    ("interpolation rounding", "interpolation, integer D", "LSB"),
+    ("interpolation rounding", "interpolation, integer R", "LSB"),
     ("interpolation", "interpolation, exact R", "LSB"),
     ("contribution datapath", "contribution, integer R", "LSB"),
     ("contribution", "contribution, exact R", "LSB"),
@@ -120,7 +124,7 @@ def main():
     print(f"seed {arguments.seed}, {arguments.cases} cases per scenario")
     for label, samples, k_limit in SCENARIOS:
         rng = random.Random(f"{arguments.seed}:{label}")
-        figures = study(rng, arguments.cases, samples, k_limit)
+        figures, bias = study(rng, arguments.cases, samples, k_limit)
         print()
         print(f"{label}, {figures['phase'].count} cases")
         print(f"  {'quantity':28s} {'max':>10s} {'rms':>10s}")
@@ -129,6 +133,7 @@ def main():
             print(f"  {name:28s} {figure.peak:10.5f} {figure.rms:10.5f}  {unit}")
             if unit == "rad":
                 print(f"  {'':28s} {math.degrees(figure.peak):10.4f} {math.degrees(figure.rms):10.4f}  deg")
+        print(f"  mean floor error of cI and cQ {bias.real:.3f} and {bias.imag:.3f} LSB")
 
 
 if __name__ == "__main__":
