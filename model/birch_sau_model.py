@@ -112,7 +112,6 @@ def encode_sample_beat(even, odd):
 
 
 def record_beats(lane, window, first_word, ax, ay, az, k, r0, samples):
-    """Beats of a well-formed record; samples holds (i, q) pairs, two per beat."""
     words = len(samples) // 2
     beats = [
         encode_header(lane, window, first_word, words),
@@ -236,7 +235,6 @@ class RecordParser:
         self.count = 0
 
     def header_window(self, data):
-        """(lane, window) a header beat waits for, or None if it is discarded."""
         lane = data & 7
         if lane >= LANES:
             return None
@@ -254,7 +252,6 @@ class RecordParser:
         self.count = 1
 
     def take(self, data, last, tile_x0, tile_y0):
-        """Takes one beat and returns (lane, window, Window) when a window becomes FULL."""
         if self.state == self.DISCARD:
             if last:
                 self.state = self.IDLE
@@ -342,7 +339,6 @@ class Slot:
     # pulse port
 
     def beat_waits(self, data):
-        """True while the beat must wait because its record's window is not EMPTY."""
         if self.parser.state != RecordParser.IDLE:
             return False
         target = self.parser.header_window(data)
@@ -374,7 +370,6 @@ class Slot:
         )
 
     def admit(self, operations):
-        """Admits one bundle and writes its merged sums into the image."""
         if self.bundle_waits(operations):
             raise Deadlock("bundle admitted while a window is not FULL")
         self.bundles += 1
@@ -402,7 +397,6 @@ class Slot:
         return sums
 
     def run(self, bundles, beats):
-        """Plays both streams in order, each as far as the windows allow."""
         operations = [decode_bundle(data) for data in bundles]
         bundle_index = 0
         beat_index = 0

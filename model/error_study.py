@@ -12,8 +12,8 @@ def white_samples(rng):
     return [complex(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(2)]
 
 
+# tone of at most 1/8 cycle per sample
 def tone_samples(rng):
-    """Two neighbours of a tone of at most 1/8 cycle per sample, as an oversampled echo gives."""
     amplitude = 32767 * rng.uniform(0.5, 1.0)
     step = rng.uniform(-math.pi / 4, math.pi / 4)
     start = rng.uniform(0, 2 * math.pi)

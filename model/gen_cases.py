@@ -63,11 +63,7 @@ class Case:
         )
 
     def fitted(self, first_word, words, spill=0):
-        """Realistic geometry whose r0 puts the tile inside the loaded samples.
-
-        A spill above zero lets that many samples of the tile's span fall outside,
-        shared between the two ends.
-        """
+        # a spill lets up to that many samples of the tile fall outside the record
         geometry = self.antenna()
         ranges = self.ranges(self.window_of(geometry))
         lowest = min(ranges)
@@ -80,8 +76,6 @@ class Case:
         return geometry
 
     def aimed(self, lowest, wanted):
-        """Realistic geometry whose nearest pixel lies at sample index lowest and
-        whose tile reaches every sample index in wanted."""
         for _ in range(100):
             geometry = self.antenna()
             ranges = self.ranges(self.window_of(geometry))
@@ -98,7 +92,6 @@ class Case:
         return geometry
 
     def pixels_at(self, geometry, wanted, count=2):
-        """Pixels whose sample index n is wanted under the geometry."""
         window = self.window_of(geometry)
         found = [
             pixel for pixel in range(model.PIXELS)
@@ -131,11 +124,6 @@ class Case:
     # bundle stream
 
     def window_set(self, window, bundles):
-        """Turns lists of eight pixels (None for an idle lane) into bundles.
-
-        The last active operation of every lane carries the last-use bit, and
-        idle lanes get random window and last-use bits, which must be ignored.
-        """
         final = {}
         for index, pixels in enumerate(bundles):
             for lane, pixel in enumerate(pixels):
@@ -146,6 +134,7 @@ class Case:
         for index, pixels in enumerate(bundles):
             operations = []
             for lane, pixel in enumerate(pixels):
+                # idle lanes carry random bits that the slot must ignore
                 if pixel is None:
                     operations.append(model.Operation(
                         pixel=self.rng.randrange(model.PIXELS),
@@ -159,7 +148,6 @@ class Case:
             self.bundles.append(operations)
 
     def lane_lists(self, lists, extra_idle=0):
-        """Bundles that issue each lane's own pixel list in order."""
         length = max(len(pixels) for pixels in lists) + extra_idle
         return [
             [pixels[index] if index < len(pixels) else None for pixels in lists]
@@ -312,7 +300,7 @@ def window_edges():
     limit = model.RANGE_LIMIT
     lists = [[] for _ in range(model.LANES)]
 
-    # set 0: sample index edges
+    # sample index edges
     geometry = case.steer(case.fitted(0, 117), centre, 0, 0)
     case.record(0, 0, geometry, 0, 117)
     lists[0] = [centre] + case.pixels_at(geometry, -1, 3) + case.pixels_at(geometry, 1) + fill(case)
@@ -359,7 +347,7 @@ def window_edges():
     lists[7] = fill(case, 10)
     case.window_set(0, case.lane_lists(lists))
 
-    # set 1: in_range edges of dx and dy, empty and offset records
+    # range limit of dx and dy, empty and offset records
     lists = [[] for _ in range(model.LANES)]
     pitch = case.pitch
 
@@ -402,7 +390,7 @@ def window_edges():
     lists[7] = fill(case, 40)
     case.window_set(1, case.lane_lists(lists))
 
-    # sets 2 and 3: the short record, then plain records for quadrant and fraction coverage
+    # short record, then plain records for quadrants and fractions
     for index in (2, 3):
         window = index % 2
         lists = []
@@ -440,7 +428,7 @@ def pulse_errors():
     case = Case("pulse_errors", seed=707, tile_x0=6000, tile_y0=-6000, pulse_error=True)
     lists = []
 
-    # early pulse_last on sample beat 20: samples 0 to 39 only
+    # early pulse_last on sample beat 20
     marks = (37, 38, 39, 50)
     geometry = case.aimed(34, marks)
     case.record(0, 0, geometry, 0, 100, end_at=3 + 20)
@@ -452,7 +440,7 @@ def pulse_errors():
         case.record(lane, 0, geometry, 0, 50, end_at=end_at)
         lists.append(fill(case))
 
-    # missing pulse_last: a header, a geometry beat and a lone beat are discarded
+    # missing pulse_last, three beats discarded
     geometry = case.fitted(0, 30)
     decoy = [
         (model.encode_header(6, 1, 0, 1), False),
@@ -476,7 +464,7 @@ def pulse_errors():
     lists = [lists[order.index(lane)] for lane in range(model.LANES)]
     case.window_set(0, case.lane_lists(lists))
 
-    # set 1 shows that the parser is back in step
+    # clean set after the errors
     for lane in range(model.LANES):
         case.record(lane, 1, case.fitted(0, 117), 0, 117)
     case.window_set(1, random_bundles(case, 30, hot_bank=1))

@@ -41,7 +41,7 @@ def test_rotation_ignores_low_phase_bits():
 
 
 def test_lane_worked_by_hand():
-    # dx 3000, dz -300: S = 9,090,000 and R = 3014; r0 2998 gives D = 16, n = 1, f = 0
+    # dx 3000 and dz -300 give S = 9,090,000 and R = 3014, and r0 2998 gives D = 16
     window = full_window(bx=3000, by=0, bz=-300, r0=2998, k=0)
     window.samples[1] = (1000, 0)
     result = model.LaneArithmetic(pitch=16).evaluate(window, 0)
