@@ -265,7 +265,7 @@ record stores ``bx = sat(TILE_X0 - ax)``, ``by = sat(TILE_Y0 - ay)`` and
 -2,097,152 to 2,097,151. A record whose lane field is ``LANES`` or more is
 discarded and sets ``PULSE_ERR``.
 
-``pulse_last`` must come on beat ``3 + nb``. If it comes earlier, the record
+``pulse_last`` must come on beat ``3 + nb``, counting the header as beat 1. If it comes earlier, the record
 ends there: the window becomes FULL with the samples written so far (none if
 the record ended before its first sample beat), and ``PULSE_ERR`` is set. If
 it does not come on that beat, the window becomes FULL as the header said, the
@@ -316,7 +316,10 @@ arithmetic shift.
    ``valid``.
 
 The reference model states the error of these steps against a floating-point
-computation. ``TILE_PITCH`` must not be written while an operation is in
+computation. Since ``R`` is rounded down to a whole range unit, the phase of a
+contribution can lag by up to ``2 pi k / 2^16`` radians, on top of the
+table's ``pi / 256``. A phase rate ``k`` of at most 1,024 keeps the total
+within 0.11 rad, and the core should keep to it. ``TILE_PITCH`` must not be written while an operation is in
 flight, since operations in flight may then use either value.
 
 Merge and accumulation
