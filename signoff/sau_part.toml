@@ -1,0 +1,45 @@
+include = "signoff/sau_part.limits.toml"
+design = "designs/sau_part.json"
+
+[files]
+synth = "build/sau_part/syn/sau_part.v"
+def = "build/sau_part/layout/final.def"
+gds = "build/sau_part/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sau_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sau_part_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# partition budgets, derived in the partition budgets document
+[[timing.port]]
+name = ["op_*", "load_*", "upd_*", "cfg_*", "rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["res_*", "rd_*", "wr_done", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement, so the RTL and the synthesised netlist carry the scan ports with the outputs tied low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode rst_n comes straight from the slot's reset port through reset_test_mux and drives every reset pin, so shift data never reaches a reset"
