@@ -1,0 +1,127 @@
+module sau_tile_port import birch_sau_pkg::*; (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_mode,
+  input  logic                    collect,
+  input  logic [BANKS-1:0]        rd_valid,
+  input  logic [BANKS*64-1:0]     rd_data,
+  input  logic                    issue,
+  output logic                    credit_ok,
+  output logic                    tile_valid,
+  input  logic                    tile_ready,
+  output logic [63:0]             tile_data,
+  output logic                    tile_last,
+  output logic                    tile_done
+);
+
+  // Nine credits cover the nine edges from a sweep issue to the credit
+  // returned by its beat, so an unready tile port never loses a beat.
+  localparam int DEPTH = 8;
+  localparam logic [3:0] CREDITS = 4'(DEPTH + 1);
+
+  // returning read data
+  logic        write;
+  logic [63:0] write_data;
+
+  always_comb begin
+    write_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      write_data = write_data | (rd_valid[b] ? rd_data[b*64 +: 64] : 64'd0);
+    end
+  end
+
+  assign write = collect && rd_valid != '0;
+
+  // fifo
+  logic [2:0]  write_index;
+  logic [2:0]  read_index;
+  logic [3:0]  count;
+  logic        load;
+  logic        taken;
+  logic [63:0] entry [DEPTH];
+
+  assign taken = tile_valid && tile_ready;
+  assign load = count != 4'd0 && (!tile_valid || tile_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= 3'd0;
+      read_index <= 3'd0;
+      count <= 4'd0;
+    end else begin
+      if (write) begin
+        write_index <= write_index + 3'd1;
+      end
+      if (load) begin
+        read_index <= read_index + 3'd1;
+      end
+      count <= count + 4'(write) - 4'(load);
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .en(write && write_index == 3'(e)),
+      .test_en(test_mode),
+      .gclk(entry_clk)
+    );
+
+    logic [63:0] stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write_data;
+    end
+
+    assign entry[e] = stored;
+  end
+
+  // output register
+  logic [9:0] beat;
+  logic       output_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_valid <= 1'b0;
+      tile_last <= 1'b0;
+      tile_done <= 1'b0;
+      beat <= 10'd0;
+    end else begin
+      if (load) begin
+        tile_valid <= 1'b1;
+        tile_last <= beat == 10'h3ff;
+        beat <= beat + 10'd1;
+      end else if (taken) begin
+        tile_valid <= 1'b0;
+      end
+      tile_done <= taken && tile_last;
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .en(load),
+    .test_en(test_mode),
+    .gclk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    tile_data <= entry[read_index];
+  end
+
+  // credits
+  logic [3:0] credit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit <= CREDITS;
+    end else begin
+      credit <= credit - 4'(issue) + 4'(taken);
+    end
+  end
+
+  assign credit_ok = credit != 4'd0;
+
+endmodule
