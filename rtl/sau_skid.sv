@@ -26,9 +26,16 @@ module sau_skid import birch_sau_pkg::*; #(
 
   assign accept = in_valid & in_ready;
   assign head_valid = count != 2'd0;
-  assign head_data = entry[read_index];
   assign empty = count == 2'd0;
   assign count_after_pop = count - 2'(pop);
+
+  always_comb begin
+    case (read_index)
+      2'd0: head_data = entry[0];
+      2'd1: head_data = entry[1];
+      default: head_data = entry[2];
+    endcase
+  end
 
   // pointers and occupancy
   always_ff @(posedge clk or negedge rst_n) begin
