@@ -11,6 +11,7 @@ module birch_sau_smoke_tb;
   logic axi_clk = 1'b0;
   logic rst_n = 1'b1;
   logic axi_rst_n = 1'b1;
+  logic test_mode = 1'b1;
 
   logic                     bundle_valid = 1'b0;
   logic                     bundle_ready;
@@ -78,7 +79,7 @@ module birch_sau_smoke_tb;
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in('0),
     .scan_out(scan_out)
   );
@@ -224,12 +225,13 @@ module birch_sau_smoke_tb;
       expect_q[p] = 0;
     end
 
-    // Reset falls only after the synchronised reset has risen once, so that
-    // registers on gated clocks see a falling edge in simulation.
-    repeat (4) @(posedge clk);
-    #0.1;
+    // Reset falls in test mode before the first clock edge, so that every
+    // reset pin sees a falling edge even where the simulator starts it at 0.
+    #1;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
     repeat (10) @(posedge clk);
     #0.1;
     rst_n = 1'b1;
