@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/birch_sau.tcl",
     "sdc": [
-      "constraints/birch_sau_func.sdc",
-      "constraints/birch_sau_shift.sdc"
+      "constraints/birch_sau_func.sdc"
     ]
   },
   "goal": null,

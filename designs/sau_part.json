@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/sau_part.tcl",
     "sdc": [
-      "constraints/sau_part_func.sdc",
-      "constraints/sau_part_shift.sdc"
+      "constraints/sau_part_func.sdc"
     ]
   },
   "goal": null,

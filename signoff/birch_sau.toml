@@ -23,6 +23,20 @@ lef = "build/sau_part/views/sau_part.lef"
 gds = "build/sau_part/layout/final.gds"
 lib = { slow = "build/sau_part/views/sau_part_slow.lib", typical = "build/sau_part/views/sau_part_typ.lib", fast = "build/sau_part/views/sau_part_fast.lib" }
 
+# scan ports carry no traffic in functional mode and keep the bundle port's budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# tester timing in shift mode
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

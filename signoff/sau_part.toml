@@ -29,6 +29,12 @@ modes = ["func"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
