@@ -1,0 +1,21 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps; the straps are the pins that the top joins
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 50.4 -offset 12.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# srams: Metal5 across their upright Metal4 supply pins
+define_pdn_grid -macro -name sram -cells $sram -halo 0 -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 12.6 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
