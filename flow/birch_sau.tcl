@@ -1,0 +1,39 @@
+set design birch_sau
+set out build/birch_sau/layout
+set netlist build/birch_sau/syn/birch_sau.v
+set sdc constraints/birch_sau_func.sdc
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
+set block_lefs build/sau_part/views/sau_part.lef
+set block_libs build/sau_part/views/sau_part_CORNER.lib
+
+# floorplan
+set die_width 3245.28
+set die_height 2156.76
+set strip_height 140
+set channel 10
+set spine_channel 20
+set partitions {
+  u_part0 {east south R0}
+  u_part1 {east north MX}
+  u_part2 {west south MY}
+  u_part3 {west north R180}
+}
+set macro_script flow/top_macros.tcl
+set pin_script flow/top_pins.tcl
+set pdn_script flow/top_pdn.tcl
+set signal_layers Metal1-TopMetal1
+
+# scan
+set scan_domains {clk 3 axi_clk 1}
+set scan_first_port 16
+set scan_max_chain 1500
+set scan_no_tail {*.meta*}
+
+# placement
+set place_density 0.68
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
