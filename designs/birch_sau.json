@@ -59,6 +59,10 @@
   "bench": {
     "top": "birch_sau_tb",
     "files": [
+      "tb/axi_checker.sv",
+      "tb/latency_checker.sv",
+      "tb/stream_checker.sv",
+      "tb/tile_checker.sv",
       "tb/birch_sau_tb.sv"
     ],
     "inc": [],

@@ -47,6 +47,10 @@
       "rtl/sau_transport.sv",
       "rtl/sau_windows.sv",
       "rtl/sync_2ff.sv",
+      "tb/axi_checker.sv",
+      "tb/latency_checker.sv",
+      "tb/stream_checker.sv",
+      "tb/tile_checker.sv",
       "tb/birch_sau_tb.sv"
     ],
     "inc": [],
