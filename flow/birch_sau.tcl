@@ -27,6 +27,7 @@ set macro_script flow/top_macros.tcl
 set pin_script flow/top_pins.tcl
 set pdn_script flow/top_pdn.tcl
 set signal_layers Metal1-TopMetal1
+set utilisation_target 0.48
 
 # scan
 set scan_domains {clk 3 axi_clk 1}

@@ -7,14 +7,6 @@ foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
 }
 read_def $::env(DEF)
 
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Nets/Signal" visible true
-gui::set_display_controls "Misc/Instances/Names" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
-exit
+# cells and pins, without the grid
+save_image -resolution $::env(RESOLUTION) -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $::env(PICTURE)

@@ -27,6 +27,11 @@ proc keep_out {x1 y1 x2 y2} {
   odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
-keep_out 0 $strip_height $spine_low $core_high
-keep_out $spine_high $strip_height $die_width $core_high
+foreach left [list 0 [expr {$die_width - $part_width}]] {
+  set right [expr {$left + $part_width}]
+  keep_out $left $strip_height $right $south_y
+  keep_out $left [expr {$south_y + $part_height}] $right $north_y
+}
+keep_out $part_width $strip_height $spine_low $core_high
+keep_out $spine_high $strip_height [expr {$die_width - $part_width}] $core_high
 cut_rows -halo_width_x 0 -halo_width_y 0
