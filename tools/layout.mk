@@ -1,0 +1,59 @@
+LAYPNR := laypnr -threads 4 -exit
+PART_LAYOUT := build/sau_part/layout
+TOP_LAYOUT := build/birch_sau/layout
+PART_VIEWS := build/sau_part/views
+PART_FLOW := flow/sau_part.tcl flow/libraries.tcl
+TOP_FLOW := flow/birch_sau.tcl flow/libraries.tcl
+
+.PHONY: floorplan-part place-part views-part floorplan-top place-top check-part check-top pictures
+
+floorplan-part: $(PART_LAYOUT)/floorplan.odb
+place-part: $(PART_LAYOUT)/placed.odb
+views-part: $(PART_VIEWS)/sau_part.lef $(PART_VIEWS)/sau_part_slow.lib $(PART_VIEWS)/sau_part_fast.lib $(PART_VIEWS)/sau_part_typ.lib
+floorplan-top: $(TOP_LAYOUT)/floorplan.odb
+place-top: $(TOP_LAYOUT)/placed.odb
+
+# partition
+$(PART_LAYOUT)/floorplan.odb: build/sau_part/syn/sau_part.v constraints/sau_part_func.sdc $(PART_FLOW) \
+    flow/floorplan.tcl flow/part_macros.tcl flow/part_pins.tcl flow/scan_swap.tcl flow/part_pdn.tcl
+	mkdir -p $(@D)
+	LEVEL=sau_part $(LAYPNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+$(PART_LAYOUT)/placed.odb: $(PART_LAYOUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(PART_FLOW) constraints/sau_part_func.sdc
+	LEVEL=sau_part $(LAYPNR) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	grep -h "scan chain\|worst slack\|^tns\|Total  " $(@D)/place.log
+
+$(PART_LAYOUT)/placed.def: $(PART_LAYOUT)/placed.odb
+
+# one corner a session, since a session with several gives every view the slow clock-to-output
+$(PART_VIEWS)/sau_part_%.lib: $(PART_LAYOUT)/placed.odb flow/views.tcl
+	mkdir -p $(@D)
+	LEVEL=sau_part CORNER=$* $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(PART_VIEWS)/sau_part.lef: $(PART_VIEWS)/sau_part_slow.lib
+
+# top
+$(TOP_LAYOUT)/floorplan.odb: build/birch_sau/syn/birch_sau.v constraints/birch_sau_func.sdc $(TOP_FLOW) \
+    $(PART_VIEWS)/sau_part.lef $(PART_VIEWS)/sau_part_slow.lib floorplan/south_edge_pins.txt \
+    flow/floorplan.tcl flow/top_macros.tcl flow/top_pins.tcl flow/scan_swap.tcl flow/top_pdn.tcl
+	mkdir -p $(@D)
+	LEVEL=birch_sau $(LAYPNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+$(TOP_LAYOUT)/placed.odb: $(TOP_LAYOUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(TOP_FLOW) constraints/birch_sau_func.sdc
+	LEVEL=birch_sau $(LAYPNR) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	grep -h "scan chain\|worst slack\|^tns\|Total  " $(@D)/place.log
+
+$(TOP_LAYOUT)/placed.def: $(TOP_LAYOUT)/placed.odb
+
+# checks and pictures
+check-part: $(PART_LAYOUT)/placed.def
+	python3 flow/check_floorplan.py sau_part
+
+check-top: $(TOP_LAYOUT)/placed.def
+	python3 flow/check_floorplan.py birch_sau
+
+pictures: $(PART_LAYOUT)/placed.def $(TOP_LAYOUT)/placed.def
+	BLOCK_LEFS= DEF=$(PART_LAYOUT)/placed.def PICTURE=runs/sau_part_placed.png RESOLUTION=3 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PART_LAYOUT)/picture.log 2>&1
+	BLOCK_LEFS=$(PART_VIEWS)/sau_part.lef DEF=$(TOP_LAYOUT)/placed.def PICTURE=runs/birch_sau_placed.png RESOLUTION=4 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1
