@@ -26,7 +26,8 @@ module sau_lane
   localparam int INTERP_STAGE = DATA_STAGE + 1;
   localparam int ROTATE_STAGE = INTERP_STAGE + 1;
   localparam int ROOT_STAGE = ADDRESS_STAGE - 1;
-  localparam int SQRT_STAGES = 9;
+  localparam int SQRT_STAGES = 7;
+  localparam logic [20:1] SQRT_CUTS = 20'b0101_0010_0100_1001_0000;
   localparam int SQUARES_STAGE = ROOT_STAGE - SQRT_STAGES;
   localparam int POSITION_STAGE = SQUARES_STAGE - 1;
 
@@ -218,8 +219,10 @@ module sau_lane
   // square root
   logic [20:0] root_q;
 
+  // five root bits in the first stage, three in the next four, two where the adders are widest
   sau_lane_sqrt #(
-    .STAGES(SQRT_STAGES)
+    .STAGES(SQRT_STAGES),
+    .CUTS(SQRT_CUTS)
   ) u_sqrt (
     .clk_stage(clk_stage[ROOT_STAGE:SQUARES_STAGE+1]),
     .square(square_q),

@@ -1,6 +1,6 @@
 module sau_lane_sqrt #(
-  parameter int STAGES = 9,
-  parameter logic [20:1] CUTS = 20'b1010_1010_1010_0100_1000
+  parameter int STAGES = 7,
+  parameter logic [20:1] CUTS = 20'b0101_0010_0100_1001_0000
 ) (
   input  logic [STAGES-1:0] clk_stage,
   input  logic [41:0]       square,
