@@ -188,26 +188,22 @@ module sau_pulse_decoder import birch_sau_pkg::*; #(
   end
 
   // geometry
-  function automatic logic [COORD_BITS-1:0] saturate(input logic signed [TILE_ORIGIN_BITS:0] value);
-    logic signed [TILE_ORIGIN_BITS:0] high;
-    logic signed [TILE_ORIGIN_BITS:0] low;
-    high = (TILE_ORIGIN_BITS + 1)'((1 << (COORD_BITS - 1)) - 1);
-    low = -high - 1;
-    if (value > high) begin
-      return COORD_BITS'(high);
-    end else if (value < low) begin
-      return COORD_BITS'(low);
+  function automatic logic [COORD_BITS-1:0] saturate(input logic [TILE_ORIGIN_BITS:0] value);
+    logic [TILE_ORIGIN_BITS-COORD_BITS+1:0] high;
+    high = value[TILE_ORIGIN_BITS:COORD_BITS-1];
+    if (high == '0 || high == '1) begin
+      return value[COORD_BITS-1:0];
     end
-    return COORD_BITS'(value);
+    return {value[TILE_ORIGIN_BITS], {(COORD_BITS - 1){!value[TILE_ORIGIN_BITS]}}};
   endfunction
 
-  logic signed [TILE_ORIGIN_BITS:0] offset_x;
-  logic signed [TILE_ORIGIN_BITS:0] offset_y;
-  logic signed [TILE_ORIGIN_BITS:0] offset_z;
+  logic [TILE_ORIGIN_BITS:0] offset_x;
+  logic [TILE_ORIGIN_BITS:0] offset_y;
+  logic [TILE_ORIGIN_BITS:0] offset_z;
 
-  assign offset_x = signed'({tile_x0[TILE_ORIGIN_BITS-1], tile_x0}) - signed'({beat_data[23], beat_data[23:0]});
-  assign offset_y = signed'({tile_y0[TILE_ORIGIN_BITS-1], tile_y0}) - signed'({beat_data[47], beat_data[47:24]});
-  assign offset_z = -signed'({beat_data[23], beat_data[23:0]});
+  assign offset_x = {tile_x0[TILE_ORIGIN_BITS-1], tile_x0} - {beat_data[23], beat_data[23:0]};
+  assign offset_y = {tile_y0[TILE_ORIGIN_BITS-1], tile_y0} - {beat_data[47], beat_data[47:24]};
+  assign offset_z = '0 - {beat_data[23], beat_data[23:0]};
 
   // range of the words actually written
   logic [7:0] range_first;
