@@ -19,7 +19,7 @@ module sau_lane
   output logic [16:0] res_q
 );
 
-  // stage of the registers that each step loads; LANE_STAGES counts both partition pin registers
+  // stage of the registers that each step loads, without the two partition pin registers
   localparam int RESULT_STAGE = LANE_STAGES - 2;
   localparam int ADDRESS_STAGE = LANE_SRAM_READ_STAGE - 1;
   localparam int DATA_STAGE = LANE_SRAM_READ_STAGE + 1;
@@ -29,10 +29,10 @@ module sau_lane
   localparam int SQRT_STAGES = 7;
   localparam logic [20:1] SQRT_CUTS = 20'b0101_0010_0100_1001_0000;
   localparam int SQUARES_STAGE = ROOT_STAGE - SQRT_STAGES;
-  localparam int POSITION_STAGE = SQUARES_STAGE - 1;
 
-  // Stages ahead of POSITION_STAGE only carry the op. The latency is fixed, and the
-  // spare stages cost nothing there because pixel, window and valid travel anyway.
+  // The stages ahead of this one only carry the op. They cost no flops, because
+  // pixel, window and valid travel to the end anyway.
+  localparam int POSITION_STAGE = SQUARES_STAGE - 1;
 
   localparam int GROUP_SIZE = 3;
   localparam int GROUPS = RESULT_STAGE / GROUP_SIZE;

@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: tests/unit/run_lane.sh [seed ...]
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

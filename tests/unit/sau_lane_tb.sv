@@ -444,7 +444,7 @@ module sau_lane_tb;
     beat_t   beat;
     bit      present_beat;
 
-    // inputs change away from the rising edge, as if from the pin registers
+    // inputs change on the falling edge, clear of any race with the lane's registers
     @(negedge clk);
     edge_count++;
 
