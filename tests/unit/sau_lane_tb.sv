@@ -24,6 +24,7 @@ module sau_lane_tb;
     COVER_NEGATIVE_D,
     COVER_EMPTY,
     COVER_EDGE_INSIDE,
+    COVER_EDGE_VALID,
     COVER_EDGE_OUTSIDE,
     COVER_FAR_OUTSIDE,
     COVER_ODD_N,
@@ -264,6 +265,9 @@ module sau_lane_tb;
     end
     if (n % 2 == 1) begin
       coverage[COVER_ODD_N]++;
+    end
+    if (extreme == RANGE_LIMIT - 1) begin
+      coverage[COVER_EDGE_VALID]++;
     end
     if ((sum_i >>> 15) > 40000 || (sum_i >>> 15) < -40000 || (sum_q >>> 15) > 40000 || (sum_q >>> 15) < -40000) begin
       coverage[COVER_RESULT_EXTREME]++;
