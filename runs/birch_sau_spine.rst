@@ -12,7 +12,7 @@ the strip and the partitions' pins. About 1,400 nets cross y = 400 um and
 1,600 cross y = 1,000 um, while the spine offers some 900 vertical tracks
 after the layer adjustments. Smaller adjustments alone (0.1 on every layer)
 still left 30,000 tracks of overflow on the narrow spine, and a density of
-0.9, which packs the logic nearer the pins, made it worse (142,000).
+0.9, which packs the logic nearer the pins, made it worse (143,000).
 
 The spine and its channels then took all the width that 7.0 mm2 allows: a
 spine of 455.84 um with channels of 20 um, and adjustments of 0.3 on Metal2
