@@ -55,5 +55,5 @@ check-top: $(TOP_LAYOUT)/placed.def
 pictures: $(PART_LAYOUT)/placed.def $(TOP_LAYOUT)/placed.def
 	BLOCK_LEFS= DEF=$(PART_LAYOUT)/placed.def PICTURE=runs/sau_part_placed.png RESOLUTION=3 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PART_LAYOUT)/picture.log 2>&1
-	BLOCK_LEFS=$(PART_VIEWS)/sau_part.lef DEF=$(TOP_LAYOUT)/placed.def PICTURE=runs/birch_sau_placed.png RESOLUTION=4 \
+	BLOCK_LEFS=$(PART_VIEWS)/sau_part.lef DEF=$(TOP_LAYOUT)/placed.def PICTURE=runs/birch_sau_placed.png RESOLUTION=3.5 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1
