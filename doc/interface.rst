@@ -294,7 +294,7 @@ arithmetic shift.
    2^21 when ``in_range``.
 4. ``D = R - r0``, ``n = D >> 4`` and ``f = D & 15``.
 5. ``valid`` is ``in_range`` and ``D >= 0`` and ``first <= n`` and
-   ``n + 1 <= last``.
+   ``n + 1 <= last``, and the window's record loaded at least one sample.
 6. ``phase = (R * k) mod 2^16``, quadrant ``q = phase[15:14]``, index
    ``i = phase[13:8]``.
 7. ``v = s[n] + ((s[n+1] - s[n]) * f >> 4)``, for I and for Q, where

@@ -124,24 +124,32 @@ Lane stages
 
    * - stages
      - work
-   * - L1
-     - pixel position relative to the antenna (``dx``, ``dy``, ``dz``)
-   * - L2, L3
-     - three squares in carry-save form, then their sum ``S``
-   * - L4 to L14
-     - square root, two result bits a stage, 21 bits
-   * - L15, L16
-     - window offset, sample index and fraction, validity, phase product
+   * - L1 to L7
+     - the operation's pixel, window and valid only
+   * - L8
+     - pixel position relative to the antenna (``dx``, ``dy``, ``dz``) and
+       the range check
+   * - L9
+     - three squares in carry-save form and their sum ``S``
+   * - L10 to L16
+     - square root, 21 bits in seven stages (5, 3, 3, 3, 3, 2 and 2 bits)
    * - L17
-     - SRAM read address registers
+     - window offset, sample index and fraction, validity, phase, and the
+       SRAM read address registers
    * - L18
-     - SRAM read; quarter-wave table lookup
+     - SRAM read
    * - L19
-     - read data registers
+     - read data registers at the SRAM pins
    * - L20
-     - interpolation
-   * - L21, L22
-     - rotation products and final sums
+     - interpolation and quarter-wave table lookup
+   * - L21
+     - rotation
+   * - L22
+     - zeroing of invalid operations and the lane's output register
+
+The idle stages sit at the input, where they cost only the pixel, window and
+valid flops that travel to the end anyway. They leave room to split the root
+stages if placed timing calls for it.
 
 All geometry of a window is used at or before L18, so a new record may start
 loading once the SRAM read of the window's last operation has passed. For an
