@@ -91,7 +91,7 @@ out = config["out"]
 def_file = args.def_file or os.path.join(out, "placed.def")
 chains_file = args.chains or os.path.join(out, "scan_chains.txt")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+lefs = [os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_stdcell.lef"),
         os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef")]
 block_lefs = config.get("block_lefs") or []
 lefs += block_lefs if isinstance(block_lefs, list) else [block_lefs]

@@ -1,4 +1,5 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 if {![info exists corner]} {
   set corner slow
@@ -6,14 +7,15 @@ if {![info exists corner]} {
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# the platform's technology LEF names the via rules that sign-off reads back from the DEF
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram.lef
 foreach lef $block_lefs {
   read_lef $lef
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
 foreach lib $block_libs {
   read_liberty [string map [list CORNER $corner] $lib]
