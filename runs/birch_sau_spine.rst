@@ -48,5 +48,22 @@ between the strip and the partitions' pins. The merge, bank queues and
 crossbar carry some 90 result bits, 50 update bits and 64 read bits for each
 partition, and the loads and operations fan out to all four.
 
+With the platform's cell views (run 2, commit 561d331), setup after
+placement is -0.094 ns (TNS -0.656 ns) and -0.145 ns at global route, with
+10,592 tracks of overflow. The failing endpoints are the eight entries of
+the tile port's buffer at bit 53 (``u_tile.g_entry[*].stored[53]``)::
+
+    u_part0/rd_valid (sau_part)            0.77 ns   clock-to-output of the view
+    rebuffer1989 .. rebuffer1996           1.81 ns   select tree of rd_valid
+    _59651_ (a22oi_1), _59652_ (nand2_1)   0.81 ns   read-data mux
+    rebuffer4836, max_length8023, rebuffer7162   2.78 ns   wire to the strip
+    -0.09   slack (VIOLATED)
+
+The bank's read valid selects the 64-bit read data of four partitions
+straight into the tile buffer in the south strip. The partitions' pins stand
+at the die centre, so the mux output crosses about 1,000 um of the spine in
+the same cycle. A register stage for the read data and its select in the
+spine, ahead of the tile buffer, would take the wire out of that cycle.
+
 The top's own chains miss the scan target: three ``clk`` chains hold 1,749
 to 1,750 flops against 1,500.

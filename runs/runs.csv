@@ -3,3 +3,5 @@ sau_part_place_1,2026-12-24,2b36f34,sau_part,global route,-0.406,-0.836,-0.675,4
 sau_part_band_density,2026-12-24,2b36f34,sau_part,global route,-0.359,-1.750,,16975,,,
 birch_sau_spine_320,2026-12-24,2b36f34,birch_sau,global route,-0.167,-0.167,0.240,107688,,653066,39552
 birch_sau_spine_456,2026-12-24,2b36f34,birch_sau,global route,0.199,0.000,0.206,10875,,654510,39855
+sau_part_place_2,2026-12-24,561d331,sau_part,global route,-0.009,-0.009,-0.668,410,,493110,33019
+birch_sau_place_2,2026-12-24,561d331,birch_sau,global route,-0.094,-0.656,0.208,10592,,654478,39873
