@@ -29,9 +29,10 @@ target.
      - 65.9 %
      - 65.5 %
 
-The one failing endpoint is lane 1's rotation output
-(``g_lane[1].u_lane.result_q_q[8]``, L21 to L22), at -0.01 ns, and 13 more
-endpoints of the same stage lie within 0.05 ns. Lane 0's interpolation
+The one failing endpoint is lane 1's rotation register
+(``g_lane[1].u_lane.result_q_q[8]``, ``sau_lane_rotate`` from L20 to L21),
+at -0.01 ns, and the next nine endpoints, all of the same stage, lie within
+0.05 ns. Lane 0's interpolation
 registers, which failed in run 1, now meet. The stage is still the deepest
 of the lane, and any growth there will show first. The early sign-off run
 on this DEF passes its sdc, constrained and exceptions checks.
