@@ -37,4 +37,5 @@ set scan_no_tail {*.meta*}
 
 # placement
 set place_density 0.68
+# lighter than the partition's on Metal2 and Metal3, which the spine's vertical traffic needs
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -155,3 +155,18 @@ repair.
 
 The top's 5,248 ``clk`` flops do not fit three chains of 1,500. Either
 ``TOP_CLK_SCAN_CHAINS`` becomes 4, or the top sheds 748 ``clk`` flops.
+
+Checks
+------
+
+``flow/check_floorplan.py`` holds a placed level to these targets: signal
+and supply layers against the specification's limits, utilisation within 5
+points of the level's target, no cell in a keep-out, the SRAM column and its
+orientations, the partitions' orientations against their pin edges, pin
+sides and the south edge's order, the die area and channels, and the chains
+(one domain each, at most 1,500 flops, every scan flop once, no tail on a
+synchroniser's first stage). It exits with 1 on any miss. It failed as it
+should on a copy of the partition's DEF with the bank's Q SRAM moved 50 um
+west (five misses), and on a copy of the top's DEF with ``u_part1`` in R0
+(one miss). On the placed levels it passes the partition and misses only
+the three ``clk`` chains of the top.
