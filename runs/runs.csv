@@ -5,3 +5,5 @@ birch_sau_spine_320,2026-12-24,2b36f34,birch_sau,global route,-0.167,-0.167,0.24
 birch_sau_spine_456,2026-12-24,2b36f34,birch_sau,global route,0.199,0.000,0.206,10875,,654510,39855
 sau_part_place_2,2026-12-24,561d331,sau_part,global route,-0.009,-0.009,-0.668,410,,493110,33019
 birch_sau_place_2,2026-12-24,561d331,birch_sau,global route,-0.094,-0.656,0.208,10592,,654478,39873
+sau_part_synthesis_1,2026-12-24,b496bfd,sau_part,synthesis,-1.032,-146.943,,,,412253,29704
+birch_sau_synthesis_1,2026-12-24,b496bfd,birch_sau,synthesis,-0.817,-40.705,,,,549803,35408
