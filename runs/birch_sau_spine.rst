@@ -67,3 +67,9 @@ spine, ahead of the tile buffer, would take the wire out of that cycle.
 
 The top's own chains miss the scan target: three ``clk`` chains hold 1,749
 to 1,750 flops against 1,500.
+
+On the later synthesis (35,412 cells, run 3) the top places at +0.050 ns,
+with the pulse port's ready register the worst endpoint. At global route,
+setup reads -1.024 ns (TNS -34 ns) and the overflow over the adjusted
+capacity is 22,856 tracks, though no gcell edge is short of free tracks.
+Setup at global route was not read further.

@@ -7,3 +7,5 @@ sau_part_place_2,2026-12-24,561d331,sau_part,global route,-0.009,-0.009,-0.668,4
 birch_sau_place_2,2026-12-24,561d331,birch_sau,global route,-0.094,-0.656,0.208,10592,,654478,39873
 sau_part_synthesis_1,2026-12-24,b496bfd,sau_part,synthesis,-1.032,-146.943,,,,412253,29704
 birch_sau_synthesis_1,2026-12-24,b496bfd,birch_sau,synthesis,-0.817,-40.705,,,,549803,35408
+sau_part_place_3,2026-12-24,539fa98,sau_part,global route,0.002,0.000,-0.664,1504,,485367,33488
+birch_sau_place_3,2026-12-24,539fa98,birch_sau,global route,0.050,0.000,0.211,22856,,650332,39144

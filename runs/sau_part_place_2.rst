@@ -36,3 +36,8 @@ at -0.01 ns, and the next nine endpoints, all of the same stage, lie within
 registers, which failed in run 1, now meet. The stage is still the deepest
 of the lane, and any growth there will show first. The early sign-off run
 on this DEF passes its sdc, constrained and exceptions checks.
+
+A later synthesis (29,704 cells, 3,206 registers, run 3) placed at
++0.002 ns, +0.181 ns at global route, with 1,504 tracks of overflow and none
+short of free tracks. Lane 1's rotation registers are again the worst
+endpoints, all within 0.02 ns of zero. Utilisation is 64.4 %.
