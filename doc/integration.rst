@@ -69,8 +69,8 @@ about timing.
 Test
 ----
 
-The slot has ``SCAN_CHAINS`` mux-D chains (20 with the planned sizes): four
-in each partition, three on ``clk`` and one on ``axi_clk`` at the top. Each
+The slot has ``SCAN_CHAINS`` mux-D chains (21 with the planned sizes): four
+in each partition, four on ``clk`` and one on ``axi_clk`` at the top. Each
 holds at most 1,500 flops. In shift mode ``scan_en`` and ``test_mode`` are 1
 and every reset pin follows its reset port. In functional use both are held
 at 0.

@@ -519,8 +519,8 @@ Scan is mux-D and full, with separate chains for the ``clk`` and
 both clock ports carry the 50 MHz tester clock. With ``test_mode`` at 1
 every reset pin follows its reset port directly and every clock gate is
 open. Chains ``scan_in[4*p+k]`` to ``scan_out[4*p+k]`` for ``k`` = 0 to 3
-run through partition ``u_part``\ *p*. The last four chains are the top's
-own, three on ``clk`` and one on ``axi_clk``.
+run through partition ``u_part``\ *p*. The last five chains are the top's
+own, four on ``clk`` and one on ``axi_clk``.
 
 Partition ports
 ---------------

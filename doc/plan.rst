@@ -241,7 +241,7 @@ Test
 Scan is mux-D and full, with separate chains for ``clk`` and ``axi_clk``, so
 no chain needs a lockup latch. A chain holds at most 1,500 flops. Each
 partition has four chains of its own, declared as ports in the RTL, and the
-top has three on ``clk`` and one on ``axi_clk``. In shift mode both clock ports
+top has four on ``clk`` and one on ``axi_clk``. In shift mode both clock ports
 carry the 50 MHz tester clock, ``scan_en`` and ``test_mode`` are 1, clock gates
 are open, and every reset pin, in the partitions too, follows its reset port
 through ``reset_test_mux``, so shift data never reaches a reset.

@@ -37,7 +37,7 @@ package birch_sau_pkg;
 
   // scan
   localparam int PART_SCAN_CHAINS = 4;
-  localparam int TOP_CLK_SCAN_CHAINS = 3;
+  localparam int TOP_CLK_SCAN_CHAINS = 4;
   localparam int TOP_AXI_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = PARTS * PART_SCAN_CHAINS + TOP_CLK_SCAN_CHAINS + TOP_AXI_SCAN_CHAINS;
 
