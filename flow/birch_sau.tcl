@@ -30,7 +30,7 @@ set signal_layers Metal1-TopMetal1
 set utilisation_target 0.48
 
 # scan
-set scan_domains {clk 3 axi_clk 1}
+set scan_domains {clk 4 axi_clk 1}
 set scan_first_port 16
 set scan_max_chain 1500
 set scan_no_tail {*.meta*}
