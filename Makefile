@@ -36,9 +36,12 @@ early-part: build/sau_part/syn/sau_part.v
 early-top: build/birch_sau/syn/birch_sau.v
 	signoff run signoff/birch_sau.toml --early $(or $(wildcard $(TOP_PLACED)),$<)
 
+# both levels run even when the first fails
 check-lock-design-bench:
-	signoff run signoff/sau_part.toml --only lock,design,bench --out build/signoff-ci/sau_part
-	signoff run signoff/birch_sau.toml --only lock,design,bench --out build/signoff-ci/birch_sau
+	status=0; \
+	signoff run signoff/sau_part.toml --only lock,design,bench --out build/signoff-ci/sau_part || status=1; \
+	signoff run signoff/birch_sau.toml --only lock,design,bench --out build/signoff-ci/birch_sau || status=1; \
+	exit $$status
 
 # whole sign-off, partition first since the top reads its run
 signoff: build/sau_part/layout/final.def build/sau_part/layout/final.gds
