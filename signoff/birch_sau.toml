@@ -53,10 +53,25 @@ reason = "core reset from outside the slot, asserted asynchronously and released
 scheme = "synchroniser"
 from = ["axi_rst_n"]
 modes = ["func"]
-reason = "AXI reset from outside the slot, taken at both edges by a synchroniser on axi_clk"
+reason = "AXI reset from outside the slot, asserted and released through a two-stage synchroniser on axi_clk"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "axi_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "in test mode each reset port drives every reset pin of its domain through reset_test_mux, so shift data never reaches a reset"
+reason = "in test mode rst_n drives every reset pin of the core domain and the partitions through reset_test_mux, so shift data never reaches a reset"
+
+[[allow]]
+what = "unread_input"
+names = ["bundle_data[13]", "bundle_data[14]", "bundle_data[15]", "bundle_data[29]", "bundle_data[30]", "bundle_data[31]", "bundle_data[45]", "bundle_data[46]", "bundle_data[47]", "bundle_data[61]", "bundle_data[62]", "bundle_data[63]", "bundle_data[77]", "bundle_data[78]", "bundle_data[79]", "bundle_data[93]", "bundle_data[94]", "bundle_data[95]", "bundle_data[109]", "bundle_data[110]", "bundle_data[111]", "bundle_data[125]", "bundle_data[126]", "bundle_data[127]"]
+reason = "bits 15:13 of every lane operation are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no register has a writable bit in byte 3; the tile origins hold 24 bits and read back sign-extended"
