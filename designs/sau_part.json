@@ -28,7 +28,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "birch_sau_tb",
