@@ -21,7 +21,7 @@ all: synth-part synth-top
 lint: lint-rtl
 
 model-test:
-	python3 -m pytest -q tests/model
+	python3 -m pytest -q -p no:cacheprovider tests/model
 
 cases:
 	python3 model/gen_cases.py
