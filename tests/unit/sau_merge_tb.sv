@@ -5,7 +5,7 @@ module sau_merge_tb;
   localparam int BUNDLES = 20000;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [LANES-1:0]    res_valid = '0;
   logic [LANES*10-1:0] res_pixel = '0;
   logic [LANES*17-1:0] res_i = '0;
@@ -144,6 +144,15 @@ module sau_merge_tb;
       end
     end
   endtask
+
+  // a hang fails the bench
+  initial begin
+    #1_000_000;
+    $fatal(1, "sau_merge_tb did not finish");
+  end
+
+  // a falling edge, so the asynchronous resets act
+  initial #1 rst_n = 1'b0;
 
   initial begin
     for (int a = 0; a <= DEPTH; a++) want_valid[a] = '0;
