@@ -276,6 +276,9 @@ module sau_axi_regs import birch_sau_pkg::*; (
   logic [31:0] first_accept;
   logic [31:0] last_accept;
   logic [31:0] bundles;
+  logic [31:0] bundles_next;
+
+  assign bundles_next = bundles + 32'd1;
 
   clock_gate u_accept_gate (
     .clk(clk),
@@ -301,7 +304,7 @@ module sau_axi_regs import birch_sau_pkg::*; (
         first_accept <= cycle;
       end
       last_accept <= cycle;
-      bundles <= bundles + 32'd1;
+      bundles <= bundles_next;
     end
   end
 
@@ -342,7 +345,10 @@ module sau_axi_regs import birch_sau_pkg::*; (
   logic [31:0] last_write;
   logic [31:0] updates;
 
+  logic [5:0]  written;
+
   assign bank_write = dispatched[DISPATCH_DELAY-1];
+  assign written = dispatch_sum[DISPATCH_DELAY-1];
 
   clock_gate u_write_gate (
     .clk(clk),
@@ -363,7 +369,7 @@ module sau_axi_regs import birch_sau_pkg::*; (
         first_write <= cycle_next;
       end
       last_write <= cycle_next;
-      updates <= (perf_clear ? 32'd0 : updates) + 32'(dispatch_sum[DISPATCH_DELAY-1]);
+      updates <= perf_clear ? 32'(written) : updates + 32'(written);
     end else if (perf_clear) begin
       write_armed <= 1'b1;
       first_write <= '0;
@@ -386,7 +392,7 @@ module sau_axi_regs import birch_sau_pkg::*; (
       WORD_PERF_FIRST_WRITE: read_value = first_write;
       WORD_PERF_LAST_WRITE: read_value = last_write;
       WORD_PERF_UPDATES: read_value = updates;
-      WORD_PERF_BUNDLES: read_value = bundles + 32'(ev_accept);
+      WORD_PERF_BUNDLES: read_value = ev_accept ? bundles_next : bundles;
       default: read_value = '0;
     endcase
   end
