@@ -37,9 +37,11 @@ module sau_bank_queue import birch_sau_pkg::*; #(
 
   // arrival order, lowest lane first
   always_comb begin
-    rank[0] = '0;
-    for (int j = 1; j < LANES; j++) begin
-      rank[j] = rank[j-1] + 4'(take[j-1]);
+    for (int j = 0; j < LANES; j++) begin
+      rank[j] = '0;
+      for (int k = 0; k < j; k++) begin
+        rank[j] = rank[j] + 4'(take[k]);
+      end
     end
     arrivals = rank[LANES-1] + 4'(take[LANES-1]);
   end
@@ -68,7 +70,7 @@ module sau_bank_queue import birch_sau_pkg::*; #(
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
       placed[p] = '0;
       for (int j = 0; j < LANES; j++) begin
-        if (take[j] && 4'(held) + rank[j] == 4'(p)) begin
+        if (take[j] && 3'(held) <= 3'(p) && rank[j] == 4'(p - int'(held))) begin
           placed[p] = placed[p] | arriving[j];
         end
       end
