@@ -498,14 +498,67 @@ module birch_sau_tb;
   logic [31:0] read_stamp;
   logic [31:0] read_response_stamp;
 
+  // one process per direction keeps the access code out of every caller
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobes;
+  logic [1:0] write_response;
+  logic write_aborted;
+  logic [11:0] read_address;
+  logic [31:0] read_data;
+  logic [1:0] read_response;
+  logic read_aborted;
+  event write_start;
+  event write_end;
+  event read_start;
+  event read_end;
+
+  initial forever begin
+    @(write_start);
+    axi_write_access(write_address, write_data, write_strobes, write_response, write_aborted);
+    -> write_end;
+  end
+
+  initial forever begin
+    @(read_start);
+    axi_read_access(read_address, read_data, read_response, read_aborted);
+    -> read_end;
+  end
+
   // returns with aborted set when a reset abandons the access
   task automatic axi_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                                output logic [1:0] response, output logic aborted);
+    write_address = address;
+    write_data = data;
+    write_strobes = strobes;
+    -> write_start;
+    @(write_end);
+    response = write_response;
+    aborted = write_aborted;
+  endtask
+
+  task automatic axi_read_raw(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                              output logic aborted);
+    read_address = address;
+    -> read_start;
+    @(read_end);
+    data = read_data;
+    response = read_response;
+    aborted = read_aborted;
+  endtask
+
+  task automatic axi_write_access(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                                  output logic [1:0] response, output logic aborted);
     logic address_done;
     logic data_done;
     int waited;
+    aborted = 1'b0;
     if (!axi_clk)
       axi_step();
+    if (axi_abort) begin
+      aborted = 1'b1;
+      return;
+    end
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = address;
     s_axi_wvalid = 1'b1;
@@ -520,6 +573,9 @@ module birch_sau_tb;
       axi_step();
       if (axi_abort) begin
         aborted = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
         return;
       end
       if (aw_taken && !address_done) begin
@@ -533,7 +589,8 @@ module birch_sau_tb;
       if (++waited > 200) begin
         fail($sformatf("write to 0x%03h not taken in 200 axi_clk cycles", address));
         aborted = 1'b1;
-        axi_master_idle();
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
         return;
       end
     end
@@ -555,12 +612,15 @@ module birch_sau_tb;
       axi_step();
       if (axi_abort) begin
         aborted = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
         return;
       end
       if (++waited > 200) begin
         fail($sformatf("write to 0x%03h got no response in 200 axi_clk cycles", address));
         aborted = 1'b1;
-        axi_master_idle();
+        s_axi_bready = 1'b0;
         return;
       end
     end while (!b_taken);
@@ -569,11 +629,16 @@ module birch_sau_tb;
     response_stamp = axi_edge_stamp;
   endtask
 
-  task automatic axi_read_raw(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
-                              output logic aborted);
+  task automatic axi_read_access(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                                 output logic aborted);
     int waited;
+    aborted = 1'b0;
     if (!axi_clk)
       axi_step();
+    if (axi_abort) begin
+      aborted = 1'b1;
+      return;
+    end
     s_axi_arvalid = 1'b1;
     s_axi_araddr = address;
     aborted = 1'b0;
@@ -584,12 +649,14 @@ module birch_sau_tb;
       axi_step();
       if (axi_abort) begin
         aborted = 1'b1;
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
         return;
       end
       if (++waited > 200) begin
         fail($sformatf("read of 0x%03h not taken in 200 axi_clk cycles", address));
         aborted = 1'b1;
-        axi_master_idle();
+        s_axi_arvalid = 1'b0;
         return;
       end
     end while (!ar_taken);
@@ -604,12 +671,14 @@ module birch_sau_tb;
       axi_step();
       if (axi_abort) begin
         aborted = 1'b1;
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
         return;
       end
       if (++waited > 200) begin
         fail($sformatf("read of 0x%03h got no data in 200 axi_clk cycles", address));
         aborted = 1'b1;
-        axi_master_idle();
+        s_axi_rready = 1'b0;
         return;
       end
     end while (!r_taken);

@@ -10,6 +10,9 @@ sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$work"
 
+build=yes
+[ "${1:-}" = --no-build ] && build=no
+
 rtl="rtl/birch_sau_pkg.sv"
 for file in rtl/*.sv; do
   [ "$file" = rtl/birch_sau_pkg.sv ] || rtl="$rtl $file"
@@ -18,7 +21,7 @@ done
 bench="tb/stream_checker.sv tb/tile_checker.sv tb/axi_checker.sv tb/latency_checker.sv tb/birch_sau_tb.sv"
 
 # shellcheck disable=SC2086
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module birch_sau_tb \
+if [ "$build" = yes ] && ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module birch_sau_tb \
     +define+FUNCTIONAL -Mdir "$work/obj" -o birch_sau_tb \
     $rtl "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     tests/models/sg13g2_slgcp_1.sv $bench > "$work/build.log" 2>&1; then
@@ -42,7 +45,7 @@ while read -r run; do
   end=$(date +%s.%N)
   seconds=$(awk "BEGIN { print $end - $start }")
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
-  last=$(tail -n 1 "$log")
+  last=$(grep -v -E '^(- |FIGURE )' "$log" | grep -v '^ *$' | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     passed=$((passed + 1))
     printf 'pass  %-52s %6.2f s  %s\n' "$name" "$seconds" "$figures"
