@@ -86,7 +86,6 @@ module sau_tile_port import birch_sau_pkg::*; (
     if (!rst_n) begin
       tile_valid <= 1'b0;
       tile_last <= 1'b0;
-      tile_done <= 1'b0;
       beat <= 10'd0;
     end else begin
       if (load) begin
@@ -96,9 +95,11 @@ module sau_tile_port import birch_sau_pkg::*; (
       end else if (taken) begin
         tile_valid <= 1'b0;
       end
-      tile_done <= taken && tile_last;
     end
   end
+
+  // STATUS and the sweep see the last beat at the edge that transfers it
+  assign tile_done = taken && tile_last;
 
   clock_gate u_output_gate (
     .clk(clk),
