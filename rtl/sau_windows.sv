@@ -1,5 +1,5 @@
 module sau_windows import birch_sau_pkg::*; #(
-  parameter int LANE_BITS = $clog2(LANES)
+  parameter int LANE_BITS = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
