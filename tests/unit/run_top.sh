@@ -14,9 +14,10 @@ for model in $models; do
   [ -f "$model" ] || { echo "missing model $model"; exit 1; }
 done
 
-rtl="rtl/birch_sau_pkg.sv $(ls rtl/*.sv | grep -v birch_sau_pkg.sv)"
+rtl="$root/rtl/birch_sau_pkg.sv $(ls "$root"/rtl/*.sv | grep -v birch_sau_pkg.sv)"
 
-# reserved operation bits and the top's own scan chains are read by nothing until layout
+# reserved operation bits and the top's own scan chains are read by nothing until layout;
+# the lane's own waivers come from its file
 waiver=$out/waiver.vlt
 cat > "$waiver" <<'VLT'
 `verilator_config
@@ -28,7 +29,7 @@ lint_off -file "*/sg13g2_sram/*"
 VLT
 
 failed=0
-if ! verilator --lint-only -Wall "$waiver" +define+FUNCTIONAL $rtl $models --top-module birch_sau > "$out/lint.log" 2>&1; then
+if ! verilator --lint-only -Wall "$waiver" tests/unit/sau_lane_lint.vlt +define+FUNCTIONAL $rtl $models --top-module birch_sau > "$out/lint.log" 2>&1; then
   grep "%Warning\|%Error" "$out/lint.log" | grep -v "^%Error: Exiting"
   echo "birch_sau lint: FAIL"
   failed=1
