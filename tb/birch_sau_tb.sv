@@ -345,6 +345,8 @@ module birch_sau_tb;
   int burst_left = 0;
   int idle_left = 0;
   int pulse_stall = 0;
+  int bundles_sent = 0;
+  int beats_sent = 0;
   int bundle_stall = 0;
   int freeze_tiles = 0;
   logic pulse_run = 1'b0;
@@ -401,6 +403,7 @@ module birch_sau_tb;
     if (bundle_taken && bundle_valid) begin
       accept_stamp[bundle_next] = bundle_taken_stamp;
       bundle_next++;
+      bundles_sent++;
     end
     if (bundle_valid && !bundle_taken)
       bundle_stall++;
@@ -421,6 +424,7 @@ module birch_sau_tb;
       beat_stamp[beat_next] = pulse_taken_stamp;
       check_header(beat_next, pulse_taken_stamp);
       beat_next++;
+      beats_sent++;
     end
     if (pulse_valid && !pulse_taken)
       pulse_stall++;
@@ -1885,11 +1889,7 @@ module birch_sau_tb;
     int span;
     logic [31:0] start;
 
-    // random start, then both resets at their shortest
-    step(3);
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    axi_master_idle();
+    // random start under both resets at their shortest
     step(6);
     checks_on = 1'b1;
     step(2);
@@ -1931,6 +1931,9 @@ module birch_sau_tb;
   // end of run
   function automatic void finish_run();
     int total;
+    if (bundle_transfers != bundles_sent || pulse_transfers != beats_sent)
+      fail($sformatf("port checkers count %0d bundles and %0d beats, the drivers %0d and %0d", bundle_transfers,
+                     pulse_transfers, bundles_sent, beats_sent));
     total = error_total();
     if (total == 0) begin
       $display("BENCH PASS");
@@ -1959,8 +1962,8 @@ module birch_sau_tb;
     drivers_idle();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    rst_n = test == "reset_both";
-    axi_rst_n = test == "reset_both";
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
     case (test)
       "workload": watchdog_cycles = 12000;
       "spread": watchdog_cycles = 8000;
