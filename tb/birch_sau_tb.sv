@@ -502,7 +502,7 @@ module birch_sau_tb;
   logic [31:0] read_stamp;
   logic [31:0] read_response_stamp;
 
-  // one process per direction keeps the access code out of every caller
+  // one process per direction, so the access code is built once and not at every caller
   logic [11:0] write_address;
   logic [31:0] write_data;
   logic [3:0] write_strobes;
