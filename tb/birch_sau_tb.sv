@@ -9,7 +9,7 @@ module birch_sau_tb;
   localparam int MAX_BEATS = 4096;
   localparam int MAX_RECORDS = 256;
   localparam int MAX_GENERATIONS = 64;
-  localparam int WAIT_LIMIT = 20000;
+  localparam int CLEAR_SLACK = 16;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CMD = 12'h004;
@@ -1077,6 +1077,7 @@ module birch_sau_tb;
     if (!status[0] && tiles == start_tiles)
       fail($sformatf("%s: STATUS.UNLOADING is 0 right after the unload command was answered", case_name));
     wait_tile(limit, case_name);
+    wait_bundle_ready(64, {case_name, " after its tile"});
     read_perf(perf);
     if (perf[5] !== updates)
       fail($sformatf("%s: PERF_UPDATES is %0d, the model counts %0d", case_name, perf[5], updates));
@@ -1945,6 +1946,21 @@ module birch_sau_tb;
   endfunction
 
   int watchdog_cycles = 20000;
+  logic ready_seen;
+
+  // 256 clear cycles after the clk domain leaves reset, and a few edges for the bank pipeline
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else if (checks_on && !ready_seen) begin
+      if (bundle_ready === 1'b1) begin
+        ready_seen <= 1'b1;
+      end else if (core_edges + 1 > 2 + 256 + CLEAR_SLACK) begin
+        ready_seen <= 1'b1;
+        fail($sformatf("bundle_ready still low %0d edges after rst_n rose", core_edges + 1));
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (cycle > watchdog_cycles) begin
