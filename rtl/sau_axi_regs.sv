@@ -211,9 +211,11 @@ module sau_axi_regs import birch_sau_pkg::*; (
 
   assign config_write = axi_edge & (|{request_x0, request_y0, request_pitch});
 
+  // The gates below stay open while rst_n is low. A reset held low from the
+  // start gives simulation no falling edge, so a clock edge loads the reset values.
   clock_gate u_config_gate (
     .clk(clk),
-    .en(config_write),
+    .en(config_write | ~rst_n),
     .test_en(test_mode),
     .gclk(config_clk)
   );
@@ -282,7 +284,7 @@ module sau_axi_regs import birch_sau_pkg::*; (
 
   clock_gate u_accept_gate (
     .clk(clk),
-    .en(ev_accept | perf_clear),
+    .en(ev_accept | perf_clear | ~rst_n),
     .test_en(test_mode),
     .gclk(accept_clk)
   );
@@ -352,7 +354,7 @@ module sau_axi_regs import birch_sau_pkg::*; (
 
   clock_gate u_write_gate (
     .clk(clk),
-    .en(bank_write | perf_clear),
+    .en(bank_write | perf_clear | ~rst_n),
     .test_en(test_mode),
     .gclk(write_clk)
   );

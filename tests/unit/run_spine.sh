@@ -44,6 +44,21 @@ for unit in $units; do
     failed=1
   fi
 
+  # reset values must load with rst_n low from the start, whatever state the flops wake in
+  if [ "$unit" = sau_axi_regs ]; then
+    for seed in 2 3 8 22; do
+      held=$bench.held_reset_$seed.log
+      if "$bench/V${unit}_tb" +held_reset +verilator+rand+reset+2 +verilator+seed+$seed > "$held" 2>&1 \
+         && grep -q "${unit}_tb PASSED" "$held"; then
+        echo "$unit: reset held from the start, seed $seed: pass"
+      else
+        echo "$unit: reset held from the start, seed $seed: FAILED"
+        grep -m 4 "error" "$held" || tail -4 "$held"
+        failed=1
+      fi
+    done
+  fi
+
   # the queue's overflow assertion must fire when admission is broken
   if [ "$unit" = sau_bank_queue ]; then
     if "$bench/V${unit}_tb" +overflow > "$bench.overflow.log" 2>&1; then

@@ -7,7 +7,7 @@ module sau_axi_regs_tb;
 
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic axi_srst_n = 1'b0;
 
   logic               s_axi_awvalid = 1'b0;
@@ -80,8 +80,14 @@ module sau_axi_regs_tb;
     $fatal(1, "sau_axi_regs_tb did not finish");
   end
 
-  // a falling edge, so the asynchronous resets act
-  initial #1 rst_n = 1'b0;
+  // a falling edge, or with +held_reset a reset low from the start with no edge at all
+  initial begin
+    if (!$test$plusargs("held_reset")) begin
+      rst_n = 1'b1;
+      #1;
+      rst_n = 1'b0;
+    end
+  end
 
   initial begin
     forever begin
@@ -110,11 +116,11 @@ module sau_axi_regs_tb;
     else edges <= edges + 1;
   end
 
-  // commands seen by the slot
+  // commands seen by the slot, which ignores them in reset
   int unload_edges [$];
 
   always @(posedge clk) begin
-    if (cmd_unload) unload_edges.push_back(edges + 1);
+    if (cmd_unload && rst_n) unload_edges.push_back(edges + 1);
   end
 
   // status reference
