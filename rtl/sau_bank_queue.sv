@@ -60,6 +60,10 @@ module sau_bank_queue import birch_sau_pkg::*; #(
     end else begin
       held <= (total == 4'd0) ? 3'd0 : 3'(total - 4'd1);
       q_valid <= total != 4'd0;
+
+      // checked out of reset only, since held and the groups are unknown until reset acts
+      no_overflow: assert (total <= 4'(QUEUE_DEPTH))
+        else $error("bank %0d queue overflow: %0d entries", BANK, total);
     end
   end
 
@@ -116,8 +120,5 @@ module sau_bank_queue import birch_sau_pkg::*; #(
 
     assign slot[s] = entry;
   end
-
-  no_overflow: assert property (@(posedge clk) total <= 4'(QUEUE_DEPTH))
-    else $error("bank %0d queue overflow: %0d entries", BANK, total);
 
 endmodule
