@@ -1,0 +1,110 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set block_lefs {}
+set block_libs {}
+source flow/libraries.tcl
+
+# the partitions by their netlist, not their timing views
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier birch_sau
+
+set parts {u_part0 u_part1 u_part2 u_part3}
+proc read_parasitics {} {
+  foreach part $::parts {
+    read_spef -path $part [string map [list CORNER $::corner] $::env(PART_SPEF)]
+  }
+  read_spef [string map [list CORNER $::corner] $::env(TOP_SPEF)]
+}
+read_parasitics
+
+# a load set after the parasitics is timed wrongly until they are read again
+set ::clock_tree_built $::env(CLOCK_TREE)
+read_sdc $sdc_dir/birch_sau_$mode.sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+read_parasitics
+
+file mkdir $out
+set name ${mode}_$corner
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded \
+  > $out/${name}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded > $out/${name}_hold.rpt
+
+set misses 0
+proc verdict {ok text} {
+  if {!$ok} {
+    incr ::misses
+  }
+  puts "[expr {$ok ? {ok  } : {MISS}}]  $::mode $::corner $text"
+}
+
+# slack
+foreach {check side} {setup max hold min} {
+  set wns [worst_slack -$side]
+  set tns [total_negative_slack -$side]
+  verdict [expr {$wns >= 0}] [format "%s: WNS %.3f ns, TNS %.3f ns" $check $wns $tns]
+}
+
+# drivers with loads but no parasitics, such as a partition net under the wrong path
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare {}
+set unloaded 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  set driver [string trim $line]
+  if {$driver eq "" || [string match Found* $driver]} continue
+  set object [get_pins -quiet $driver]
+  if {$object eq ""} {
+    set object [get_ports -quiet $driver]
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend bare $driver
+  } else {
+    incr unloaded
+  }
+}
+verdict [expr {![llength $bare]}] "parasitics: [llength $bare] loaded drivers without,\
+  $unloaded unloaded left out[expr {[llength $bare] ? ", such as [lindex $bare 0]" : ""}]"
+
+# clock slew, where an SDC of the mode limits it
+proc clock_path_limit {sdc} {
+  set limit ""
+  foreach line [split [read [set file [open $sdc]]] \n] {
+    if {[string match set_max_transition* [string trim $line]] && [string match *-clock_path* $line]} {
+      foreach word $line {
+        if {[string is double -strict $word]} {
+          set limit $word
+          break
+        }
+      }
+    }
+  }
+  close $file
+  return $limit
+}
+set top_limit [clock_path_limit $sdc_dir/birch_sau_$mode.sdc]
+set part_limit [clock_path_limit $sdc_dir/sau_part_$mode.sdc]
+if {$top_limit ne "" || $part_limit ne ""} {
+  set report [open $out/${name}_clock_slew.txt w]
+  set over 0
+  set worst 0
+  set pins 0
+  foreach pin [get_pins -hierarchical -quiet -filter "is_clock == 1 && is_hierarchical == 0" *] {
+    set limit [expr {[string match u_part*/* [get_full_name $pin]] ? $part_limit : $top_limit}]
+    if {$limit eq ""} continue
+    incr pins
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr over
+      puts $report [format "%.3f %.3f %s" $slew $limit [get_full_name $pin]]
+    }
+  }
+  close $report
+  verdict [expr {$over == 0}] [format "clock slew: %d of %d clock pins over the limit, worst %.3f ns" $over $pins $worst]
+}
+exit [expr {$misses > 0}]
