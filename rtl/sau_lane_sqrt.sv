@@ -46,7 +46,9 @@ module sau_lane_sqrt #(
     end
 
     if (CUTS[t]) begin : cut
-      always_ff @(posedge clk_stage[stage_of(t)]) begin
+      localparam int STAGE = stage_of(t);
+
+      always_ff @(posedge clk_stage[STAGE]) begin
         remainder_q <= remainder;
         bits_q <= bits;
         rest_q <= rest;
