@@ -8,6 +8,7 @@ RTL := rtl/birch_sau_pkg.sv $(filter-out rtl/birch_sau_pkg.sv,$(sort $(wildcard 
 include tools/synth.mk
 include tools/equiv.mk
 -include tools/layout.mk
+include tools/checks.mk
 
 PART_PLACED ?= build/sau_part/layout/placed.def
 TOP_PLACED ?= build/birch_sau/layout/placed.def
@@ -44,7 +45,7 @@ check-lock-design-bench:
 	exit $$status
 
 # whole sign-off, partition first since the top reads its run
-signoff: build/sau_part/layout/final.def build/sau_part/layout/final.gds
+signoff: build/sau_part/layout/routed.def build/sau_part/layout/final.gds
 	signoff run signoff/sau_part.toml
-	$(MAKE) build/birch_sau/layout/final.def build/birch_sau/layout/final.gds
+	$(MAKE) build/birch_sau/layout/routed.def build/birch_sau/layout/final.gds
 	signoff run signoff/birch_sau.toml

@@ -3,7 +3,7 @@ design = "designs/sau_part.json"
 
 [files]
 synth = "build/sau_part/syn/sau_part.v"
-def = "build/sau_part/layout/final.def"
+def = "build/sau_part/layout/routed.def"
 gds = "build/sau_part/layout/final.gds"
 
 [[mode]]
