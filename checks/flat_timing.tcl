@@ -90,6 +90,7 @@ set top_limit [clock_path_limit $sdc_dir/birch_sau_$mode.sdc]
 set part_limit [clock_path_limit $sdc_dir/sau_part_$mode.sdc]
 if {$top_limit ne "" || $part_limit ne ""} {
   set report [open $out/${name}_clock_slew.txt w]
+  puts $report "# clock tree $::clock_tree_built, parasitics $::env(TOP_SPEF) and $::env(PART_SPEF)"
   set over 0
   set worst 0
   set pins 0
