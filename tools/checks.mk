@@ -1,0 +1,87 @@
+CHECKS := build/checks
+LAYPNR ?= laypnr -threads 4 -exit
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+GATE_SIM := poppy sim --timescale 1ns/1ps -nospecify
+
+# the routed level once there is one, else the placed one
+PART_CHECK_NETLIST ?= $(firstword $(wildcard build/sau_part/layout/final.v) build/sau_part/layout/placed.v)
+TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/birch_sau/layout/final.v) build/birch_sau/layout/placed.v)
+PART_CHAINS ?= build/sau_part/layout/scan_chains.txt
+TOP_CHAINS ?= build/birch_sau/layout/scan_chains.txt
+
+.PHONY: check-scan check-xprop check-flat check-targets own-checks
+
+# $(1) log without .log, $(2) bench, $(3) sources and plusargs, $(4) the bench's pass line
+define simulate
+$(GATE_SIM) --top $(2) $(3) > $(1).log 2>&1 && grep -q "^$(4)" $(1).log || { tail -3 $(1).log; status=1; }; \
+grep -h "^ok \|^MISS \|^scan shift" $(1).log | sed "s|^|$(notdir $(1))  |" || true;
+endef
+
+check-scan: tests/scan/scan_shift_checker.sv tests/scan/sau_part_scan_tb.sv tests/scan/birch_sau_scan_tb.sv
+	mkdir -p $(CHECKS)/scan
+	status=0; \
+	$(call simulate,$(CHECKS)/scan/sau_part,sau_part_scan_tb,rtl/birch_sau_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) \
+	    $(PART_CHECK_NETLIST) $^ +chains=$(PART_CHAINS),SCAN SHIFT PASS) \
+	$(call simulate,$(CHECKS)/scan/birch_sau,birch_sau_scan_tb,rtl/birch_sau_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) \
+	    $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $^ +chains=$(TOP_CHAINS) +part_chains=$(PART_CHAINS),SCAN SHIFT PASS) \
+	exit $$status
+
+# synthesized netlists and the RTL, each from an unknown start
+# no own check names a synthesis or layout output as a prerequisite, so that a check never starts the flow
+XPROP_BENCH := checks/control_x_monitor.sv
+check-xprop: $(XPROP_BENCH) checks/sau_part_xprop_tb.sv checks/birch_sau_xprop_tb.sv
+	mkdir -p $(CHECKS)/xprop
+	status=0; \
+	$(call simulate,$(CHECKS)/xprop/sau_part_netlist,sau_part_xprop_tb,rtl/birch_sau_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) \
+	    build/sau_part/syn/sau_part.v $(XPROP_BENCH) checks/sau_part_xprop_tb.sv,CONTROL X PASS) \
+	$(call simulate,$(CHECKS)/xprop/sau_part_rtl,sau_part_xprop_tb,$(RTL) $(CELL_MODELS) $(SRAM_MODEL) \
+	    $(XPROP_BENCH) checks/sau_part_xprop_tb.sv,CONTROL X PASS) \
+	$(call simulate,$(CHECKS)/xprop/birch_sau_netlist,birch_sau_xprop_tb,rtl/birch_sau_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) \
+	    build/sau_part/syn/sau_part.v build/birch_sau/syn/birch_sau.v $(XPROP_BENCH) checks/birch_sau_xprop_tb.sv,CONTROL X PASS) \
+	$(call simulate,$(CHECKS)/xprop/birch_sau_rtl,birch_sau_xprop_tb,$(RTL) $(CELL_MODELS) $(SRAM_MODEL) \
+	    $(XPROP_BENCH) checks/birch_sau_xprop_tb.sv,CONTROL X PASS) \
+	exit $$status
+
+# sign-off's netlists and extracted parasitics once it has run, else the placed levels with estimated ones and ideal clocks
+FLAT_PART_NETLIST ?= $(firstword $(wildcard build/signoff/sau_part/layout/final.v) build/sau_part/layout/placed.v)
+FLAT_TOP_NETLIST ?= $(firstword $(wildcard build/signoff/birch_sau/layout/final.v) build/birch_sau/layout/placed.v)
+FLAT_PART_SPEF ?= $(if $(wildcard build/signoff/sau_part/parasitics/slow.spef),build/signoff/sau_part/parasitics/CORNER.spef,$(CHECKS)/flat/sau_part_placed.spef)
+FLAT_TOP_SPEF ?= $(if $(wildcard build/signoff/birch_sau/parasitics/slow.spef),build/signoff/birch_sau/parasitics/CORNER.spef,$(CHECKS)/flat/birch_sau_placed.spef)
+FLAT_CLOCK_TREE ?= $(if $(findstring placed,$(FLAT_TOP_NETLIST)),0,1)
+FLAT_SDC_DIR ?= constraints
+
+check-flat: checks/flat_timing.tcl checks/estimate_spef.tcl
+	mkdir -p $(CHECKS)/flat
+	for level in sau_part birch_sau; do \
+	  case "$(FLAT_PART_SPEF) $(FLAT_TOP_SPEF)" in *$(CHECKS)/flat/$${level}_placed.spef*) \
+	    LEVEL=$$level DB=build/$$level/layout/placed.odb SPEF=$(CHECKS)/flat/$${level}_placed.spef \
+	      $(LAYPNR) checks/estimate_spef.tcl > $(CHECKS)/flat/estimate_$$level.log 2>&1 \
+	      || { tail -3 $(CHECKS)/flat/estimate_$$level.log; exit 1; }; \
+	  esac; \
+	done
+	echo "flat timing of $(FLAT_TOP_NETLIST) and $(FLAT_PART_NETLIST) with $(FLAT_TOP_SPEF) and $(FLAT_PART_SPEF)"
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner OUT=$(CHECKS)/flat CLOCK_TREE=$(FLAT_CLOCK_TREE) SDC_DIR=$(FLAT_SDC_DIR) \
+	    PART_NETLIST=$(FLAT_PART_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	      $(LAYPNR) checks/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^ok \|^MISS \|ERROR\|Error" $(CHECKS)/flat/$${mode}_$$corner.log || { tail -3 $(CHECKS)/flat/$${mode}_$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+TARGET_TOP_DEF ?= $(firstword $(wildcard build/birch_sau/layout/final.def) build/birch_sau/layout/placed.def)
+TARGET_PART_DEF ?= $(firstword $(wildcard build/sau_part/layout/final.def) build/sau_part/layout/placed.def)
+
+check-targets: checks/targets.py
+	python3 checks/targets.py --top-def $(TARGET_TOP_DEF) --part-def $(TARGET_PART_DEF) --sdc-dir $(FLAT_SDC_DIR) \
+	    --signoff build/signoff --flat $(CHECKS)/flat
+
+# every own check runs before the first miss fails the target
+own-checks:
+	status=0; \
+	for target in check-scan check-xprop check-flat check-targets; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
