@@ -4,8 +4,8 @@ CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_
 GATE_SIM := poppy sim --timescale 1ns/1ps -nospecify
 
 # the routed level once there is one, else the placed one
-PART_CHECK_NETLIST ?= $(firstword $(wildcard build/sau_part/layout/final.v) build/sau_part/layout/placed.v)
-TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/birch_sau/layout/final.v) build/birch_sau/layout/placed.v)
+PART_CHECK_NETLIST ?= $(firstword $(wildcard build/sau_part/layout/final.v build/sau_part/layout/routed.v) build/sau_part/layout/placed.v)
+TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/birch_sau/layout/final.v build/birch_sau/layout/routed.v) build/birch_sau/layout/placed.v)
 PART_CHAINS ?= build/sau_part/layout/scan_chains.txt
 TOP_CHAINS ?= build/birch_sau/layout/scan_chains.txt
 
@@ -42,22 +42,24 @@ check-xprop: $(XPROP_BENCH) checks/sau_part_xprop_tb.sv checks/birch_sau_xprop_t
 	    $(XPROP_BENCH) checks/birch_sau_xprop_tb.sv,CONTROL X PASS) \
 	exit $$status
 
-# sign-off's netlists and extracted parasitics once it has run, else the placed levels with estimated ones and ideal clocks
-FLAT_PART_NETLIST ?= $(firstword $(wildcard build/signoff/sau_part/layout/final.v) build/sau_part/layout/placed.v)
-FLAT_TOP_NETLIST ?= $(firstword $(wildcard build/signoff/birch_sau/layout/final.v) build/birch_sau/layout/placed.v)
-FLAT_PART_SPEF ?= $(if $(wildcard build/signoff/sau_part/parasitics/slow.spef),build/signoff/sau_part/parasitics/CORNER.spef,$(CHECKS)/flat/sau_part_placed.spef)
-FLAT_TOP_SPEF ?= $(if $(wildcard build/signoff/birch_sau/parasitics/slow.spef),build/signoff/birch_sau/parasitics/CORNER.spef,$(CHECKS)/flat/birch_sau_placed.spef)
-FLAT_CLOCK_TREE ?= $(if $(findstring placed,$(FLAT_TOP_NETLIST)),0,1)
+# sign-off's netlists and parasitics once it has run, else the layout flow's latest netlist of each level with
+# parasitics extracted from its routed database or estimated from its placed one
+FLAT_PART_NETLIST ?= $(firstword $(wildcard build/signoff/sau_part/layout/final.v build/sau_part/layout/final.v) build/sau_part/layout/placed.v)
+FLAT_TOP_NETLIST ?= $(firstword $(wildcard build/signoff/birch_sau/layout/final.v build/birch_sau/layout/final.v) build/birch_sau/layout/placed.v)
+flat_spef = $(if $(findstring signoff,$(2)),build/signoff/$(1)/parasitics/CORNER.spef,$(CHECKS)/flat/$(1)_$(basename $(notdir $(2))).spef)
+FLAT_PART_SPEF ?= $(call flat_spef,sau_part,$(FLAT_PART_NETLIST))
+FLAT_TOP_SPEF ?= $(call flat_spef,birch_sau,$(FLAT_TOP_NETLIST))
+# clocks are propagated only when both levels have their trees
+FLAT_CLOCK_TREE ?= $(if $(findstring placed,$(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)),0,1)
 FLAT_SDC_DIR ?= constraints
 
-check-flat: checks/flat_timing.tcl checks/estimate_spef.tcl
+check-flat: checks/flat_timing.tcl checks/parasitics.tcl
 	mkdir -p $(CHECKS)/flat
-	for level in sau_part birch_sau; do \
-	  case "$(FLAT_PART_SPEF) $(FLAT_TOP_SPEF)" in *$(CHECKS)/flat/$${level}_placed.spef*) \
-	    LEVEL=$$level DB=build/$$level/layout/placed.odb SPEF=$(CHECKS)/flat/$${level}_placed.spef \
-	      $(LAYPNR) checks/estimate_spef.tcl > $(CHECKS)/flat/estimate_$$level.log 2>&1 \
-	      || { tail -3 $(CHECKS)/flat/estimate_$$level.log; exit 1; }; \
-	  esac; \
+	for spef in $(filter $(CHECKS)/%,$(FLAT_PART_SPEF) $(FLAT_TOP_SPEF)); do \
+	  stem=$$(basename $$spef .spef); level=$${stem%_*}; stage=$${stem##*_}; \
+	  LEVEL=$$level DB=build/$$level/layout/$$stage.odb ROUTED=$$([ $$stage = placed ] && echo 0 || echo 1) SPEF=$$spef \
+	    $(LAYPNR) checks/parasitics.tcl > $(CHECKS)/flat/parasitics_$$stem.log 2>&1 \
+	    || { tail -3 $(CHECKS)/flat/parasitics_$$stem.log; exit 1; }; \
 	done
 	echo "flat timing of $(FLAT_TOP_NETLIST) and $(FLAT_PART_NETLIST) with $(FLAT_TOP_SPEF) and $(FLAT_PART_SPEF)"
 	status=0; \
@@ -71,8 +73,8 @@ check-flat: checks/flat_timing.tcl checks/estimate_spef.tcl
 	done; \
 	exit $$status
 
-TARGET_TOP_DEF ?= $(firstword $(wildcard build/birch_sau/layout/final.def) build/birch_sau/layout/placed.def)
-TARGET_PART_DEF ?= $(firstword $(wildcard build/sau_part/layout/final.def) build/sau_part/layout/placed.def)
+TARGET_TOP_DEF ?= $(firstword $(wildcard build/birch_sau/layout/final.def build/birch_sau/layout/routed.def) build/birch_sau/layout/placed.def)
+TARGET_PART_DEF ?= $(firstword $(wildcard build/sau_part/layout/final.def build/sau_part/layout/routed.def) build/sau_part/layout/placed.def)
 
 check-targets: checks/targets.py
 	python3 checks/targets.py --top-def $(TARGET_TOP_DEF) --part-def $(TARGET_PART_DEF) --sdc-dir $(FLAT_SDC_DIR) \
