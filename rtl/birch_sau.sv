@@ -532,14 +532,60 @@ module birch_sau import birch_sau_pkg::*; (
     ev_dispatch_count <= q_count;
   end
 
+  // tile read path
+  // A sweep clears one bank an edge, so the bank's read data is selected at the
+  // die centre and only one beat runs down the spine instead of four.
+  logic                  tile_read_valid;
+  logic [2*ACC_BITS-1:0] tile_read_data;
+  logic                  tile_centre_valid;
+  logic [2*ACC_BITS-1:0] tile_centre_data;
+  logic                  tile_spine_valid;
+  logic [2*ACC_BITS-1:0] tile_spine_data;
+
+  always_comb begin
+    tile_read_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      tile_read_data = tile_read_data | (rd_valid[b] ? rd_data[b*2*ACC_BITS +: 2*ACC_BITS] : '0);
+    end
+  end
+
+  assign tile_read_valid = collect && rd_valid != '0;
+
+  sau_transport #(
+    .GROUPS(1),
+    .VALIDS(1),
+    .WIDTH(2 * ACC_BITS)
+  ) u_tile_centre (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .in_valid(tile_read_valid),
+    .in_data(tile_read_data),
+    .out_valid(tile_centre_valid),
+    .out_data(tile_centre_data)
+  );
+
+  sau_transport #(
+    .GROUPS(1),
+    .VALIDS(1),
+    .WIDTH(2 * ACC_BITS)
+  ) u_tile_spine (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .in_valid(tile_centre_valid),
+    .in_data(tile_centre_data),
+    .out_valid(tile_spine_valid),
+    .out_data(tile_spine_data)
+  );
+
   // tile port
   sau_tile_port u_tile (
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
-    .collect(collect),
-    .rd_valid(rd_valid),
-    .rd_data(rd_data),
+    .write(tile_spine_valid),
+    .write_data(tile_spine_data),
     .issue(sweep_issue),
     .credit_ok(credit_ok),
     .tile_valid(tile_valid),

@@ -1,10 +1,9 @@
-module sau_tile_port import birch_sau_pkg::*; (
+module sau_tile_port (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_mode,
-  input  logic                    collect,
-  input  logic [BANKS-1:0]        rd_valid,
-  input  logic [BANKS*64-1:0]     rd_data,
+  input  logic                    write,
+  input  logic [63:0]             write_data,
   input  logic                    issue,
   output logic                    credit_ok,
   output logic                    tile_valid,
@@ -14,27 +13,16 @@ module sau_tile_port import birch_sau_pkg::*; (
   output logic                    tile_done
 );
 
-  // Nine credits cover the nine edges from a sweep issue to the credit
-  // returned by its beat, so an unready tile port never loses a beat.
-  localparam int DEPTH = 8;
+  // Eleven credits cover the eleven edges from a sweep issue to the credit
+  // returned by its beat, and the fifo and the output register hold eleven
+  // beats, so an unready tile port never loses one.
+  localparam int DEPTH = 10;
   localparam logic [3:0] CREDITS = 4'(DEPTH + 1);
-
-  // returning read data
-  logic        write;
-  logic [63:0] write_data;
-
-  always_comb begin
-    write_data = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      write_data = write_data | (rd_valid[b] ? rd_data[b*64 +: 64] : 64'd0);
-    end
-  end
-
-  assign write = collect && rd_valid != '0;
+  localparam logic [3:0] LAST_INDEX = 4'(DEPTH - 1);
 
   // fifo
-  logic [2:0]  write_index;
-  logic [2:0]  read_index;
+  logic [3:0]  write_index;
+  logic [3:0]  read_index;
   logic [3:0]  count;
   logic        load;
   logic        taken;
@@ -45,15 +33,15 @@ module sau_tile_port import birch_sau_pkg::*; (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index <= 3'd0;
-      read_index <= 3'd0;
+      write_index <= 4'd0;
+      read_index <= 4'd0;
       count <= 4'd0;
     end else begin
       if (write) begin
-        write_index <= write_index + 3'd1;
+        write_index <= (write_index == LAST_INDEX) ? 4'd0 : write_index + 4'd1;
       end
       if (load) begin
-        read_index <= read_index + 3'd1;
+        read_index <= (read_index == LAST_INDEX) ? 4'd0 : read_index + 4'd1;
       end
       count <= count + 4'(write) - 4'(load);
     end
@@ -64,7 +52,7 @@ module sau_tile_port import birch_sau_pkg::*; (
 
     clock_gate u_gate (
       .clk(clk),
-      .en(write && write_index == 3'(e)),
+      .en(write && write_index == 4'(e)),
       .test_en(test_mode),
       .gclk(entry_clk)
     );

@@ -15,7 +15,7 @@ lint_off -rule UNUSEDSIGNAL -file "*sau_axi_regs.sv" -match "Bits of signal are 
 VLT
 
 common="rtl/birch_sau_pkg.sv rtl/clock_gate.sv tests/models/sg13g2_slgcp_1.sv"
-units=${*:-"sau_merge sau_bank_queue sau_axi_regs"}
+units=${*:-"sau_merge sau_bank_queue sau_axi_regs sau_tile_port"}
 failed=0
 
 for unit in $units; do
@@ -57,6 +57,20 @@ for unit in $units; do
         failed=1
       fi
     done
+  fi
+
+  # a read path longer than the credits cover must cost the sweep its rate
+  if [ "$unit" = sau_tile_port ]; then
+    if "$bench/V${unit}_tb" +extra_stages=1 > "$bench.extra_stage.log" 2>&1; then
+      echo "$unit: a read path one stage too long passed"
+      failed=1
+    elif grep -q "full-rate sweep missed a cycle" "$bench.extra_stage.log"; then
+      echo "$unit: a read path one stage too long is caught"
+    else
+      echo "$unit: the long read path failed for another reason"
+      tail -8 "$bench.extra_stage.log"
+      failed=1
+    fi
   fi
 
   # the queue's overflow assertion must fire when admission is broken
