@@ -1,0 +1,249 @@
+Birch-SAU own checks
+====================
+
+Sign-off judges timing, layout, power and the benches of each level on its
+own. Four checks of the project cover what it does not: the scan chains
+shifted end to end, the control outputs after reset from an unknown start,
+timing of both levels flat with the partition budgets unchanged, and the
+specification's floorplan and power targets that sign-off does not measure.
+Each prints one line for every item, starting with ``ok`` or ``MISS``, and
+exits non-zero on any miss or when it cannot run. The make targets are
+``check-scan``, ``check-xprop``, ``check-flat``, ``check-targets`` and
+``own-checks``, which runs all four whatever each gives. They read what the
+layout flow left in ``build/`` and never start the flow themselves. By
+default they take each level's latest layout (final, then routed, then
+placed), and make variables name other inputs. The tools notes give the
+commands.
+
+Scan shift
+----------
+
+The benches ``tests/scan/sau_part_scan_tb.sv`` and
+``tests/scan/birch_sau_scan_tb.sv`` simulate the scan-stitched netlist of a
+level with the kit's cell and SRAM models, four-state and without timing.
+They read the level's chain list (``scan_chains.txt``, one line for each
+flop: port, domain, position and name) and take each chain's length as its
+highest position plus one. At the top, the partition's list is read four
+times, moved to ports ``4*p`` to ``4*p+3``, and the top's own list gives the
+last five ports. Ports are counted from ``SCAN_CHAINS`` and
+``PART_SCAN_CHAINS`` in the package, so a chain that the netlist lacks is a
+miss.
+
+``test_mode`` and ``scan_en`` are 1, the resets are held released, every
+other input is 0, and both clock ports carry one 50 MHz clock. The state
+starts unknown. Every chain is shifted at once with a stream of four
+segments, each the longest chain plus 16 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - bits
+     - finds
+   * - 1
+     - alternating, phase by chain
+     - a break, a stuck or unknown bit, an odd length error
+   * - 2
+     - a walking one, ones at triangular distances
+     - a length error of any size
+   * - 3, 4
+     - a walking zero, the same pattern inverted, twice
+     - a reset that shift data reaches
+
+Each bit must leave ``scan_out`` exactly its chain's length of edges after
+it entered. A reset that shift data reaches (the design review's finding R6)
+clears flops that hold ones while a zero passes, so the ones of the walking
+zero segments come out as zeros. A miss names the first wrong edge and the
+delay at which the walking segments do come out whole, if any.
+
+Reset and unknowns
+------------------
+
+The benches ``checks/birch_sau_xprop_tb.sv`` and
+``checks/sau_part_xprop_tb.sv`` run the synthesized netlist of each level
+(the top with the partition's synthesized netlist) and the RTL in the
+simulator's four-state mode from an unknown state. The resets fall a quarter
+period after the start, stay low for 8 ``clk`` cycles, the minimum length in
+the Birch-SAU interface, section Resets, and are released together. ``clk``
+runs at 150 MHz and ``axi_clk`` at half that with aligned rising edges.
+Valid inputs are 0, ready inputs 1, and test inputs 0. For 400 cycles after
+the release, which includes the 256-cycle clear, every control output is
+sampled at each falling edge of ``clk`` and must be known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outputs
+   * - ``birch_sau``
+     - ``bundle_ready``, ``pulse_ready``, ``tile_valid``, ``tile_last``,
+       ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_arready``, ``s_axi_rvalid``
+   * - ``sau_part``
+     - ``res_valid`` (each lane), ``rd_valid``, ``wr_done``
+
+The resets must fall from unknown after time zero, since a register's
+asynchronous reset sees no edge from a value that a declaration sets.
+
+Flat timing
+-----------
+
+``checks/flat_timing.tcl`` reads the top's netlist and the partition's
+netlist, links the top with its hierarchy, and reads the partition's
+parasitics once under each instance path (``u_part0`` to ``u_part3``) and
+the top's for the rest. It then reads the committed top SDC of the mode and
+reads the parasitics again, because a load that the SDC sets after them is
+otherwise timed wrongly. The partition SDCs are not read, so the budgets
+stay as the Birch-SAU partition budgets give them. One session runs for each
+of the modes ``func`` and ``shift`` at the slow and fast corners. Each
+session prints four items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - holds
+   * - setup
+     - worst setup slack at least 0, with TNS
+   * - hold
+     - worst hold slack at least 0, with TNS
+   * - parasitics
+     - every driver with a load has parasitics, so that no partition net
+       under a wrong path passes with its pin loads alone
+   * - clock slew
+     - only where an SDC of the mode sets ``set_max_transition
+       -clock_path``: the slew at every pin of the clock network, under
+       ``u_part*`` against the partition SDC's limit, elsewhere the top's
+
+Once sign-off has run, the check reads its final netlists and its extracted
+parasitics, with clocks propagated. Until then it takes the layout flow's
+latest netlist of each level, with parasitics extracted from a routed
+database or estimated from a placed one (``checks/parasitics.tcl``, one set
+for both corners). Clocks are then propagated only when both levels have
+their trees, and are ideal otherwise. The worst paths are written to
+``build/checks/flat/MODE_CORNER_setup.rpt`` and ``_hold.rpt``.
+
+Targets
+-------
+
+``checks/targets.py`` reads the top's and the partition's final DEF and
+holds them to the specification's targets below. The die area and the south
+edge order are taken from the floorplan check (``flow/check_floorplan.py``),
+which it runs on the top's DEF, so that each rule is written once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - holds
+     - from
+   * - outline
+     - ``DIEAREA`` is one rectangle
+     - top DEF
+   * - aspect
+     - long side over short side from 1.25 to 1.6, about 1.4
+     - top DEF
+   * - die area
+     - at most 7.0 mm2, macros included
+     - floorplan check
+   * - south edge pin order
+     - the order of ``floorplan/south_edge_pins.txt``
+     - floorplan check
+   * - partition utilisation
+     - cell area over the die less SRAMs and keep-outs at most 62%,
+       fill and decap cells left out
+     - partition DEF and the cell and SRAM LEFs
+   * - channels
+     - a gap between neighbouring partitions that holds no cell is at
+       most 40 um; a gap that holds cells (the spine) is no plain channel
+     - top DEF
+   * - TopMetal2 spacing (TM2.bR)
+     - 5 um between two shapes where one is wider than 5 um and they run
+       side by side for over 50 um, straps and rings included
+     - special and signal wires of both DEFs
+   * - IR drop
+     - each level's ``ir_drop_pct`` at most 1%, and their sum at most 2%
+     - ``build/signoff/LEVEL/report.json``
+   * - clock slew
+     - where an SDC sets a clock-path limit, no clock pin over it at either
+       corner, measured by flat timing after the clock tree
+     - the SDCs and flat timing's ``MODE_CORNER_clock_slew.txt``
+
+A missing sign-off report or slew measurement is a miss. Vias and pin
+shapes on TopMetal2 are not measured, because they lie inside the straps
+that they join. No committed SDC sets a clock-path slew limit, so the clock
+slew item passes with that statement, and sign-off's own clock check holds
+the clock-pin slew at the typical corner.
+
+Seen to fail
+------------
+
+Each check was run once on an input that was made bad on purpose, in
+``build/checks/bad``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - scan shift
+     - partition placed netlist with the test-mode input of the reset
+       multiplexer taken from the pin register ``rst_n_pin`` on chain 0,
+       instead of the ``rst_n`` port
+     - all four chains missed, 2,006 of about 3,274 bits wrong from the
+       first compared edge
+   * - reset and unknowns
+     - top synthesized netlist with the reset pin of the ``pulse_ready``
+       flop tied high
+     - ``pulse_ready`` unknown on 401 of 401 edges, the other eight known
+   * - flat timing
+     - a copy of the SDCs with ``set_max_transition -clock_path 0.15``
+       on ``clk`` in the top's functional SDC
+     - clock slew item missed, 5,392 of 5,414 top clock pins over the
+       limit on the placed top, worst 2.691 ns
+   * - targets
+     - top DEF with an L-shaped ``DIEAREA``, ``u_part1`` moved 40 um
+       north and one TopMetal2 strap moved 16 um south; sign-off reports
+       of 1.2% (top) and 0.9% (partition); the SDC copy above
+     - 8 misses: outline (6 points), channel ``u_part0`` to ``u_part1``
+       of 44.98 um, one TopMetal2 pair at 4.00 um, the top's drop, the sum
+       of 2.1%, clock slew at both corners, and the partition utilisation,
+       which the real layout misses too
+
+While the scan bench was written it first waited for two falling edges per
+shifted bit, so every chain showed half its length. The walking segments
+caught that at once, on every simulator tried.
+
+Results on the current layout
+-----------------------------
+
+These figures come from the partition routed to its final netlist and the
+top as placed before its chains were raised to four on ``clk``. Flat timing
+therefore ran with ideal clocks, and the top's parasitics are estimated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, ``sau_part`` (final netlist)
+     - pass: four chains of 801 and 802 flops
+   * - scan shift, ``birch_sau`` (placed netlist)
+     - miss: chains 0 to 19 pass, chain 20 is not in the netlist, which
+       has 20 scan ports against the package's 21
+   * - unknowns after reset, both levels, netlists and RTL
+     - pass: every control output known on all 401 edges
+   * - flat timing, setup
+     - pass in both modes: ``func`` slow +0.050 ns, fast +1.623 ns
+   * - flat timing, hold
+     - miss in both modes: slow -0.458 ns, fast -0.187 ns, at the SRAM data
+       inputs, whose early clock an ideal clock leaves out
+   * - flat timing, parasitics
+     - miss: 796 loaded drivers of the placed top that the placement
+       estimate leaves out
+   * - targets
+     - miss on partition utilisation (66.6%), and on both IR-drop items,
+       since sign-off has not yet run the ir check; the rest pass (aspect
+       1.50, die 6.999 mm2, plain channels of 4.98 um, no TopMetal2 pair
+       under 5 um)
