@@ -17,13 +17,15 @@ $(GATE_SIM) --top $(2) $(3) > $(1).log 2>&1 && grep -q "^$(4)" $(1).log || { tai
 grep -h "^ok \|^MISS \|^scan shift" $(1).log | sed "s|^|$(notdir $(1))  |" || true;
 endef
 
-check-scan: tests/scan/scan_shift_checker.sv tests/scan/sau_part_scan_tb.sv tests/scan/birch_sau_scan_tb.sv
+SCAN_BENCH := tests/scan/scan_shift_checker.sv
+check-scan: $(SCAN_BENCH) tests/scan/sau_part_scan_tb.sv tests/scan/birch_sau_scan_tb.sv
 	mkdir -p $(CHECKS)/scan
 	status=0; \
 	$(call simulate,$(CHECKS)/scan/sau_part,sau_part_scan_tb,rtl/birch_sau_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) \
-	    $(PART_CHECK_NETLIST) $^ +chains=$(PART_CHAINS),SCAN SHIFT PASS) \
+	    $(PART_CHECK_NETLIST) $(SCAN_BENCH) tests/scan/sau_part_scan_tb.sv +chains=$(PART_CHAINS),SCAN SHIFT PASS) \
 	$(call simulate,$(CHECKS)/scan/birch_sau,birch_sau_scan_tb,rtl/birch_sau_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) \
-	    $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $^ +chains=$(TOP_CHAINS) +part_chains=$(PART_CHAINS),SCAN SHIFT PASS) \
+	    $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(SCAN_BENCH) tests/scan/birch_sau_scan_tb.sv \
+	    +chains=$(TOP_CHAINS) +part_chains=$(PART_CHAINS),SCAN SHIFT PASS) \
 	exit $$status
 
 # synthesized netlists and the RTL, each from an unknown start
