@@ -275,7 +275,9 @@ beats that follow are discarded up to and including the next one with
 With records of at most 120 beats, eight records load in under 1,024 cycles
 while the other window set is read, and pulse-parallel bundles then run at
 eight updates per cycle. ``pulse_ready`` is low while a record waits for its
-window, and during reset.
+window, and during reset. It may also wait for ``pulse_valid`` before it
+rises, so a source must not wait for ``pulse_ready`` before raising
+``pulse_valid``.
 
 Lane arithmetic
 ---------------
