@@ -15,8 +15,18 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
-read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
-foreach lib $block_libs {
-  read_liberty [string map [list CORNER $corner] $lib]
+# repair stages time slow and fast together, views one corner a session
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach timing_corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $timing_corner] : {}}]
+  read_liberty {*}$scene $platform/lib/sg13g2_stdcell_$cell_corner($timing_corner).lib
+  read_liberty {*}$scene $kit/sg13g2_sram/lib/${sram}_$sram_corner($timing_corner).lib
+  foreach lib $block_libs {
+    read_liberty {*}$scene [string map [list CORNER $timing_corner] $lib]
+  }
 }

@@ -31,3 +31,27 @@ set scan_no_tail {*.meta*}
 # placement
 set place_density 0.68
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# clock tree
+set port_buffer sg13g2_buf_4
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# the srams take their clock from the port on a branch of their own, ahead of the registers in their bands, for the read data and the hold at their inputs
+set early_clock_masters RM_IHPSG13_2P_256x32_c2_bm_bist
+set early_clock_pins {A_CLK B_CLK}
+set early_clock_buffer sg13g2_buf_16
+set early_clock_band 56
+
+# repair after the tree
+set setup_margin 0.2
+set hold_margin 0.1
+
+# global route
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_min_setup -0.05
+set route_min_hold -0.02
+
+# detailed route
+set route_iterations 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

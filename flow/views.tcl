@@ -2,7 +2,7 @@ source flow/$::env(LEVEL).tcl
 set corner $::env(CORNER)
 set_thread_count 4
 source flow/libraries.tcl
-read_db $out/placed.odb
+read_db $out/final.odb
 
 # a driving cell on the clock port would be counted into every arc of the view
 set views build/$design/views
@@ -16,11 +16,71 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $view_sdc
+set ::clock_tree_built 1
 read_sdc $views/${design}_$corner.sdc
+set_propagated_clock [all_clocks]
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# one abstract, written with the slow view
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef.raw
+
+  # where the abstract carries no antenna figures for a pin, the gate and diffusion areas on its net are added for the top's check
+  set block [ord::get_db_block]
+  array set antenna {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set gate 0.0
+    set diffusion 0.0
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm hasDefaultAntennaModel]} {
+        foreach entry [[$mterm getDefaultAntennaModel] getGateArea] {
+          set gate [expr {$gate + [lindex $entry 0]}]
+        }
+      }
+      foreach entry [$mterm getDiffArea] {
+        set diffusion [expr {$diffusion + [lindex $entry 0]}]
+      }
+    }
+    set antenna([$bterm getName]) {}
+    if {$gate > 0} {
+      lappend antenna([$bterm getName]) [format "    ANTENNAGATEAREA %.4f ;" $gate]
+    }
+    if {$diffusion > 0} {
+      lappend antenna([$bterm getName]) [format "    ANTENNADIFFAREA %.4f ;" $diffusion]
+    }
+  }
+
+  set raw [open $views/$design.lef.raw]
+  set lef [open $views/$design.lef w]
+  set pin ""
+  set added 0
+  foreach line [split [string trimright [read $raw] \n] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
+      set pin [string map {\\ {}} $pin_name]
+      set held {}
+    }
+    if {$pin eq ""} {
+      puts $lef $line
+      continue
+    }
+    lappend held $line
+    if {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $pin_name} {
+      if {[lsearch -regexp $held ANTENNA] < 0 && [info exists antenna($pin)] && $antenna($pin) ne {}} {
+        set at [expr {[lsearch -regexp $held {^\s*DIRECTION\s}] + 1}]
+        set held [linsert $held $at {*}$antenna($pin)]
+        incr added
+      }
+      puts $lef [join $held \n]
+      set pin ""
+    }
+  }
+  close $raw
+  close $lef
+  file delete $views/$design.lef.raw
+  puts "antenna figures added to $added pins"
 }

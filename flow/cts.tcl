@@ -1,0 +1,96 @@
+source flow/$::env(LEVEL).tcl
+set_thread_count 4
+set corners {slow fast}
+source flow/libraries.tcl
+read_db $out/placed.odb
+read_sdc $sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# delay cells are free for hold repair, which pads the srams' inputs inside their crowded bands
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# every port that switches gets a buffer of its own
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
+# the tree builder ignores pin latencies, so the early clock pins leave the tree and get a branch of their own from the clock port
+set early_pins {}
+if {[info exists early_clock_masters]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $early_clock_masters} continue
+    foreach name $early_clock_pins {
+      set iterm [$inst findITerm $name]
+      set early_source [$iterm getNet]
+      lappend early_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+
+if {$early_pins ne {}} {
+  set loads {}
+  foreach iterm $early_pins {
+    $iterm connect $early_source
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  insert_buffer -buffer_cell $early_clock_buffer -load_pins $loads -buffer_name early_clock -net_name early_clock
+  clock_tree_synthesis -clk_nets [[[lindex $early_pins 0] getNet] getName] -sink_clustering_size $cts_cluster_size
+}
+
+detailed_placement
+estimate_parasitics -placement
+file mkdir $out/reports
+report_clock_skew > $out/reports/cts_skew.rpt
+report_clock_latency > $out/reports/cts_latency.rpt
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source flow/stage_report.tcl
+stage_report cts
+
+# early clock pins against the registers of their bands, late at slow and early at fast
+set report [open $out/reports/cts_early_clock.rpt w]
+puts $report "pin late early band_registers band_late_mean band_early_min lead"
+foreach iterm $early_pins {
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  set pin_y [[$iterm getBBox] yCenter]
+  set box [$inst getBBox]
+  set late {}
+  set early {}
+  foreach register [$block getInsts] {
+    set clock [$register findITerm CLK]
+    if {$clock eq "NULL" || ![[$register getMaster] isSequential]} continue
+    if {[string match *slgcp* [[$register getMaster] getName]]} continue
+    lassign [$register getLocation] x y
+    if {$x < [$box xMin] || $x > [$box xMax] || abs($y - $pin_y) > $early_clock_band * $dbu} continue
+    set register_pin [get_pins [$register getName]/CLK]
+    lappend late [get_property $register_pin arrival_max_rise]
+    lappend early [get_property $register_pin arrival_min_rise]
+  }
+  set pin_late [get_property $pin arrival_max_rise]
+  set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  puts $report [format "%s %.3f %.3f %d %.3f %.3f %.3f" [get_full_name $pin] $pin_late [get_property $pin arrival_min_rise] \
+    [llength $late] $late_mean [tcl::mathfunc::min {*}$early] [expr {$late_mean - $pin_late}]]
+}
+close $report
+
+write_db $out/cts.odb
+write_def $out/cts.def
+write_verilog $out/cts.v
+write_sdc $out/cts.sdc
