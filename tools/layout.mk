@@ -5,10 +5,15 @@ PART_VIEWS := build/sau_part/views
 PART_FLOW := flow/sau_part.tcl flow/libraries.tcl
 TOP_FLOW := flow/birch_sau.tcl flow/libraries.tcl
 
-.PHONY: floorplan-part place-part views-part floorplan-top place-top check-part check-top pictures
+PART_FINAL := build/sau_part/final
+
+.PHONY: floorplan-part place-part cts-part route-part gds-part views-part signoff-part floorplan-top place-top check-part check-top pictures
 
 floorplan-part: $(PART_LAYOUT)/floorplan.odb
 place-part: $(PART_LAYOUT)/placed.odb
+cts-part: $(PART_LAYOUT)/cts.odb
+route-part: $(PART_LAYOUT)/final.odb
+gds-part: $(PART_FINAL)/sau_part.gds
 views-part: $(PART_VIEWS)/sau_part.lef $(PART_VIEWS)/sau_part_slow.lib $(PART_VIEWS)/sau_part_fast.lib $(PART_VIEWS)/sau_part_typ.lib
 floorplan-top: $(TOP_LAYOUT)/floorplan.odb
 place-top: $(TOP_LAYOUT)/placed.odb
@@ -25,8 +30,34 @@ $(PART_LAYOUT)/placed.odb: $(PART_LAYOUT)/floorplan.odb flow/place.tcl flow/scan
 
 $(PART_LAYOUT)/placed.def: $(PART_LAYOUT)/placed.odb
 
+# each stage starts from the database of the one before
+$(PART_LAYOUT)/cts.odb: $(PART_LAYOUT)/placed.odb flow/cts.tcl flow/stage_report.tcl $(PART_FLOW) constraints/sau_part_func.sdc
+	LEVEL=sau_part $(LAYPNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	grep -h "^cts " $(@D)/cts.log
+
+$(PART_LAYOUT)/groute.odb: $(PART_LAYOUT)/cts.odb flow/groute.tcl flow/trim_rails.tcl flow/stage_report.tcl $(PART_FLOW)
+	LEVEL=sau_part $(LAYPNR) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }
+	grep -h "^groute \|GRT-9016\|GRT-1288\|ANT-000" $(@D)/groute.log
+
+$(PART_LAYOUT)/routed.odb: $(PART_LAYOUT)/groute.odb flow/route.tcl $(PART_FLOW)
+	LEVEL=sau_part $(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	grep -h "Number of violations\|DRT-9910\|ANT-000" $(@D)/route.log | tail -4
+
+$(PART_LAYOUT)/final.odb: $(PART_LAYOUT)/routed.odb flow/finish.tcl flow/stage_report.tcl $(PART_FLOW)
+	LEVEL=sau_part $(LAYPNR) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+	grep -h "^final \|Number of violations\|ANT-000" $(@D)/finish.log
+
+$(PART_LAYOUT)/final.def $(PART_LAYOUT)/final.v: $(PART_LAYOUT)/final.odb
+
+$(PART_FINAL)/sau_part.gds: $(PART_LAYOUT)/final.def flow/gds.py
+	mkdir -p $(@D)
+	python3 flow/gds.py $< $@ --top sau_part > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+signoff-part: $(PART_LAYOUT)/final.def $(PART_FINAL)/sau_part.gds
+	signoff run signoff/sau_part.toml
+
 # one corner a session, since a session with several gives every view the slow clock-to-output
-$(PART_VIEWS)/sau_part_%.lib: $(PART_LAYOUT)/placed.odb flow/views.tcl
+$(PART_VIEWS)/sau_part_%.lib: $(PART_LAYOUT)/final.odb flow/views.tcl
 	mkdir -p $(@D)
 	LEVEL=sau_part CORNER=$* $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
