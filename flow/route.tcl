@@ -7,10 +7,22 @@ read_guides $out/groute.guide
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 file mkdir $out/reports
 
 lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $out/reports/route_drc.rpt -droute_end_iter $route_iterations
+
+# long wires that detoured round the crowded bands come out slower than their global routes, so setup is repaired once on extracted parasitics and the changed nets are routed again
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+source flow/stage_report.tcl
+stage_report route_first
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
+detailed_placement
+global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $out/reports/route_drc.rpt -droute_end_iter $route_iterations
 check_antennas -report_file $out/reports/route_antennas.rpt
