@@ -56,6 +56,10 @@ $(PART_FINAL)/sau_part.gds: $(PART_LAYOUT)/final.def flow/gds.py
 signoff-part: $(PART_LAYOUT)/final.def $(PART_FINAL)/sau_part.gds
 	signoff run signoff/sau_part.toml
 
+runs/sau_part_routed.png: $(PART_LAYOUT)/final.def flow/picture.tcl
+	BLOCK_LEFS= DEF=$< PICTURE=$@ RESOLUTION=3 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PART_LAYOUT)/picture_routed.log 2>&1
+
 # one corner a session, since a session with several gives every view the slow clock-to-output
 $(PART_VIEWS)/sau_part_%.lib: $(PART_LAYOUT)/final.odb flow/views.tcl
 	mkdir -p $(@D)
