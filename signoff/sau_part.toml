@@ -3,8 +3,8 @@ design = "designs/sau_part.json"
 
 [files]
 synth = "build/sau_part/syn/sau_part.v"
-def = "build/sau_part/layout/routed.def"
-gds = "build/sau_part/layout/final.gds"
+def = "build/sau_part/layout/final.def"
+gds = "build/sau_part/final/sau_part.gds"
 
 [[mode]]
 name = "func"
