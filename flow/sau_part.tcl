@@ -54,5 +54,5 @@ set route_min_hold -0.02
 
 # detailed route
 set route_iterations 64
-set route_setup_margin 0.2
+set route_setup_margin 0.35
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
