@@ -9,3 +9,10 @@ sau_part_synthesis_1,2026-12-24,b496bfd,sau_part,synthesis,-1.032,-146.943,,,,41
 birch_sau_synthesis_1,2026-12-24,b496bfd,birch_sau,synthesis,-0.817,-40.705,,,,549803,35408
 sau_part_place_3,2026-12-24,539fa98,sau_part,global route,0.002,0.000,-0.664,1504,,485367,33488
 birch_sau_place_3,2026-12-24,539fa98,birch_sau,global route,0.050,0.000,0.211,22856,,650332,39144
+sau_part_cts_1,2026-12-24,5496a86,sau_part,clock tree,0.053,0.000,0.007,,,,
+sau_part_cts_2,2026-12-24,5496a86,sau_part,clock tree,0.414,0.000,0.100,2450,,,
+sau_part_cts_3,2026-12-24,7d09b49,sau_part,clock tree,0.479,0.000,0.100,,,504273,34688
+sau_part_route_1,2026-12-24,5496a86,sau_part,detailed route,0.176,0.000,0.039,2280,2,,
+sau_part_route_2,2026-12-24,f0e9b6c,sau_part,detailed route,0.055,0.000,0.077,2598,0,,
+sau_part_route_3,2026-12-24,8085b7c,sau_part,detailed route,0.212,0.000,0.077,2598,0,,
+sau_part_route_4,2026-12-24,6fc3de6,sau_part,detailed route,0.352,0.000,0.077,2598,0,504953,34910
