@@ -23,6 +23,11 @@ source $pin_script
 # the swap must come before the grid, which it cannot survive on this kit
 source flow/scan_swap.tcl
 
+# fences hold the swapped flops, so they come after the swap
+if {[info exists fence_script]} {
+  source $fence_script
+}
+
 source $pdn_script
 
 file mkdir $out
