@@ -43,3 +43,5 @@ global_route -allow_congestion -congestion_report_file $out/reports/place_conges
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} \
+  > $out/reports/groute_setup.rpt
