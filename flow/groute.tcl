@@ -14,6 +14,11 @@ file mkdir $out/reports
 # rails that pass a macro's edge closer than the spacing rule serve only rows in its keep-out, so they stop short of it
 source flow/trim_rails.tcl
 
+# a level's own step before routing, such as diodes that its blocks' abstracts cannot ask for
+if {[info exists pre_route_script]} {
+  source $pre_route_script
+}
+
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
