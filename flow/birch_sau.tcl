@@ -26,8 +26,20 @@ set partitions {
 set macro_script flow/top_macros.tcl
 set pin_script flow/top_pins.tcl
 set pdn_script flow/top_pdn.tcl
+set bundle_pin_pitch 1.92
 set signal_layers Metal1-TopMetal1
 set utilisation_target 0.48
+
+# fences for the pipeline stages along the spine, which the placer would otherwise pile into the strip
+set fence_script flow/top_fences.tcl
+set fences {
+  op_south {1450 470 1800 510} {u_op_south.*}
+  tile_spine {1450 580 1800 610} {u_tile_spine.*}
+  load {1450 770 1800 805} {u_load.*}
+  op_north {1420 1100 1620 1160} {u_op_north.*}
+  tile_centre {1625 1100 1825 1160} {u_tile_centre.*}
+  sweep {1450 1210 1800 1240} {u_sweep.* ev_dispatch*}
+}
 
 # scan
 set scan_domains {clk 4 axi_clk 1}
@@ -36,6 +48,7 @@ set scan_max_chain 1500
 set scan_no_tail {*.meta*}
 
 # placement
-set place_density 0.68
+# at 0.68 the logic crowds the partitions' pins at the die centre, where the spine's crossings meet, and global routes detour around it
+set place_density 0.6
 # lighter than the partition's on Metal2 and Metal3, which the spine's vertical traffic needs
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

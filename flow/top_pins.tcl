@@ -1,6 +1,6 @@
-# south edge, in the order of the pin file, with the bundle port centred under the spine
-set pin_pitch 1.92
+# south edge, in the order of the pin file
 set pin_length 1.0
+set pin_margin 20.0
 set pin_file [open floorplan/south_edge_pins.txt]
 set names [split [string trim [read $pin_file]] \n]
 close $pin_file
@@ -23,16 +23,31 @@ if {[llength $order] != [llength $ports] || [llength [lsort -unique $order]] != 
   error "the pin file holds [llength $order] of [llength $ports] ports"
 }
 
+# the bundle is centred under the spine, the ports before it spread over the strip to its west and those after it to its east
 set bundle [lsearch -all -glob $order bundle_*]
-set middle [expr {([lindex $bundle 0] + [lindex $bundle end]) / 2.0}]
-set spine_middle [expr {($spine_low + $spine_high) / 2}]
-set x [expr {$spine_middle - $middle * $pin_pitch}]
-if {$x < 20 || $x + [llength $order] * $pin_pitch > $die_width - 20} {
-  error "south edge pins run off the die"
-}
-foreach bit $order {
-  set track [expr {round($x / 0.48) * 0.48}]
-  place_pin -pin_name $bit -layer Metal4 -location [list $track [expr {$pin_length / 2}]] \
-    -pin_size [list 0.2 $pin_length]
-  set x [expr {$x + $pin_pitch}]
+set first_bundle [lindex $bundle 0]
+set last_bundle [lindex $bundle end]
+set bundle_span [expr {[llength $bundle] * $bundle_pin_pitch}]
+set bundle_low [expr {($spine_low + $spine_high - $bundle_span) / 2}]
+set bundle_high [expr {$bundle_low + $bundle_span}]
+set spans [list \
+  [lrange $order 0 [expr {$first_bundle - 1}]] $pin_margin $bundle_low \
+  [lrange $order $first_bundle $last_bundle] $bundle_low $bundle_high \
+  [lrange $order [expr {$last_bundle + 1}] end] $bundle_high [expr {$die_width - $pin_margin}]]
+
+set placed {}
+foreach {bits low high} $spans {
+  set pitch [expr {($high - $low) / [llength $bits]}]
+  set x [expr {$low + $pitch / 2}]
+  foreach bit $bits {
+    set track [expr {round($x / 0.48) * 0.48}]
+    if {$track in $placed} {
+      error "$bit shares the Metal4 track at $track um"
+    }
+    lappend placed $track
+    place_pin -pin_name $bit -layer Metal4 -location [list $track [expr {$pin_length / 2}]] \
+      -pin_size [list 0.2 $pin_length]
+    set x [expr {$x + $pitch}]
+  }
+  puts [format "south pins %s to %s: %d at %.2f um" [lindex $bits 0] [lindex $bits end] [llength $bits] $pitch]
 }
