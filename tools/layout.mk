@@ -6,8 +6,9 @@ PART_FLOW := flow/sau_part.tcl flow/libraries.tcl
 TOP_FLOW := flow/birch_sau.tcl flow/libraries.tcl
 
 PART_FINAL := build/sau_part/final
+TOP_FINAL := build/birch_sau/final
 
-.PHONY: floorplan-part place-part cts-part route-part gds-part views-part signoff-part floorplan-top place-top check-part check-top pictures
+.PHONY: floorplan-part place-part cts-part route-part gds-part views-part signoff-part floorplan-top place-top cts-top route-top gds-top signoff-top check-part check-top pictures
 
 floorplan-part: $(PART_LAYOUT)/floorplan.odb
 place-part: $(PART_LAYOUT)/placed.odb
@@ -17,6 +18,9 @@ gds-part: $(PART_FINAL)/sau_part.gds
 views-part: $(PART_VIEWS)/sau_part.lef $(PART_VIEWS)/sau_part_slow.lib $(PART_VIEWS)/sau_part_fast.lib $(PART_VIEWS)/sau_part_typ.lib
 floorplan-top: $(TOP_LAYOUT)/floorplan.odb
 place-top: $(TOP_LAYOUT)/placed.odb
+cts-top: $(TOP_LAYOUT)/cts.odb
+route-top: $(TOP_LAYOUT)/final.odb
+gds-top: $(TOP_FINAL)/birch_sau.gds
 
 # partition
 $(PART_LAYOUT)/floorplan.odb: build/sau_part/syn/sau_part.v constraints/sau_part_func.sdc $(PART_FLOW) \
@@ -80,6 +84,39 @@ $(TOP_LAYOUT)/placed.odb: $(TOP_LAYOUT)/floorplan.odb flow/place.tcl flow/scan_s
 
 $(TOP_LAYOUT)/placed.def: $(TOP_LAYOUT)/placed.odb
 
+$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/placed.odb flow/cts.tcl flow/stage_report.tcl $(TOP_FLOW) constraints/birch_sau_func.sdc
+	LEVEL=birch_sau $(LAYPNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	grep -h "^cts \|CTS-0901" $(@D)/cts.log
+
+$(TOP_LAYOUT)/groute.odb: $(TOP_LAYOUT)/cts.odb flow/groute.tcl flow/top_diodes.tcl flow/trim_rails.tcl flow/stage_report.tcl $(TOP_FLOW)
+	LEVEL=birch_sau $(LAYPNR) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }
+	grep -h "^groute \|partition diodes\|GRT-9010\|ANT-000" $(@D)/groute.log
+
+$(TOP_LAYOUT)/routed.odb: $(TOP_LAYOUT)/groute.odb flow/route.tcl $(TOP_FLOW)
+	LEVEL=birch_sau $(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	grep -h "Number of violations\|DRT-9910\|ANT-000" $(@D)/route.log | tail -4
+
+$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/routed.odb flow/finish.tcl flow/stage_report.tcl $(TOP_FLOW)
+	LEVEL=birch_sau $(LAYPNR) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+	grep -h "^final \|Number of violations\|ANT-000" $(@D)/finish.log
+
+$(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.odb
+
+$(TOP_FINAL)/birch_sau.gds: $(TOP_LAYOUT)/final.def $(PART_FINAL)/sau_part.gds $(PART_VIEWS)/sau_part.lef flow/gds.py
+	mkdir -p $(@D)
+	python3 flow/gds.py $< $@ --top birch_sau --lef $(PART_VIEWS)/sau_part.lef --cells $(PART_FINAL)/sau_part.gds \
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+# the top's sign-off configuration reads both GDS files from the layout folders
+signoff-top: $(TOP_LAYOUT)/final.def $(TOP_FINAL)/birch_sau.gds
+	ln -sf ../final/birch_sau.gds $(TOP_LAYOUT)/final.gds
+	ln -sf ../final/sau_part.gds $(PART_LAYOUT)/final.gds
+	signoff run signoff/birch_sau.toml
+
+runs/birch_sau_routed.png: $(TOP_LAYOUT)/final.def flow/picture.tcl
+	BLOCK_LEFS=$(PART_VIEWS)/sau_part.lef DEF=$< PICTURE=$@ RESOLUTION=3.7 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture_routed.log 2>&1
+
 # checks and pictures
 check-part: $(PART_LAYOUT)/placed.def
 	python3 flow/check_floorplan.py sau_part
@@ -90,5 +127,5 @@ check-top: $(TOP_LAYOUT)/placed.def
 pictures: $(PART_LAYOUT)/placed.def $(TOP_LAYOUT)/placed.def
 	BLOCK_LEFS= DEF=$(PART_LAYOUT)/placed.def PICTURE=runs/sau_part_placed.png RESOLUTION=3 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PART_LAYOUT)/picture.log 2>&1
-	BLOCK_LEFS=$(PART_VIEWS)/sau_part.lef DEF=$(TOP_LAYOUT)/placed.def PICTURE=runs/birch_sau_placed.png RESOLUTION=3.5 \
+	BLOCK_LEFS=$(PART_VIEWS)/sau_part.lef DEF=$(TOP_LAYOUT)/placed.def PICTURE=runs/birch_sau_placed.png RESOLUTION=3.7 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1
