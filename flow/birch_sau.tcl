@@ -52,3 +52,24 @@ set scan_no_tail {*.meta*}
 set place_density 0.6
 # lighter than the partition's on Metal2 and Metal3, which the spine's vertical traffic needs
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# clock tree
+set port_buffer sg13g2_buf_4
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# repair after the tree
+set setup_margin 0.1
+set hold_margin 0.1
+
+# global route
+set pre_route_script flow/top_diodes.tcl
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_min_setup -0.15
+set route_min_hold -0.02
+
+# detailed route
+set route_iterations 64
+set route_setup_margin 0.2
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
