@@ -60,10 +60,6 @@ module sau_bank_queue import birch_sau_pkg::*; #(
     end else begin
       held <= (total == 4'd0) ? 3'd0 : 3'(total - 4'd1);
       q_valid <= total != 4'd0;
-
-      // checked out of reset only, since held and the groups are unknown until reset acts
-      no_overflow: assert (total <= 4'(QUEUE_DEPTH))
-        else $error("bank %0d queue overflow: %0d entries", BANK, total);
     end
   end
 
@@ -120,5 +116,10 @@ module sau_bank_queue import birch_sau_pkg::*; #(
 
     assign slot[s] = entry;
   end
+
+  // The check skips the first edge, where a random start can hold unknown counts
+  // before any reset has acted. In reset the counts are zero, so it cannot fire there.
+  no_overflow: assert property (@(posedge clk) ##1 total <= 4'(QUEUE_DEPTH))
+    else $error("bank %0d queue overflow: %0d entries", BANK, total);
 
 endmodule
