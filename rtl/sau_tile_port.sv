@@ -66,6 +66,18 @@ module sau_tile_port (
     assign entry[e] = stored;
   end
 
+  // head of the fifo, zero for the unused index codes
+  logic [63:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_index == 4'(e)) begin
+        head = entry[e];
+      end
+    end
+  end
+
   // output register
   logic [9:0] beat;
   logic       output_clk;
@@ -97,7 +109,7 @@ module sau_tile_port (
   );
 
   always_ff @(posedge output_clk) begin
-    tile_data <= entry[read_index];
+    tile_data <= head;
   end
 
   // credits
