@@ -41,6 +41,11 @@ if {$early_pins ne {}} {
   clock_tree_synthesis -clk_nets [[[lindex $early_pins 0] getNet] getName] -sink_clustering_size $cts_cluster_size
 }
 
+# a level's own trim of its trees, such as a delay that lines one clock up with another
+if {[info exists post_tree_script]} {
+  source $post_tree_script
+}
+
 detailed_placement
 estimate_parasitics -placement
 file mkdir $out/reports
