@@ -57,6 +57,11 @@ set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0
 set port_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# axi_clk reaches the AXI slave about 1.2 ns ahead of the clk registers that it exchanges data with
+set post_tree_script flow/top_clock_balance.tcl
+set clock_balance {clk axi_clk}
+set clock_balance_buffer sg13g2_buf_4
+set clock_balance_step 0.1
 
 # repair after the tree
 set setup_margin 0.1
