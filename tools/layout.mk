@@ -84,7 +84,7 @@ $(TOP_LAYOUT)/placed.odb: $(TOP_LAYOUT)/floorplan.odb flow/place.tcl flow/scan_s
 
 $(TOP_LAYOUT)/placed.def: $(TOP_LAYOUT)/placed.odb
 
-$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/placed.odb flow/cts.tcl flow/stage_report.tcl $(TOP_FLOW) constraints/birch_sau_func.sdc
+$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/placed.odb flow/cts.tcl flow/top_clock_balance.tcl flow/stage_report.tcl $(TOP_FLOW) constraints/birch_sau_func.sdc
 	LEVEL=birch_sau $(LAYPNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	grep -h "^cts \|CTS-0901" $(@D)/cts.log
 
