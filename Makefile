@@ -14,7 +14,8 @@ PART_PLACED ?= build/sau_part/layout/placed.def
 TOP_PLACED ?= build/birch_sau/layout/placed.def
 
 .PHONY: all lint model-test cases bench synth-part synth-top equiv-part equiv-top
-.PHONY: early-part early-top check-lock-design-bench signoff
+.PHONY: early-part early-top check-lock-design-bench signoff ci ci-function-part ci-function-top
+.PHONY: ci-layout-part ci-layout-top equiv-final-part equiv-final-top
 
 all: synth-part synth-top
 
@@ -44,8 +45,42 @@ check-lock-design-bench:
 	signoff run signoff/birch_sau.toml --only lock,design,bench --out build/signoff-ci/birch_sau || status=1; \
 	exit $$status
 
-# whole sign-off, partition first since the top reads its run
-signoff: build/sau_part/layout/routed.def build/sau_part/layout/final.gds
-	signoff run signoff/sau_part.toml
-	$(MAKE) build/birch_sau/layout/routed.def build/birch_sau/layout/final.gds
-	signoff run signoff/birch_sau.toml
+# whole sign-off, partition first since the top reads its run, then the own checks
+signoff:
+	$(MAKE) signoff-part
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
+
+# continuous integration: every step runs, and the last line counts them
+CI_FUNCTION = --only lock,design,bench,mutants
+CI_LAYOUT = --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack,electrical
+CI_STEPS = lint model-test ci-function-part ci-function-top \
+    route-part check-part early-part gds-part views-part ci-layout-part equiv-final-part \
+    route-top check-top early-top gds-top ci-layout-top equiv-final-top check-scan check-xprop
+
+ci:
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function-part:
+	signoff run signoff/sau_part.toml $(CI_FUNCTION) --out build/signoff-ci/sau_part-function
+
+ci-function-top:
+	signoff run signoff/birch_sau.toml $(CI_FUNCTION) --out build/signoff-ci/birch_sau-function
+
+ci-layout-part: build/sau_part/layout/final.def
+	signoff run signoff/sau_part.toml $(CI_LAYOUT) --out build/signoff-ci/sau_part-layout
+
+ci-layout-top: build/birch_sau/layout/final.def
+	signoff run signoff/birch_sau.toml $(CI_LAYOUT) --out build/signoff-ci/birch_sau-layout
+
+equiv-final-part: build/sau_part/layout/final.v
+	$(MAKE) --no-print-directory equiv-part PART_EQUIV_NETLIST=$<
+
+equiv-final-top: build/birch_sau/layout/final.v
+	$(MAKE) --no-print-directory equiv-top TOP_EQUIV_NETLIST=$<
