@@ -62,9 +62,9 @@ class Case:
             k=self.rng.randrange(1 << 16),
         )
 
-    def fitted(self, first_word, words, spill=0):
+    def fitted(self, first_word, words, spill=0, geometry=None):
         # a spill lets up to that many samples of the tile fall outside the record
-        geometry = self.antenna()
+        geometry = geometry or self.antenna()
         ranges = self.ranges(self.window_of(geometry))
         lowest = min(ranges)
         span = (max(ranges) - lowest) // 16 + 2
@@ -424,6 +424,65 @@ def check_window_edges(case):
         assert any(test(result) for result in results), f"window_edges misses {label}"
 
 
+def far_ranges():
+    case = Case("far_ranges", seed=808, tile_x0=150000, tile_y0=-420000, pitch=37)
+    limit = model.RANGE_LIMIT
+    span = 31 * case.pitch
+
+    # every component near the limit, so R lies between 2^20 and 2^21
+    signs = ((1, 1, 1), (-1, 1, -1), (1, -1, 0), (-1, -1, 1), (0, 1, -1), (1, 0, 1), (-1, 1, 1), (1, 1, -1))
+    for lane in range(model.LANES):
+        offsets = []
+        for sign in signs[lane]:
+            if sign > 0:
+                offsets.append(limit - 1 - span - case.rng.randrange(200000))
+            elif sign < 0:
+                offsets.append(-(limit - 1) + case.rng.randrange(200000))
+            else:
+                offsets.append(case.rng.randrange(-3000, 3000))
+        bx, by, bz = offsets
+        geometry = Geometry(ax=case.tile_x0 - bx, ay=case.tile_y0 - by, az=-bz, k=case.rng.randrange(1 << 16))
+        case.record(lane, 0, case.fitted(0, 117, geometry=geometry), 0, 117)
+    case.window_set(0, random_bundles(case, 150, hot_bank=2))
+
+    # one component past the limit, where its low 20 bits would give a range inside the record
+    for lane in range(model.LANES):
+        axis = lane % 3
+        sign = 1 if lane < 4 else -1
+        edge = 4 + lane
+        near = [case.rng.randrange(-2000, 2000), case.rng.randrange(-2000, 2000), 1500 + 100 * lane]
+        if axis == 2:
+            near[2] = sign * (limit + 300 + 50 * lane)
+        elif sign > 0:
+            near[axis] = limit - edge * case.pitch
+        else:
+            near[axis] = -(limit + 1) - (31 - edge) * case.pitch
+        bx, by, bz = near
+        geometry = Geometry(ax=case.tile_x0 - bx, ay=case.tile_y0 - by, az=-bz, k=case.rng.randrange(1 << 16))
+        folded = [model.Window(bx=bx, by=by, bz=bz)]
+        wrapped = []
+        for pixel in range(model.PIXELS):
+            distance = case.arithmetic.distance(folded[0], pixel)
+            if all(abs(d) < limit for d in distance):
+                continue
+            low = [d % (1 << 20) if d >= 0 else -(d % -(1 << 20)) for d in distance]
+            wrapped.append(math.isqrt(sum(d * d for d in low)))
+        geometry.r0 = min(wrapped) - 16 * case.rng.randrange(2, 8)
+        case.record(lane, 1, geometry, 0, 117)
+    case.window_set(1, random_bundles(case, 150, hot_bank=0))
+    return case
+
+
+def check_far_ranges(case):
+    results = [result for _, _, result in case.slot.trace]
+    limit = model.RANGE_LIMIT
+    long_valid = [r for r in results if r.valid and r.R >= limit]
+    assert len(long_valid) > 100, "far_ranges has too few valid operations beyond R = 2^20"
+    assert any((r.square >> 38) & 1 and r.square >> 40 for r in long_valid), "far_ranges misses S bit 38 over 2^40"
+    outside = [r for r in results if not r.in_range]
+    assert len(outside) > 100, "far_ranges has too few operations past the limit"
+
+
 def pulse_errors():
     case = Case("pulse_errors", seed=707, tile_x0=6000, tile_y0=-6000, pulse_error=True)
     lists = []
@@ -479,6 +538,7 @@ CASES = {
     "unload_parallel": unload_parallel,
     "window_edges": window_edges,
     "pulse_errors": pulse_errors,
+    "far_ranges": far_ranges,
 }
 
 
@@ -489,6 +549,8 @@ def generate(folder, names=None, quiet=False):
         case.evaluate()
         if name == "window_edges":
             check_window_edges(case)
+        if name == "far_ranges":
+            check_far_ranges(case)
         case.write(folder)
         if not quiet:
             print(case.summary())
