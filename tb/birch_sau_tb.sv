@@ -6,7 +6,7 @@ module birch_sau_tb;
 
   localparam int PIXELS = 1024;
   localparam int MAX_BUNDLES = 4096;
-  localparam int MAX_BEATS = 4096;
+  localparam int MAX_BEATS = 8192;
   localparam int MAX_RECORDS = 256;
   localparam int MAX_GENERATIONS = 64;
   localparam int CLEAR_SLACK = 16;
@@ -1424,6 +1424,108 @@ module birch_sau_tb;
     bundle_run = 1'b0;
     pulse_run = 1'b0;
     finish_tile(case_updates, case_bundles, case_pulse_error, 1'b0, 1'b0, 2 * PIXELS + 400);
+
+    window_ownership();
+    pulse_mode = PULSE_STEADY;
+    run_case("far_ranges", 1'b0, 20000);
+  endtask
+
+  // records of 127 beats from an antenna above the tile origin, with k = 0, so the
+  // aimed pixel reads sample n with f = 0, and a window holds two sample values
+  function automatic longint range_at(input int pixel, input int depth);
+    longint dx;
+    longint dy;
+    longint square;
+    longint root;
+    dx = longint'(pixel % 32) * longint'(case_pitch[11:0]);
+    dy = longint'(pixel / 32) * longint'(case_pitch[11:0]);
+    square = dx * dx + dy * dy + longint'(depth) * longint'(depth);
+    root = 0;
+    for (int b = 31; b >= 0; b--)
+      if ((root | (64'd1 << b)) * (root | (64'd1 << b)) <= square)
+        root = root | (64'd1 << b);
+    return root;
+  endfunction
+
+  task automatic append_deep_record(input int lane, input int window, input int pixel, input int n,
+                                    input logic [31:0] head, input logic [31:0] body);
+    localparam int DEPTH = 6000;
+    logic [23:0] r0;
+    logic [23:0] z;
+    r0 = 24'(range_at(pixel, DEPTH) - 16 * n);
+    z = 24'(-DEPTH);
+    append_beat(header_beat(lane, window, 0, 127), 1'b0);
+    append_beat({16'd0, case_y0[23:0], case_x0[23:0]}, 1'b0);
+    append_beat({16'd0, r0, z}, 1'b0);
+    append_beat({head, head}, 1'b0);
+    for (int j = 1; j < 127; j++)
+      append_beat({body, body}, j == 126);
+  endtask
+
+  // every window waits for its own record: records of other lanes and windows
+  // neither fill it nor write it, and the next record waits for the last read
+  task automatic window_ownership();
+    int order_lane [16] = '{0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7};
+    int order_window [16] = '{0, 1, 1, 0, 0, 1, 1, 0, 0, 1, 1, 0, 0, 1, 1, 0};
+    int first_pixel [16];
+    int second_pixel [16];
+    logic [31:0] first_head [16];
+    logic [31:0] first_body [16];
+    logic [31:0] second_body [16];
+    int lane;
+    int window;
+    case_name = "window ownership";
+    u_tile_checker.expect_zero();
+    perf_clear();
+    bundle_total = 0;
+    beat_total = 0;
+    for (int k = 0; k < 16; k++) begin
+      first_pixel[k] = (61 * k + 7) % PIXELS;
+      second_pixel[k] = (61 * k + 530) % PIXELS;
+      first_head[k] = {16'(-2000 + 777 * k), 16'(3000 + 1111 * k)};
+      first_body[k] = {16'(5000 - 913 * k), 16'(-7000 + 501 * k)};
+      second_body[k] = {16'(-9000 + 1234 * k), 16'(8000 - 655 * k)};
+    end
+
+    // two short records back to back, the second waiting for the read of the first
+    for (int k = 0; k < 16; k++) begin
+      lane = order_lane[k];
+      window = order_window[k];
+      append_aimed_record(lane, window, first_pixel[k], first_body[k][15:0], first_body[k][31:16]);
+      append_aimed_record(lane, window, second_pixel[k], second_body[k][15:0], second_body[k][31:16]);
+      append_bundle(lane_bundle(lane, operation(first_pixel[k], window, 1'b1)));
+      append_bundle(lane_bundle(lane, operation(second_pixel[k], window, 1'b1)));
+      expect_aimed(first_pixel[k], first_body[k][15:0], first_body[k][31:16]);
+      expect_aimed(second_pixel[k], second_body[k][15:0], second_body[k][31:16]);
+    end
+
+    // long records, odd lanes ahead of even ones in window 0 and behind them in window 1
+    for (int w = 0; w < 2; w++) begin
+      for (int i = 0; i < LANES; i++) begin
+        lane = (w == 0) ? i ^ 1 : i;
+        for (int k = 0; k < 16; k++)
+          if (order_lane[k] == lane && order_window[k] == w)
+            append_deep_record(lane, w, first_pixel[k], 0, first_head[k], first_body[k]);
+      end
+    end
+
+    // second records read the last word, their bundles wait at the head while they load
+    for (int k = 0; k < 16; k++) begin
+      lane = order_lane[k];
+      window = order_window[k];
+      append_deep_record(lane, window, second_pixel[k], 252, ~first_head[k], second_body[k]);
+      append_bundle(lane_bundle(lane, operation(first_pixel[k], window, 1'b1)));
+      append_bundle(lane_bundle(lane, operation(second_pixel[k], window, 1'b1)));
+      expect_aimed(first_pixel[k], first_head[k][15:0], first_head[k][31:16]);
+      expect_aimed(second_pixel[k], second_body[k][15:0], second_body[k][31:16]);
+    end
+    analyse_streams();
+
+    pulse_mode = PULSE_STEADY;
+    pulse_gap = 0;
+    bundle_gap = 0;
+    stream_together(20000);
+    finish_tile(64, 64, 1'b0, 1'b0, 1'b0, 2 * PIXELS + 400);
   endtask
 
   task automatic check_perf_cycle(input string what);
@@ -1649,6 +1751,127 @@ module birch_sau_tb;
     clear_status(STATUS_TILE_DONE);
   endtask
 
+  // counters read and cleared while pulse-parallel bundles are accepted and written every cycle
+  task automatic axi_live_counters();
+    localparam int BUNDLES = 400;
+    localparam int PIXEL = 611;
+    logic [11:0] watched [4] = '{REG_PERF_BUNDLES, REG_PERF_LAST_ACCEPT, REG_PERF_FIRST_ACCEPT, REG_PERF_CYCLE};
+    logic [16*LANES-1:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] seen_at;
+    logic [31:0] perf [7];
+    logic [31:0] first_write;
+    logic [31:0] last_write;
+    logic [31:0] write_at;
+    int offset;
+    int updates;
+    logic hit;
+    case_name = "live counters";
+    u_tile_checker.expect_zero();
+    bundle_total = 0;
+    beat_total = 0;
+    for (int l = 0; l < LANES; l++)
+      append_aimed_record(l, 1, PIXEL, 16'(2100 - 450 * l), 16'(900 * l - 3100));
+    for (int b = 0; b < BUNDLES; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        data[16*l +: 16] = operation(PIXEL, 1, b == BUNDLES - 1);
+        expect_aimed(PIXEL, 16'(2100 - 450 * l), 16'(900 * l - 3100));
+      end
+      append_bundle(data);
+    end
+    analyse_streams();
+    streams_from_start();
+    bundle_limit = 0;
+    pulse_run = 1'b1;
+    wait_streams_done(1000, "own records");
+    step(60);
+    bundle_limit = bundle_total;
+    bundle_run = 1'b1;
+    step(60);
+    perf_clear();
+
+    // every read shows the counters as the edge that a PERF_CYCLE read shows
+    reg_read(REG_PERF_CYCLE, value);
+    offset = int'(read_stamp - value);
+    for (int i = 0; i < 12; i++) begin
+      reg_read(watched[i % 4], value);
+      seen_at = read_stamp - 32'(offset);
+      expected = 0;
+      for (int b = 0; b < bundle_next; b++) begin
+        if ($signed(accept_stamp[b] - perf_clear_stamp) < 0 || $signed(accept_stamp[b] - seen_at) > 0)
+          continue;
+        case (watched[i % 4])
+          REG_PERF_BUNDLES: expected++;
+          REG_PERF_LAST_ACCEPT: expected = accept_stamp[b];
+          REG_PERF_FIRST_ACCEPT: if (expected == 0) expected = accept_stamp[b];
+          default: ;
+        endcase
+      end
+      if (watched[i % 4] == REG_PERF_CYCLE)
+        expected = seen_at;
+      if (value !== expected)
+        fail($sformatf("register 0x%03h reads %0d during the stream, expected %0d as at PERF_CYCLE %0d", watched[i % 4],
+                       value, expected, seen_at));
+    end
+    wait_bundles_done(2000, case_name);
+    bundle_run = 1'b0;
+    pulse_run = 1'b0;
+    step(60);
+
+    // each bundle is written 38 edges after its accept, one of them at the clear
+    hit = 1'b0;
+    updates = 0;
+    first_write = 0;
+    last_write = 0;
+    for (int b = 0; b < bundle_total; b++) begin
+      write_at = accept_stamp[b] + 32'(LATENCY);
+      if (write_at == perf_clear_stamp)
+        hit = 1'b1;
+      if ($signed(write_at - perf_clear_stamp) < 0)
+        continue;
+      if (updates == 0)
+        first_write = write_at;
+      last_write = write_at;
+      updates += LANES;
+    end
+    if (!hit)
+      fail("no bank write fell on the edge of PERF_CLEAR");
+    read_perf(perf);
+    if (perf[3] !== first_write || perf[4] !== last_write || perf[5] !== updates)
+      fail($sformatf("PERF_FIRST_WRITE %0d, PERF_LAST_WRITE %0d and PERF_UPDATES %0d after a clear at PERF_CYCLE %0d, expected %0d, %0d and %0d",
+                     perf[3], perf[4], perf[5], perf_clear_stamp, first_write, last_write, updates));
+
+    // PERF_FIRST_ACCEPT read at the edge of the first accept after a clear
+    hit = 1'b0;
+    for (int delay = 0; delay < 16 && !hit; delay++) begin
+      append_bundle('0);
+      perf_clear();
+      bundle_run = 1'b1;
+      fork
+        reg_read(REG_PERF_FIRST_ACCEPT, value);
+        begin
+          step(delay);
+          bundle_limit++;
+        end
+      join
+      wait_bundles_done(100, "inactive bundle");
+      seen_at = read_stamp - 32'(offset);
+      expected = ($signed(accept_stamp[bundle_limit - 1] - seen_at) <= 0) ? accept_stamp[bundle_limit - 1] : 0;
+      if (accept_stamp[bundle_limit - 1] == seen_at)
+        hit = 1'b1;
+      if (value !== expected)
+        fail($sformatf("PERF_FIRST_ACCEPT reads %0d with the first accept at PERF_CYCLE %0d, expected %0d as at PERF_CYCLE %0d",
+                       value, accept_stamp[bundle_limit - 1], expected, seen_at));
+    end
+    bundle_run = 1'b0;
+    if (!hit)
+      fail("no read of PERF_FIRST_ACCEPT fell on the edge of the first accept");
+    unload_at_once();
+    wait_tile(PIXELS + 400, case_name);
+    clear_status(STATUS_TILE_DONE);
+  endtask
+
   // each CMD write acts once
   task automatic axi_unload_once();
     logic [31:0] status;
@@ -1750,6 +1973,7 @@ module birch_sau_tb;
     reg_write(REG_TILE_PITCH, 32'd16);
     axi_perf_clear();
     axi_latency();
+    axi_live_counters();
     axi_unload_once();
     axi_w1c_sweep();
   endtask
@@ -1813,6 +2037,28 @@ module birch_sau_tb;
     wait_tile(PIXELS + 400, case_name);
     clear_status(STATUS_TILE_DONE);
     short_case("after a reset in a sweep");
+
+    // an unload commanded while the accumulators are cleared after reset
+    hold_resets(1'b1, 1'b0, 8);
+    u_tile_checker.expect_zero();
+    case_name = "unload during the clear";
+    begin
+      int start_tiles = tiles;
+      int waited = 0;
+      unload_at_once();
+      unload_in_clear = 1'b1;
+      while (tiles == start_tiles && tile_pixel == 0 && waited < 2 * PIXELS) begin
+        if (bundle_ready !== 1'b0)
+          fail("bundle_ready rose before the sweep commanded during the clear began");
+        step();
+        waited++;
+      end
+    end
+    wait_tile(PIXELS + 400, case_name);
+    wait_bundle_ready(64, {case_name, ", after its tile"});
+    unload_in_clear = 1'b0;
+    clear_status(STATUS_TILE_DONE);
+    short_case("after an unload during the clear");
   endtask
 
   task automatic test_reset_axi();
@@ -1927,6 +2173,20 @@ module birch_sau_tb;
       check_reset_values($sformatf("after both resets %0d cycles into a write", k));
       short_case($sformatf("after both resets %0d cycles into a write", k));
     end
+
+    // test mode entered and left while both resets are held
+    fork
+      hold_resets(1'b1, 1'b1, 16);
+      begin
+        step(4);
+        test_mode = 1'b1;
+        step(8);
+        test_mode = 1'b0;
+      end
+    join
+    wait_bundle_ready(600, "after test mode");
+    check_reset_values("after test mode under reset");
+    short_case("after test mode under reset");
   endtask
 
   // end of run
@@ -1947,6 +2207,7 @@ module birch_sau_tb;
 
   int watchdog_cycles = 20000;
   logic ready_seen;
+  logic unload_in_clear = 1'b0;
 
   // 256 clear cycles after the clk domain leaves reset, and a few edges for the bank pipeline
   always @(posedge clk or negedge rst_n) begin
@@ -1954,6 +2215,9 @@ module birch_sau_tb;
       ready_seen <= 1'b0;
     end else if (checks_on && !ready_seen) begin
       if (bundle_ready === 1'b1) begin
+        ready_seen <= 1'b1;
+      end else if (unload_in_clear) begin
+        // an unload commanded during the clear holds bundle_ready low until its sweep ends
         ready_seen <= 1'b1;
       end else if (core_edges + 1 > 2 + 256 + CLEAR_SLACK) begin
         ready_seen <= 1'b1;
@@ -1985,7 +2249,7 @@ module birch_sau_tb;
       "spread": watchdog_cycles = 8000;
       "random": watchdog_cycles = 8000;
       "unload": watchdog_cycles = 16000;
-      "window": watchdog_cycles = 20000;
+      "window": watchdog_cycles = 40000;
       "axi": watchdog_cycles = 30000;
       "pulse_errors": watchdog_cycles = 8000;
       "reset_core": watchdog_cycles = 16000;
