@@ -75,3 +75,23 @@ reason = "the registers are 32-bit words, so the byte offset within a word is no
 what = "unread_input"
 names = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "no register has a writable bit in byte 3; the tile origins hold 24 bits and read back sign-extended"
+
+[[coverage.exclude]]
+module = "sau_sweep"
+text = ["default: begin"]
+reason = "the state register only ever holds the six coded states, so no input reaches the codes 6 and 7"
+
+[[coverage.exclude]]
+module = "sau_axi_regs"
+text = ["end else if (ev_accept) begin"]
+reason = "the accept captures are clocked through a gate enabled by ev_accept or perf_clear, so out of reset their clock never ticks with both low"
+
+[[coverage.exclude]]
+module = "sau_axi_regs"
+text = ["end else if (perf_clear) begin"]
+reason = "the write captures are clocked through a gate enabled by a bank write or perf_clear, so out of reset their clock never ticks with both low"
+
+[[coverage.exclude]]
+module = "sau_pulse_decoder"
+text = ["end else if (transfer) begin"]
+reason = "pulse_ready rises in HEADER only for a presented header, and the port rule keeps pulse_valid high until that header transfers, so a ready header beat always transfers"
