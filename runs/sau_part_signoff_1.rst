@@ -75,7 +75,7 @@ no metal fill. 312 of the rtl check's compare points, in lane 0's
 magnitude registers, rest on random cycles rather than a proof. The four
 mutant survivors are the RTL's and are listed here only.
 
-A third whole run was started while the top's sign-off was running and was
+Between the two, a whole run was started while the top's sign-off was running and was
 stopped after a minute. It had already emptied the partition's sign-off
 folder, which the top's ``levels`` check reads, so the top's run of that
 hour may have missed the partition's report. The run with ``--record``
