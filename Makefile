@@ -59,7 +59,7 @@ CI_STEPS = lint model-test ci-function-part ci-function-top \
     route-top check-top early-top gds-top ci-layout-top equiv-final-top check-scan check-xprop
 
 ci:
-	passed=0; failed=0; \
+	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \

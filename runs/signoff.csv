@@ -1,4 +1,22 @@
 name,figure,value
+birch_sau,bench_lanes,8
+birch_sau,bench_latency_cycles,38
+birch_sau,bench_parallel_updates_per_cycle,8
+birch_sau,bench_spread_updates_per_cycle,4
+birch_sau,cell_area_um2,703623
+birch_sau,core_area_um2,6.96775e+06
+birch_sau,die_area_um2,6.99929e+06
+birch_sau,excepted_endpoints,1324
+birch_sau,exceptions,6
+birch_sau,hold_slack_ns,0.091414
+birch_sau,max_delays_ns,18
+birch_sau,parallel_updates_per_lane,1
+birch_sau,period_ns,6.666
+birch_sau,power_mw,121.424
+birch_sau,setup_slack_ns,0.162018
+birch_sau,synth_cells,35785
+birch_sau,timed_endpoints,25356
+birch_sau,wire_length_um,3.99342e+06
 sau_part,bench_lanes,8
 sau_part,bench_latency_cycles,38
 sau_part,bench_parallel_updates_per_cycle,8
