@@ -41,8 +41,8 @@ that its own run signed off::
 
     PASS  lvs          10 of 10 items passed, 476 s
 
-The top's configuration is locked, so the item stays in ``signoff/pending``
-until it names the final DEF.
+The item stays in ``signoff/pending`` until the top's configuration names
+the final DEF and a whole run on it passes.
 
 Not run: flat timing across the levels, and the stricter antenna deck of the
 closing notes on the merged GDS.
