@@ -3,7 +3,7 @@ design = "designs/birch_sau.json"
 
 [files]
 synth = "build/birch_sau/syn/birch_sau.v"
-def = "build/birch_sau/layout/routed.def"
+def = "build/birch_sau/layout/final.def"
 gds = "build/birch_sau/layout/final.gds"
 
 [[mode]]
