@@ -52,7 +52,7 @@ signoff:
 	$(MAKE) own-checks
 
 # continuous integration: every step runs, and the last line counts them
-CI_FUNCTION = --only lock,design,bench,mutants
+CI_FUNCTION = --only lock,design,bench,coverage,mutants
 CI_LAYOUT = --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack,electrical
 CI_STEPS = lint model-test ci-function-part ci-function-top \
     route-part check-part early-part gds-part views-part ci-layout-part equiv-final-part \
