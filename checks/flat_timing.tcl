@@ -12,11 +12,22 @@ read_verilog $::env(TOP_NETLIST)
 link_design -hier birch_sau
 
 set parts {u_part0 u_part1 u_part2 u_part3}
+# CORNER in a path stands for the corner's short name, or for the library's corner name where sign-off's extraction
+# names its files so; a file that is found under neither stops the check
+proc corner_file {pattern} {
+  foreach name [list $::corner $::cell_corner($::corner)] {
+    set path [string map [list CORNER $name] $pattern]
+    if {[file exists $path]} {
+      return $path
+    }
+  }
+  error "no parasitics for corner $::corner: $pattern"
+}
 proc read_parasitics {} {
   foreach part $::parts {
-    read_spef -path $part [string map [list CORNER $::corner] $::env(PART_SPEF)]
+    read_spef -path $part [corner_file $::env(PART_SPEF)]
   }
-  read_spef [string map [list CORNER $::corner] $::env(TOP_SPEF)]
+  read_spef [corner_file $::env(TOP_SPEF)]
 }
 read_parasitics
 
@@ -47,6 +58,21 @@ foreach {check side} {setup max hold min} {
   set wns [worst_slack -$side]
   set tns [total_negative_slack -$side]
   verdict [expr {$wns >= 0}] [format "%s: WNS %.3f ns, TNS %.3f ns" $check $wns $tns]
+}
+
+# paths that cross a partition's edge, which the partition budgets split between the levels
+set edge [get_pins -quiet -hierarchical -filter "is_hierarchical == 1" u_part*/*]
+foreach {check side} {setup max hold min} {
+  set paths [find_timing_paths -through $edge -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    verdict 0 "$check across partition edges: no path found through [llength $edge] edge pins"
+    continue
+  }
+  set path [lindex $paths 0]
+  verdict [expr {[get_property $path slack] >= 0}] [format "%s across partition edges: worst %.3f ns, %s to %s" $check \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  report_checks -through $edge -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    > $out/${name}_edge_$check.rpt
 }
 
 # drivers with loads but no parasitics, such as a partition net under the wrong path

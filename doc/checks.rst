@@ -96,7 +96,7 @@ reads the parasitics again, because a load that the SDC sets after them is
 otherwise timed wrongly. The partition SDCs are not read, so the budgets
 stay as the Birch-SAU partition budgets give them. One session runs for each
 of the modes ``func`` and ``shift`` at the slow and fast corners. Each
-session prints four items:
+session prints up to six items:
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +107,9 @@ session prints four items:
      - worst setup slack at least 0, with TNS
    * - hold
      - worst hold slack at least 0, with TNS
+   * - setup and hold across partition edges
+     - worst slack of the paths through a partition instance's pins at
+       least 0, with the path's ends; a run that finds no such path misses
    * - parasitics
      - every driver with a load has parasitics, so that no partition net
        under a wrong path passes with its pin loads alone
@@ -120,8 +123,13 @@ parasitics, with clocks propagated. Until then it takes the layout flow's
 latest netlist of each level, with parasitics extracted from a routed
 database or estimated from a placed one (``checks/parasitics.tcl``, one set
 for both corners). Clocks are then propagated only when both levels have
-their trees, and are ideal otherwise. The worst paths are written to
-``build/checks/flat/MODE_CORNER_setup.rpt`` and ``_hold.rpt``.
+their trees, and are ideal otherwise. ``CORNER`` in a parasitics path stands
+for the corner's short name (``slow``) or its library corner
+(``slow_1p08V_125C``), as sign-off's extraction names its files; a corner
+whose file is found under neither stops the session, which then misses. The
+worst paths are written to ``build/checks/flat/MODE_CORNER_setup.rpt`` and
+``_hold.rpt``, and those across partition edges to ``_edge_setup.rpt`` and
+``_edge_hold.rpt``.
 
 Targets
 -------
