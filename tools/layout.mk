@@ -7,8 +7,10 @@ TOP_FLOW := flow/birch_sau.tcl flow/libraries.tcl
 
 PART_FINAL := build/sau_part/final
 TOP_FINAL := build/birch_sau/final
+TOP_VIEWS := build/birch_sau/views
+HANDOFF := build/handoff/birch_sau
 
-.PHONY: floorplan-part place-part cts-part route-part gds-part views-part signoff-part floorplan-top place-top cts-top route-top gds-top signoff-top check-part check-top pictures
+.PHONY: floorplan-part place-part cts-part route-part gds-part views-part views-top handoff signoff-part floorplan-top place-top cts-top route-top gds-top signoff-top check-part check-top pictures
 
 floorplan-part: $(PART_LAYOUT)/floorplan.odb
 place-part: $(PART_LAYOUT)/placed.odb
@@ -129,3 +131,30 @@ pictures: $(PART_LAYOUT)/placed.def $(TOP_LAYOUT)/placed.def
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PART_LAYOUT)/picture.log 2>&1
 	BLOCK_LEFS=$(PART_VIEWS)/sau_part.lef DEF=$(TOP_LAYOUT)/placed.def PICTURE=runs/birch_sau_placed.png RESOLUTION=3.7 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1
+
+# the top's views for integration, one corner a session as for the partition
+views-top: $(TOP_VIEWS)/birch_sau.lef $(TOP_VIEWS)/birch_sau_slow.lib $(TOP_VIEWS)/birch_sau_fast.lib $(TOP_VIEWS)/birch_sau_typ.lib
+
+$(TOP_VIEWS)/birch_sau_%.lib: $(TOP_LAYOUT)/final.odb $(PART_VIEWS)/sau_part_%.lib flow/views.tcl
+	mkdir -p $(@D)
+	LEVEL=birch_sau CORNER=$* $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(TOP_VIEWS)/birch_sau.lef: $(TOP_VIEWS)/birch_sau_slow.lib
+
+# hand-off set: merged GDS, abstract, timing views, routed netlists of both levels, the committed SDCs and the
+# parasitics of the last whole sign-off run of each level; a missing file stops the target
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+handoff: views-top $(TOP_FINAL)/birch_sau.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TOP_FINAL)/birch_sau.gds $(TOP_VIEWS)/birch_sau.lef $(TOP_VIEWS)/birch_sau_slow.lib \
+	    $(TOP_VIEWS)/birch_sau_typ.lib $(TOP_VIEWS)/birch_sau_fast.lib $(HANDOFF)/
+	cp $(TOP_LAYOUT)/final.v $(HANDOFF)/birch_sau.v
+	cp $(PART_LAYOUT)/final.v $(HANDOFF)/sau_part.v
+	cp constraints/birch_sau_func.sdc constraints/birch_sau_shift.sdc $(HANDOFF)/
+	for level in birch_sau sau_part; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; \
+	  done; \
+	done
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	@echo "hand-off set in $(HANDOFF):"; ls -l $(HANDOFF)
