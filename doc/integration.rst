@@ -81,3 +81,39 @@ Power
 The slot's supplies are on TopMetal2 straps. The static IR drop inside the
 slot is at most 2% of the supply, of which 1% is the top grid's and 1% each
 partition's.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views for integration in
+``build/handoff/birch_sau/``, with a ``SHA256SUMS`` list, and stops when any
+of them is missing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``birch_sau.gds``
+     - the top's layout merged with the four partitions' layout
+   * - ``birch_sau.lef``
+     - abstract: outline, pins and obstructions of every routing layer, with
+       the gate and diffusion areas on each pin's net where the abstract
+       carries none
+   * - ``birch_sau_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
+       written in a session that loads that corner alone, from the
+       functional SDC without its driving cells, with the routed clock
+       trees propagated
+   * - ``birch_sau.v``, ``sau_part.v``
+     - routed netlists; the top instantiates ``sau_part`` four times
+   * - ``birch_sau_func.sdc``, ``birch_sau_shift.sdc``
+     - the slot's constraints in functional and shift mode
+   * - ``birch_sau_CORNER.spef``, ``sau_part_CORNER.spef``
+     - parasitics of each level at each corner from its last whole sign-off
+       run; the partition's are read once under each instance path
+       (``u_part0`` to ``u_part3``)
+
+The timing models are single-level views of the slot's ports. Timing
+inside the slot with the integrating core should use the netlists and
+parasitics, as the flat timing check does.
