@@ -75,6 +75,66 @@ foreach {check side} {setup max hold min} {
     > $out/${name}_edge_$check.rpt
 }
 
+# every signal pin of every SRAM, inside the partitions and at the top: the worst setup and hold slack of the paths
+# through it, and the count of pins that no path reaches
+set srams [get_cells -hierarchical -quiet -filter "ref_name == $sram"]
+set sram_pins 0
+set untimed {}
+set tied 0
+set worst(max) {}
+set worst(min) {}
+foreach cell $srams {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 0"] {
+    set name [get_full_name $pin]
+    if {[string match */A_DLY $name] || [string match */B_DLY $name]} continue
+    if {[get_property $pin direction] ni {input output}} continue
+    incr sram_pins
+    set timed 0
+    foreach side {max min} {
+      set slack [get_property $pin slack_$side]
+      if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        set timed 1
+        if {$worst($side) eq {} || $slack < [lindex $worst($side) 0]} {
+          set worst($side) [list $slack $name]
+        }
+      }
+    }
+    if {!$timed} {
+      # an input held by a tie cell, or an output that nothing reads, is on no path by design
+      set net [get_nets -quiet -of_objects $pin]
+      set others [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "full_name != $name"]}]
+      if {[get_property $pin direction] eq "output"} {
+        set held [expr {![llength $others]}]
+      } else {
+        set ties 0
+        set drivers 0
+        foreach other $others {
+          if {[get_property $other direction] eq "output"} {
+            incr drivers
+            if {[string match sg13g2_tie* [get_property [get_property $other instance] ref_name]]} {
+              incr ties
+            }
+          }
+        }
+        set held [expr {$ties > 0 && $ties == $drivers}]
+      }
+      if {$held} {
+        incr tied
+      } else {
+        lappend untimed $name
+      }
+    }
+  }
+}
+if {![llength $srams] || $worst(max) eq {} || $worst(min) eq {}} {
+  verdict 0 "SRAM pins: [llength $srams] SRAMs, no timed pin"
+} else {
+  verdict [expr {[lindex $worst(max) 0] >= 0 && [lindex $worst(min) 0] >= 0 && ![llength $untimed]}] [format \
+    "SRAM pins: %d SRAMs, %d signal pins; worst setup %.3f ns at %s, worst hold %.3f ns at %s; %d tied or unread, %d others on no timed path%s" \
+    [llength $srams] $sram_pins {*}$worst(max) {*}$worst(min) $tied [llength $untimed] \
+    [expr {[llength $untimed] ? ", such as [lindex $untimed 0]" : ""}]]
+}
+
 # drivers with loads but no parasitics, such as a partition net under the wrong path
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set bare {}

@@ -96,7 +96,7 @@ reads the parasitics again, because a load that the SDC sets after them is
 otherwise timed wrongly. The partition SDCs are not read, so the budgets
 stay as the Birch-SAU partition budgets give them. One session runs for each
 of the modes ``func`` and ``shift`` at the slow and fast corners. Each
-session prints up to six items:
+session prints up to seven items:
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +110,12 @@ session prints up to six items:
    * - setup and hold across partition edges
      - worst slack of the paths through a partition instance's pins at
        least 0, with the path's ends; a run that finds no such path misses
+   * - SRAM pins
+     - over every signal pin of the 24 SRAMs (``A_DLY`` and ``B_DLY``
+       aside), the worst setup and hold slack of the paths through a pin at
+       least 0; a pin on no timed path misses unless it is an input held
+       by tie cells alone or an output that nothing reads (covers the
+       Birch-SAU design review's R11 on the routed levels)
    * - parasitics
      - every driver with a load has parasitics, so that no partition net
        under a wrong path passes with its pin loads alone
@@ -210,6 +216,17 @@ Each check was run once on an input that was made bad on purpose, in
        on ``clk`` in the top's functional SDC
      - clock slew item missed, 5,392 of 5,414 top clock pins over the
        limit on the placed top, worst 2.691 ns
+   * - flat timing, edges
+     - a copy of the SDCs with ``clk`` at 6.2 ns in the top's functional
+       SDC, on sign-off's routed netlists and parasitics
+     - ``func`` slow setup missed at -0.305 ns (TNS -28.165 ns), and
+       across partition edges at -0.171 ns
+   * - flat timing, SRAM pins
+     - a copy of the SDCs with a false path to the ``A_DIN`` pins of each
+       partition's ``u_bank.u_sram_i``, on sign-off's routed netlists and
+       parasitics
+     - ``func`` fast SRAM pins missed: 128 pins on no timed path, such as
+       ``u_part0/u_bank.u_sram_i.u_macro/A_DIN[0]``
    * - targets
      - top DEF with an L-shaped ``DIEAREA``, ``u_part1`` moved 40 um
        north and one TopMetal2 strap moved 16 um south; sign-off reports
