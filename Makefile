@@ -14,7 +14,7 @@ PART_PLACED ?= build/sau_part/layout/placed.def
 TOP_PLACED ?= build/birch_sau/layout/placed.def
 
 .PHONY: all lint model-test cases bench synth-part synth-top equiv-part equiv-top
-.PHONY: early-part early-top check-lock-design-bench signoff ci ci-function-part ci-function-top
+.PHONY: early-part early-top check-antenna check-lock-design-bench signoff ci ci-function-part ci-function-top
 .PHONY: ci-layout-part ci-layout-top equiv-final-part equiv-final-top
 
 all: synth-part synth-top
@@ -37,6 +37,11 @@ early-part: build/sau_part/syn/sau_part.v
 
 early-top: build/birch_sau/syn/birch_sau.v
 	signoff run signoff/birch_sau.toml --early $(or $(wildcard $(TOP_PLACED)),$<)
+
+# the kit's antenna deck made strict at run time, on the merged top GDS, partitions included
+ANTENNA_GDS ?= build/birch_sau/final/birch_sau.gds
+check-antenna: checks/antenna_strict.py
+	python3 checks/antenna_strict.py $(ANTENNA_GDS) --top birch_sau --out build/checks/antenna
 
 # both levels run even when the first fails
 check-lock-design-bench:

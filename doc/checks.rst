@@ -2,14 +2,16 @@ Birch-SAU own checks
 ====================
 
 Sign-off judges timing, layout, power and the benches of each level on its
-own. Four checks of the project cover what it does not: the scan chains
+own. Five checks of the project cover what it does not: the scan chains
 shifted end to end, the control outputs after reset from an unknown start,
-timing of both levels flat with the partition budgets unchanged, and the
-specification's floorplan and power targets that sign-off does not measure.
+timing of both levels flat with the partition budgets unchanged, the
+specification's floorplan and power targets that sign-off does not measure,
+and antennas on nets across the partitions' edges in the merged GDS.
 Each prints one line for every item, starting with ``ok`` or ``MISS``, and
 exits non-zero on any miss or when it cannot run. The make targets are
-``check-scan``, ``check-xprop``, ``check-flat``, ``check-targets`` and
-``own-checks``, which runs all four whatever each gives. They read what the
+``check-scan``, ``check-xprop``, ``check-flat``, ``check-targets``,
+``check-antenna`` and ``own-checks``, which runs all five whatever each
+gives. They read what the
 layout flow left in ``build/`` and never start the flow themselves. By
 default they take each level's latest layout (final, then routed, then
 placed), and make variables name other inputs. The tools notes give the
@@ -189,6 +191,22 @@ that they join. No committed SDC sets a clock-path slew limit, so the clock
 slew item passes with that statement, and sign-off's own clock check holds
 the clock-pin slew at the typical corner.
 
+Antennas across partition edges
+-------------------------------
+
+The partition's abstract carries no antenna figures that the kit's deck can
+use, and the kit's deck passes a gate whose net reaches a diode only through
+a higher metal, as a net across a partition's edge does when the diode is
+on the other side. ``checks/antenna_strict.py`` reads the kit's antenna deck
+at run time and writes a stricter copy into ``build/checks/antenna``, in
+which a diode counts only on the gate's own net at each layer; the kit's
+file is neither changed nor kept. It runs that copy in KLayout's batch mode
+on the merged top GDS (``ANTENNA_GDS``), the four partitions included, and
+counts the items of every antenna rule in the report. Every item is a miss,
+as are a deck that ends with an error, a report that is missing or cannot
+be read, and a report that names no antenna rule. A run on the merged top
+takes about 23 minutes and 4.2 GB.
+
 Seen to fail
 ------------
 
@@ -235,6 +253,12 @@ Each check was run once on an input that was made bad on purpose, in
        of 44.98 um, one TopMetal2 pair at 4.00 um, the top's drop, the sum
        of 2.1%, clock slew at both corners, and the partition utilisation,
        which the real layout misses too
+
+The antenna check was run on a small layout that
+``tests/antenna/bad_antenna_gds.py`` writes: one ``sg13g2_inv_1`` from the
+kit's cell layout with a Metal1 plate of about 600 um2 joined to its input
+(gate area 0.24 um2) and no diode. It missed Ant.b on Metal1 and, by the
+cumulative ratio, on every layer above: 14 items in 7 rules.
 
 While the scan bench was written it first waited for two falling edges per
 shifted bit, so every chain showed half its length. The walking segments
