@@ -267,32 +267,6 @@ caught that at once, on every simulator tried.
 Results on the current layout
 -----------------------------
 
-These figures come from the partition routed to its final netlist and the
-top as placed before its chains were raised to four on ``clk``. Flat timing
-therefore ran with ideal clocks, and the top's parasitics are estimated.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-   * - scan shift, ``sau_part`` (final netlist)
-     - pass: four chains of 801 and 802 flops
-   * - scan shift, ``birch_sau`` (placed netlist)
-     - miss: chains 0 to 19 pass, chain 20 is not in the netlist, which
-       has 20 scan ports against the package's 21
-   * - unknowns after reset, both levels, netlists and RTL
-     - pass: every control output known on all 401 edges
-   * - flat timing, setup
-     - pass in both modes: ``func`` slow +0.050 ns, fast +1.623 ns
-   * - flat timing, hold
-     - miss in both modes: slow -0.458 ns, fast -0.187 ns, at the SRAM data
-       inputs, whose early clock an ideal clock leaves out
-   * - flat timing, parasitics
-     - miss: 796 loaded drivers of the placed top that the placement
-       estimate leaves out
-   * - targets
-     - miss on partition utilisation (66.6%), and on both IR-drop items,
-       since sign-off has not yet run the ir check; the rest pass (aspect
-       1.50, die 6.999 mm2, plain channels of 4.98 um, no TopMetal2 pair
-       under 5 um)
+The results on the signed-off layout of both levels are in the run record
+``runs/own_checks_1.rst``: every item passes except the partition
+utilisation (67.0% against 62%).
