@@ -104,8 +104,9 @@ First review
      - serious
      - Read data registered at the SRAM pins with nothing between; SRAM
        inputs from registers in the band; SRAM clock pins fed early.
-     - Placed timing at the slow corner and hold at the fast corner on every
-       SRAM pin
+     - Flat timing of the routed levels: setup and hold through every SRAM
+       signal pin at the slow and fast corners in both modes, with every
+       pin that is neither tied nor unread on a timed path
    * - R12
      - An AXI strobe acts on two ``clk`` edges: a write-1-to-clear loses an
        event and a command acts twice.
