@@ -95,3 +95,18 @@ reason = "the write captures are clocked through a gate enabled by a bank write 
 module = "sau_pulse_decoder"
 text = ["end else if (transfer) begin"]
 reason = "pulse_ready rises in HEADER only for a presented header, and the port rule keeps pulse_valid high until that header transfers, so a ready header beat always transfers"
+
+# the project's own checks, each planted with a fault that it must report
+[[fault]]
+name = "scan_first_flop"
+build = "tests/faults/scan_first_flop.sh"
+command = "make check-scan"
+says = "MISS  chain 0"
+needs = ["build/sau_part/layout/final.v", "build/birch_sau/layout/final.v", "build/sau_part/layout/scan_chains.txt", "build/birch_sau/layout/scan_chains.txt"]
+
+[[fault]]
+name = "pulse_ready_reset"
+patch = "tests/faults/pulse_ready_reset.patch"
+command = "make check-xprop"
+says = "MISS  pulse_ready: unknown"
+needs = ["build/sau_part/syn/sau_part.v", "build/birch_sau/syn/birch_sau.v"]
