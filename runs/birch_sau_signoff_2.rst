@@ -23,6 +23,16 @@ Runs
 
    The record check compared 20 figures with ``runs/signoff.csv`` and all lay
    within 2%, so the file was not rewritten.
+3. ``make signoff-top`` at commit 1c4b704, which adds two faults to the
+   configuration, started 16:16 UTC and took 26 minutes. Verdict::
+
+       PASS  faults       2 of 2 items passed, 19 s
+       SIGNOFF PASS birch_sau: 32 passed; not applicable: frozen, rebuilt
+
+   Each fault was caught in its copy of the project: ``pulse_ready_reset``
+   (the check exited with 2 and printed ``MISS  pulse_ready: unknown``) and
+   ``scan_first_flop`` (exit 2, ``MISS  chain 0``). Every figure equalled
+   run 2's, and the record check passed again.
 
 Excerpt
 -------
