@@ -211,15 +211,29 @@ Seen to fail
 ------------
 
 Each check was run once on an input that was made bad on purpose, in
-``build/checks/bad``. Two of these faults are also planted by the top's
-sign-off in every whole run (its faults check), each in a copy of the
-project: ``tests/faults/scan_first_flop.sh`` ties the scan input of the
-partition netlist's first scan flop low, which the scan shift check must
-report on chain 0, and ``tests/faults/pulse_ready_reset.patch`` removes the
-reset of ``pulse_ready``, which the reset check must report as unknown. The
-targets check cannot serve there, since it misses the partition utilisation
-on the clean copy too, and the antenna check would take 23 minutes on the
-clean copy's GDS.
+``build/checks/bad``. Three faults are also planted by the top's sign-off
+in every whole run (its faults check), each in a copy of the project, where
+the check must pass before the fault and report it after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - check and what it must report
+   * - ``tests/faults/scan_first_flop.sh`` ties the scan input of the
+       partition netlist's first scan flop low
+     - scan shift, a miss on chain 0
+   * - ``tests/faults/pulse_ready_reset.patch`` removes the reset of
+       ``pulse_ready``
+     - reset and unknowns, ``pulse_ready`` unknown
+   * - ``tests/faults/sram_false_path.patch`` adds a false path to the data
+       inputs of each partition's ``u_bank.u_sram_i``
+     - flat timing on the layout flow's extraction, a miss on the SRAM
+       pins at the slow corner
+
+The targets check cannot serve there, since it misses the partition
+utilisation on the clean copy too, and the antenna check would take 23
+minutes on the clean copy's GDS.
 
 .. list-table::
    :header-rows: 1
