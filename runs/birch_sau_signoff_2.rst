@@ -33,6 +33,15 @@ Runs
    (the check exited with 2 and printed ``MISS  pulse_ready: unknown``) and
    ``scan_first_flop`` (exit 2, ``MISS  chain 0``). Every figure equalled
    run 2's, and the record check passed again.
+4. ``make signoff-top`` at commit b185f0a, which adds a third fault (a false
+   path to the bank SRAMs' data inputs, reported by flat timing), started
+   17:08 UTC beside a CI run and took 31 minutes. Verdict::
+
+       PASS  faults       3 of 3 items passed, 73 s
+       PASS  record       20 of 20 items passed, 0 s
+       SIGNOFF PASS birch_sau: 32 passed; not applicable: frozen, rebuilt
+
+   This is the run that signs the top off.
 
 Excerpt
 -------

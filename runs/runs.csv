@@ -18,4 +18,4 @@ sau_part_route_3,2026-12-24,8085b7c,sau_part,detailed route,0.212,0.000,0.077,25
 sau_part_route_4,2026-12-24,6fc3de6,sau_part,detailed route,0.352,0.000,0.077,2598,0,504953,34910
 birch_sau_place_4,2026-12-24,53d4ec8,birch_sau,global route,-0.227,-0.630,0.196,6798,,671544,39931
 birch_sau_route_1,2026-12-24,804879d,birch_sau,detailed route,0.162,0.000,0.091,950,0,703623,43260
-birch_sau_signoff_2,2026-12-24,1c4b704,birch_sau,sign-off,0.162,0.000,0.091,,0,703623,43256
+birch_sau_signoff_2,2026-12-24,b185f0a,birch_sau,sign-off,0.162,0.000,0.091,,0,703623,43256
