@@ -298,6 +298,13 @@ synthesis; the derivation and its figures are kept in the floorplan run
 record. The 7.0 mm2 outline and the 62% utilisation stand as targets, and a
 miss is recorded with its figures.
 
+The outline so derived is a partition of 1,374.72 x 997.92 um in a die of
+3,245.28 x 2,156.76 um (6.999 mm2, 1.50:1), with the spine 495.84 um wide
+because its routing needs that width. After routing, the partition's cells
+fill 67.0% of its free area, so the 62% target is missed. At 62% the
+partition would need to be about 1,436 um wide and the die about 3,368 x
+2,157 um (7.26 mm2), over the area limit (run record ``own_checks_1``).
+
 Layers and power
 ~~~~~~~~~~~~~~~~
 
