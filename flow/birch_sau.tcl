@@ -12,11 +12,12 @@ set block_lefs build/sau_part/views/sau_part.lef
 set block_libs build/sau_part/views/sau_part_CORNER.lib
 
 # floorplan
-set die_width 3245.28
-set die_height 2156.76
-set strip_height 140
-set channel 10
-set spine_channel 20
+set outline_script flow/top_outline.tcl
+set strip_height 120
+set channel 5
+set middle_channel 5
+set spine_channel 5
+set spine_width 411.84
 set partitions {
   u_part0 {east south R0}
   u_part1 {east north MX}
@@ -30,15 +31,16 @@ set bundle_pin_pitch 1.92
 set signal_layers Metal1-TopMetal1
 set utilisation_target 0.48
 
-# fences for the pipeline stages along the spine, which the placer would otherwise pile into the strip
+# fences for the pipeline stages along the spine, which the placer would otherwise pile into the strip; each box is
+# given from the centre of the spine across and from the line between the partition rows up, in um
 set fence_script flow/top_fences.tcl
 set fences {
-  op_south {1450 470 1800 510} {u_op_south.*}
-  tile_spine {1450 580 1800 610} {u_tile_spine.*}
-  load {1450 770 1800 805} {u_load.*}
-  op_north {1420 1100 1620 1160} {u_op_north.*}
-  tile_centre {1625 1100 1825 1160} {u_tile_centre.*}
-  sweep {1450 1210 1800 1240} {u_sweep.* ev_dispatch*}
+  op_south {-172 178} {-680 -640} {u_op_south.*}
+  tile_spine {-172 178} {-570 -540} {u_tile_spine.*}
+  load {-172 178} {-380 -345} {u_load.*}
+  op_north {-202 -2} {-50 10} {u_op_north.*}
+  tile_centre {2 202} {-50 10} {u_tile_centre.*}
+  sweep {-172 178} {60 90} {u_sweep.* ev_dispatch*}
 }
 
 # scan

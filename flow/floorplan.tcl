@@ -5,16 +5,33 @@ read_verilog $netlist
 link_design $design
 read_sdc $sdc
 
+# row height and track pitches from the technology
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite CoreSite] ne "NULL"} {
+    set site [$lib findSite CoreSite]
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+source $outline_script
+
 # one row spare at the north and south edges keeps the rails inside the die
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 3.78 $die_width [expr {$die_height - 3.78}]] -site CoreSite
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site CoreSite
 
-# tracks
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+# tracks on the cells' grid, the upright layers' pitch across and the level ones' pitch up
+proc layer_pitch {name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[[[[ord::get_db] getTech] findLayer $name] getPitch] / double($dbu)}]
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set across [layer_pitch Metal2]
+set up [layer_pitch Metal1]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $across -y_offset 0 -y_pitch $up
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch [layer_pitch TopMetal1] -y_offset 1.46 -y_pitch [layer_pitch TopMetal1]
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch [layer_pitch TopMetal2] -y_offset 2.0 -y_pitch [layer_pitch TopMetal2]
 set_routing_layers -signal $signal_layers
 
 source $macro_script

@@ -1,4 +1,4 @@
-# west edge, north half, in data-flow order from south to north
+# west edge, north half, in data-flow order from south to north, ending near the corner that faces the die centre
 set pin_groups {
   {clk rst_n test_mode scan_en scan_in scan_out}
   {load_valid load_lane load_window load_kind load_word load_data}
@@ -8,7 +8,6 @@ set pin_groups {
   {upd_valid upd_clear upd_addr upd_i upd_q}
   {rd_valid rd_data wr_done}
 }
-set pin_pitch 1.26
 set group_gap 3.36
 set pin_length 1.0
 
@@ -39,7 +38,7 @@ if {$bits_total != [llength $ports]} {
 }
 
 set span [expr {($bits_total - 1) * $pin_pitch + ([llength $order] - 1) * $group_gap}]
-set y [expr {0.75 * $die_height - $span / 2}]
+set y [expr {$die_height - $pin_corner_margin - $span}]
 if {$y < $die_height / 2} {
   error "pins need [format %.1f $span] um, more than the north half"
 }

@@ -12,12 +12,17 @@ set block_lefs {}
 set block_libs {}
 
 # floorplan
-set die_width 1374.72
-set die_height 997.92
-set halo_west 20
-set halo_pins 5
+set outline_script flow/part_outline.tcl
+set band_height 71.2
+# routed cells over the netlist's with scan, 504,953 over 458,896 um2 (1.100) in run sau_part_route_4, and one point for the spread between runs
+set cell_growth 1.11
+set halo_west 10
+set halo_pins 3
 set macro_script flow/part_macros.tcl
 set pin_script flow/part_pins.tcl
+# every second Metal3 track, and close to the die centre, to shorten the top's vertical runs along the spine
+set pin_pitch 0.84
+set pin_corner_margin 20
 set pdn_script flow/part_pdn.tcl
 set signal_layers Metal1-Metal5
 set utilisation_target 0.62
