@@ -13,11 +13,13 @@ set block_libs build/sau_part/views/sau_part_CORNER.lib
 
 # floorplan
 set outline_script flow/top_outline.tcl
-set strip_height 120
-set channel 5
+# no strip: the spine runs from the south edge to the north edge and holds the interface logic at its south end,
+# and the partitions stand one row above the south edge
+set strip_height 0
+set channel 3.78
 set middle_channel 5
 set spine_channel 5
-set spine_width 411.84
+set spine_width 560.64
 set partitions {
   u_part0 {east south R0}
   u_part1 {east north MX}
@@ -27,7 +29,7 @@ set partitions {
 set macro_script flow/top_macros.tcl
 set pin_script flow/top_pins.tcl
 set pdn_script flow/top_pdn.tcl
-set bundle_pin_pitch 1.92
+set bundle_pin_pitch 0.96
 set signal_layers Metal1-TopMetal1
 set utilisation_target 0.48
 

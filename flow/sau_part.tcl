@@ -13,7 +13,7 @@ set block_libs {}
 
 # floorplan
 set outline_script flow/part_outline.tcl
-set band_height 71.2
+set band_height 91.1
 # routed cells over the netlist's with scan, 504,953 over 458,896 um2 (1.100) in run sau_part_route_4, and one point for the spread between runs
 set cell_growth 1.11
 set halo_west 10

@@ -1,6 +1,6 @@
 # south edge, in the order of the pin file
 set pin_length 1.0
-set pin_margin 20.0
+set pin_margin 10.0
 set pin_file [open floorplan/south_edge_pins.txt]
 set names [split [string trim [read $pin_file]] \n]
 close $pin_file
@@ -23,6 +23,15 @@ if {[llength $order] != [llength $ports] || [llength [lsort -unique $order]] != 
   error "the pin file holds [llength $order] of [llength $ports] ports"
 }
 
+# without a strip every pin lies under the spine, since the partitions reach down to the south edge
+if {$strip_height > 0} {
+  set pins_low $pin_margin
+  set pins_high [expr {$die_width - $pin_margin}]
+} else {
+  set pins_low [expr {$spine_low + $pin_margin}]
+  set pins_high [expr {$spine_high - $pin_margin}]
+}
+
 # the bundle is centred under the spine, the ports before it spread over the strip to its west and those after it to its east
 set bundle [lsearch -all -glob $order bundle_*]
 set first_bundle [lindex $bundle 0]
@@ -31,9 +40,9 @@ set bundle_span [expr {[llength $bundle] * $bundle_pin_pitch}]
 set bundle_low [expr {($spine_low + $spine_high - $bundle_span) / 2}]
 set bundle_high [expr {$bundle_low + $bundle_span}]
 set spans [list \
-  [lrange $order 0 [expr {$first_bundle - 1}]] $pin_margin $bundle_low \
+  [lrange $order 0 [expr {$first_bundle - 1}]] $pins_low $bundle_low \
   [lrange $order $first_bundle $last_bundle] $bundle_low $bundle_high \
-  [lrange $order [expr {$last_bundle + 1}] end] $bundle_high [expr {$die_width - $pin_margin}]]
+  [lrange $order [expr {$last_bundle + 1}] end] $bundle_high $pins_high]
 
 set placed {}
 foreach {bits low high} $spans {

@@ -61,3 +61,9 @@ min = 3.9
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40
+
+# outline: one rectangle within 7 mm2, macros included; at 62% partition
+# utilisation the measured design would need more, so the 7 mm2 bound holds
+[[goal]]
+figure = "die_area_um2"
+max = 7000000

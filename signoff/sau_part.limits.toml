@@ -20,3 +20,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.2]
+
+# partition outline at 62% utilisation of the signed-off partition's routed
+# cells (504,953 um2), with its six SRAMs and their keep-outs
+[[goal]]
+figure = "die_area_um2"
+max = 1435000
