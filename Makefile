@@ -31,6 +31,10 @@ cases:
 bench:
 	tb/run.sh
 
+# the top's south-edge pin file, from the interface's pin order
+floorplan/south_edge_pins.txt: doc/interface.rst floorplan/pin_order.py
+	python3 floorplan/pin_order.py $@
+
 # constraints before routing, on the placed design once there is one
 early-part: build/sau_part/syn/sau_part.v
 	signoff run signoff/sau_part.toml --early $(or $(wildcard $(PART_PLACED)),$<)

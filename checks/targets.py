@@ -15,7 +15,7 @@ parser.add_argument("--flat", default="build/checks/flat", help="folder of the f
 args = parser.parse_args()
 
 MAX_DIE_MM2 = 7.0
-ASPECT_LOW, ASPECT_HIGH = 1.25, 1.6
+ASPECT, ASPECT_TOLERANCE = 1.4, 0.05
 PART_UTILISATION = 0.62
 MAX_CHANNEL_UM = 40.0
 TM2_WIDE_UM, TM2_RUN_UM, TM2_SPACE_UM = 5.0, 50.0, 5.0
@@ -149,12 +149,15 @@ area = abs(sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(corners, corners[
 check(rectangle, f"outline is one rectangle ({len(outline)} points in DIEAREA, {area / 1e6:.3f} mm2)")
 width, height = max(xs) - min(xs), max(ys) - min(ys)
 aspect = max(width, height) / min(width, height)
-check(ASPECT_LOW <= aspect <= ASPECT_HIGH, f"aspect {aspect:.2f} : 1 ({width:.2f} x {height:.2f} um), about 1.4 (from {ASPECT_LOW} to {ASPECT_HIGH})")
+check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE + 1e-9,
+      f"aspect {aspect:.2f} : 1 ({width:.2f} x {height:.2f} um), about {ASPECT} (from {ASPECT - ASPECT_TOLERANCE:.2f} to {ASPECT + ASPECT_TOLERANCE:.2f})")
 
-# die area and south edge order, as the floorplan check holds them
+# die area and south edge pins, as the floorplan check holds them
 floorplan = subprocess.run([sys.executable, "flow/check_floorplan.py", "birch_sau", "--def", args.top_def],
                            capture_output=True, text=True)
-wanted = {"die area": r"die [\d.]+ mm2, at most", "south edge pin order": r"south edge pins in the pin file's order"}
+wanted = {"die area": r"die [\d.]+ mm2, at most", "south edge pin order": r"south edge pins in the interface's order",
+          "south edge pin layers": r"south edge pins on the interface's layers", "south edge pin pitch": r"south edge pitch",
+          "south edge pin side": r"signal pins on the south edge"}
 for item, pattern in wanted.items():
     lines = [line for line in floorplan.stdout.splitlines() if re.search(pattern, line)]
     if floorplan.returncode not in (0, 1) or len(lines) != 1:

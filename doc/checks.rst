@@ -143,8 +143,8 @@ Targets
 -------
 
 ``checks/targets.py`` reads the top's and the partition's final DEF and
-holds them to the specification's targets below. The die area and the south
-edge order are taken from the floorplan check (``flow/check_floorplan.py``),
+holds them to the specification's targets below. The die area and the
+south-edge pins are taken from the floorplan check (``flow/check_floorplan.py``),
 which it runs on the top's DEF, so that each rule is written once.
 
 .. list-table::
@@ -157,13 +157,15 @@ which it runs on the top's DEF, so that each rule is written once.
      - ``DIEAREA`` is one rectangle
      - top DEF
    * - aspect
-     - long side over short side from 1.25 to 1.6, about 1.4
+     - long side over short side from 1.35 to 1.45, the meaning of about
+       1.4 to 1 in the Birch-SAU implementation plan, section Floorplan
      - top DEF
    * - die area
      - at most 7.0 mm2, macros included
      - floorplan check
-   * - south edge pin order
-     - the order of ``floorplan/south_edge_pins.txt``
+   * - south-edge pins
+     - order, layer, pitch and side as the Birch-SAU interface gives them,
+       section South-edge pin order (four items)
      - floorplan check
    * - partition utilisation
      - cell area over the die less SRAMs and keep-outs at most 62%,
@@ -190,6 +192,48 @@ shapes on TopMetal2 are not measured, because they lie inside the straps
 that they join. No committed SDC sets a clock-path slew limit, so the clock
 slew item passes with that statement, and sign-off's own clock check holds
 the clock-pin slew at the typical corner.
+
+Floorplan check
+---------------
+
+``flow/check_floorplan.py`` holds a placed level to its floorplan and scan
+targets (``make check-part`` and ``make check-top``), and takes another DEF
+with ``--def``. Two of its items follow the specification rather than the
+flow's settings.
+
+The partition's cell area over the die less SRAMs and keep-outs must be at
+most 62%, the specification's partition utilisation. The top has no
+utilisation limit of its own, so its item only holds the placed top within
+5 points of the flow's setting (0.48). Fill and decap cells are counted,
+which is why the item is read on placed DEFs only.
+
+The top's signal pins are compared with the Birch-SAU interface, section
+South-edge pin order, which ``floorplan/pin_order.py`` reads. The pin file
+that the pin placement reads is generated from the same section by that
+script (``make floorplan/south_edge_pins.txt``), so the check never compares
+the layout with the file. The spans are placed against the die's edges and
+the spine as the DEF shows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - holds
+   * - names
+     - the interface and the DEF name the same signal pins
+   * - side
+     - every signal pin's shape starts at the die's south edge and lies
+       within its width
+   * - order
+     - the pins sorted by the centre of their shapes, west to east, are in
+       the interface's order; a miss names the first pin out of place
+   * - layers
+     - every pin on its layer in the interface
+   * - shapes
+     - every pin's width and depth as the interface's layer table gives
+   * - pitch
+     - every pin centred within 1 nm of the track that its slot gives, so
+       each span's pitch and start are held exactly
 
 Antennas across partition edges
 -------------------------------
@@ -232,7 +276,7 @@ the check must pass before the fault and report it after:
        pins at the slow corner
 
 The targets check cannot serve there, since it misses the partition
-utilisation on the clean copy too, and the antenna check would take 23
+utilisation and the aspect on the clean copy too, and the antenna check would take 23
 minutes on the clean copy's GDS.
 
 .. list-table::
@@ -275,6 +319,20 @@ minutes on the clean copy's GDS.
        of 44.98 um, one TopMetal2 pair at 4.00 um, the top's drop, the sum
        of 2.1%, clock slew at both corners, and the partition utilisation,
        which the real layout misses too
+   * - targets, aspect
+     - the signed-off top DEF (3,245.28 x 2,156.76 um)
+     - aspect 1.50 missed against 1.35 to 1.45
+   * - floorplan check, partition utilisation
+     - the placed partition DEF
+     - utilisation 64.4% missed against at most 62% (the routed partition
+       gives 67.0% in the targets check)
+   * - floorplan check, south-edge pins
+     - a copy of the routed top DEF in which
+       ``tests/faults/swap_south_pins.py`` swaps the places of
+       ``bundle_data[15]`` and ``bundle_data[16]``
+     - order missed, first apart at 1,531.68 um, and pitch missed with 2 of
+       418 pins off their slot's track; the targets check reports both
+       through its south-edge items
 
 The antenna check was run on a small layout that
 ``tests/antenna/bad_antenna_gds.py`` writes: one ``sg13g2_inv_1`` from the

@@ -524,6 +524,87 @@ open. Chains ``scan_in[4*p+k]`` to ``scan_out[4*p+k]`` for ``k`` = 0 to 3
 run through partition ``u_part``\ *p*. The last five chains are the top's
 own, four on ``clk`` and one on ``axi_clk``.
 
+South-edge pin order
+--------------------
+
+Every signal port of ``birch_sau`` has one pin on the slot's south edge,
+which abuts the register-file side of the core. The core's side matches the
+order and positions given here. The supply pins are not part of the order.
+
+The pins lie in three spans along the edge. The bundle span is centred on
+the centre line of the spine at a fixed pitch, so the bundle pins stay under
+the spine whatever the die width. The west span runs from near the
+south-west corner to the bundle span and the east span from the bundle span
+to near the south-east corner. Their pins are spread evenly, so their pitch
+follows the die width. Below, ``west`` and ``east`` are the die's west and
+east edges, ``centre`` is the centre line of the spine (half the die width,
+since the spine is centred), and an ``even`` pitch is the span's length
+divided by its number of slots.
+
+======  ==========  ====================  ====================  ==========
+span    slots       west end (um)         east end (um)         pitch (um)
+======  ==========  ====================  ====================  ==========
+west    0 to 176    ``west + 20``         ``centre - 124.8``    even
+bundle  177 to 306  ``centre - 124.8``    ``centre + 124.8``    1.92
+east    307 to 417  ``centre + 124.8``    ``east - 20``         even
+======  ==========  ====================  ====================  ==========
+
+Slot ``k`` of a span whose first slot is ``f`` lies nominally at the span's
+west end plus ``k - f + 0.5`` pitches. Its pin is centred on the track of
+its layer nearest to that point, the eastern one at a tie, with tracks
+counted from the die's west edge. A pin is a rectangle of its layer that
+reaches from the south edge into the die.
+
+======  =========  ==========  ==========
+layer   grid (um)  width (um)  depth (um)
+======  =========  ==========  ==========
+Metal4  0.48       0.2         1.0
+======  =========  ==========  ==========
+
+A bus takes one slot a bit, from its first pin in the west to its last pin
+in the east, so every bus has bit 0 at its west end.
+
+====  ====================  ====================  ====================  ====  ======
+slot  group                 first pin             last pin              pins  layer
+====  ====================  ====================  ====================  ====  ======
+0     AXI4-Lite and resets  ``s_axi_awvalid``                           1     Metal4
+1                           ``s_axi_awready``                           1     Metal4
+2                           ``s_axi_awaddr[0]``   ``s_axi_awaddr[11]``  12    Metal4
+14                          ``s_axi_wvalid``                            1     Metal4
+15                          ``s_axi_wready``                            1     Metal4
+16                          ``s_axi_wdata[0]``    ``s_axi_wdata[31]``   32    Metal4
+48                          ``s_axi_wstrb[0]``    ``s_axi_wstrb[3]``    4     Metal4
+52                          ``s_axi_bvalid``                            1     Metal4
+53                          ``s_axi_bready``                            1     Metal4
+54                          ``s_axi_bresp[0]``    ``s_axi_bresp[1]``    2     Metal4
+56                          ``s_axi_arvalid``                           1     Metal4
+57                          ``s_axi_arready``                           1     Metal4
+58                          ``s_axi_araddr[0]``   ``s_axi_araddr[11]``  12    Metal4
+70                          ``s_axi_rvalid``                            1     Metal4
+71                          ``s_axi_rready``                            1     Metal4
+72                          ``s_axi_rdata[0]``    ``s_axi_rdata[31]``   32    Metal4
+104                         ``s_axi_rresp[0]``    ``s_axi_rresp[1]``    2     Metal4
+106                         ``axi_rst_n``                               1     Metal4
+107                         ``rst_n``                                   1     Metal4
+108   pulse port            ``pulse_valid``                             1     Metal4
+109                         ``pulse_ready``                             1     Metal4
+110                         ``pulse_data[0]``     ``pulse_data[63]``    64    Metal4
+174                         ``pulse_last``                              1     Metal4
+175   clocks                ``clk``                                     1     Metal4
+176                         ``axi_clk``                                 1     Metal4
+177   bundle port           ``bundle_valid``                            1     Metal4
+178                         ``bundle_ready``                            1     Metal4
+179                         ``bundle_data[0]``    ``bundle_data[127]``  128   Metal4
+307   tile port             ``tile_valid``                              1     Metal4
+308                         ``tile_ready``                              1     Metal4
+309                         ``tile_data[0]``      ``tile_data[63]``     64    Metal4
+373                         ``tile_last``                               1     Metal4
+374   scan                  ``scan_en``                                 1     Metal4
+375                         ``test_mode``                               1     Metal4
+376                         ``scan_in[0]``        ``scan_in[20]``       21    Metal4
+397                         ``scan_out[0]``       ``scan_out[20]``      21    Metal4
+====  ====================  ====================  ====================  ====  ======
+
 Partition ports
 ---------------
 

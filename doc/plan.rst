@@ -249,7 +249,8 @@ through ``reset_test_mux``, so shift data never reaches a reset.
 Floorplan
 ---------
 
-The slot is one rectangle of about 1.4 to 1 within 7.0 mm2. All wide
+The slot is one rectangle of about 1.4 to 1 within 7.0 mm2. About 1.4 to 1
+means a long side from 1.35 to 1.45 times the short side. All wide
 interfaces sit on the long south edge, in the core's pin order. West to east
 that order is AXI4-Lite and resets, pulse port, ``clk`` and ``axi_clk``,
 bundle port, tile port, then scan. The bundle pins lie under the spine

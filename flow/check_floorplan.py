@@ -5,6 +5,9 @@ import subprocess
 import sys
 import tomllib
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "floorplan"))
+import pin_order
+
 parser = argparse.ArgumentParser(description="hold a placed level to its floorplan and scan targets")
 parser.add_argument("level", choices=["sau_part", "birch_sau"])
 parser.add_argument("--def", dest="def_file", help="default: the level's placed.def")
@@ -12,6 +15,9 @@ parser.add_argument("--chains", help="default: the level's scan_chains.txt")
 args = parser.parse_args()
 
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
+PART_UTILISATION = 0.62
+TURNS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+         "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
 misses = []
 
 
@@ -75,6 +81,24 @@ def read_def(path):
     return die, components, pins, blockages
 
 
+def pin_shapes(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    shapes = {}
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    for entry in section.split("\n    - ")[1:]:
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        if "+ SPECIAL" in entry or not shape or not place or place.group(3) not in TURNS:
+            continue
+        xx, xy, yx, yy = TURNS[place.group(3)]
+        x1, y1, x2, y2 = (int(v) for v in shape.groups()[1:])
+        corners = [(int(place.group(1)) + xx * x + xy * y, int(place.group(2)) + yx * x + yy * y) for x, y in ((x1, y1), (x2, y2))]
+        shapes[entry.split()[0]] = (shape.group(1), min(c[0] for c in corners) / units, min(c[1] for c in corners) / units,
+                                    max(c[0] for c in corners) / units, max(c[1] for c in corners) / units)
+    return shapes
+
+
 def box(component, sizes):
     name, master, x, y, orient = component
     width, height = sizes[master]
@@ -120,8 +144,12 @@ blocked_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in blockages)
 free_area = die_width * die_height - macro_area - blocked_area
 utilisation = cell_area / free_area
 target = float(config["utilisation_target"])
-check(abs(utilisation - target) <= 0.05,
-      f"utilisation {utilisation:.1%} ({cell_area:.0f} um2 of cells over {free_area:.0f} um2), target {target:.0%} within 5 points")
+if level == "sau_part":
+    check(round(utilisation * 100, 1) <= PART_UTILISATION * 100,
+          f"utilisation {utilisation:.1%} ({cell_area:.0f} um2 of cells over {free_area:.0f} um2), at most {PART_UTILISATION:.0%}")
+else:
+    check(abs(utilisation - target) <= 0.05,
+          f"utilisation {utilisation:.1%} ({cell_area:.0f} um2 of cells over {free_area:.0f} um2), target {target:.0%} within 5 points")
 
 # keep-outs
 in_keep_out = [c[0] for c in cells if any(overlap(box(c, sizes), b) for b in blockages + macro_boxes)]
@@ -188,19 +216,37 @@ else:
     stray = [c[0] for c in cells if not (box(c, sizes)[3] <= strip_height + 1e-3 or (box(c, sizes)[0] >= spine_low - 1e-3 and box(c, sizes)[2] <= spine_high + 1e-3))]
     check(not stray, f"cells only in the strip and the spine ({len(stray)} outside)")
 
-    # pins: south edge in the file's order, bundle under the spine
-    order = [line.strip() for line in open("floorplan/south_edge_pins.txt") if line.strip()]
-    rank = {}
-    for index, bus in enumerate(order):
-        for name in signal_pins:
-            if re.fullmatch(re.escape(bus) + r"(\[\d+\])?", name):
-                rank[name] = index
-    check(len(rank) == len(signal_pins), f"pin file names {len(rank)} of {len(signal_pins)} pins")
-    south = [n for n, p in signal_pins.items() if p[3] is not None and p[3] > 1.0]
+    # pins: south edge in the interface's order, bundle under the spine
+    interface = pin_order.read_interface()
+    slots = pin_order.positions(interface, die[0], die[2], (spine_low + spine_high) / 2)
+    wanted = {slot["name"]: slot for slot in slots}
+    shapes = {name: shape for name, shape in pin_shapes(def_file).items() if name in signal_pins}
+    unknown = sorted(set(signal_pins) - set(wanted))
+    absent = sorted(set(wanted) - set(signal_pins))
+    check(not unknown and not absent, f"interface names {len(set(wanted) & set(signal_pins))} of {len(signal_pins)} pins"
+          + (f", not {unknown[0]}" if unknown else "") + (f", and {len(absent)} absent such as {absent[0]}" if absent else ""))
+    south = [n for n in signal_pins if n not in shapes or abs(shapes[n][2] - die[1]) > 1e-3 or shapes[n][1] < die[0] or shapes[n][3] > die[2]]
     check(not south, f"signal pins on the south edge ({len(south)} elsewhere)")
-    by_x = sorted((p[2], rank.get(n, -1)) for n, p in signal_pins.items() if p[2] is not None)
-    ranks = [r for _, r in by_x]
-    check(ranks == sorted(ranks), "south edge pins in the pin file's order, west to east")
+    by_x = [name for name, _ in sorted(shapes.items(), key=lambda item: (item[1][1] + item[1][3], item[0]))]
+    order = [slot["name"] for slot in slots if slot["name"] in shapes]
+    apart = next((index for index, (got, slot) in enumerate(zip(by_x, order)) if got != slot), None)
+    check(apart is None, "south edge pins in the interface's order, west to east"
+          + (f", first apart at {(shapes[by_x[apart]][1] + shapes[by_x[apart]][3]) / 2:.2f} um: {by_x[apart]} where the interface has {order[apart]}"
+             if apart is not None else ""))
+    layers = [n for n in shapes if n in wanted and shapes[n][0] != wanted[n]["layer"]]
+    check(not layers, f"south edge pins on the interface's layers ({len(layers)} on others"
+          + (f", such as {layers[0]} on {shapes[layers[0]][0]})" if layers else ")"))
+    sizes_off = [n for n in shapes if n in wanted and (abs(shapes[n][3] - shapes[n][1] - interface["layers"][wanted[n]["layer"]]["width"]) > 1e-3
+                                                       or abs(shapes[n][4] - shapes[n][2] - interface["layers"][wanted[n]["layer"]]["depth"]) > 1e-3)]
+    check(not sizes_off, f"south edge pin shapes as the interface gives ({len(sizes_off)} of other size)")
+    off = sorted((wanted[n]["slot"], n, (s[1] + s[3]) / 2, wanted[n]["x"]) for n, s in shapes.items()
+                 if n in wanted and abs((s[1] + s[3]) / 2 - wanted[n]["x"]) > 1e-3)
+    pitches = {}
+    for slot in slots:
+        pitches.setdefault(slot["span"], slot["pitch"])
+    check(not off, "south edge pitch " + ", ".join(f"{span} {pitch:.2f}" for span, pitch in pitches.items())
+          + f" um as the interface gives, {len(off)} of {len(shapes)} pins off their slot's track"
+          + (f", such as {off[0][1]} at {off[0][2]:.2f} um for {off[0][3]:.2f}" if off else ""))
     bundle = [p[2] for n, p in signal_pins.items() if n.startswith("bundle_") and p[2] is not None]
     check(bundle and min(bundle) >= spine_low and max(bundle) <= spine_high,
           f"bundle pins from {min(bundle):.0f} to {max(bundle):.0f} um, under the spine from {spine_low:.0f} to {spine_high:.0f}")

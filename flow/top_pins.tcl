@@ -2,7 +2,7 @@
 set pin_length 1.0
 set pin_margin 20.0
 set pin_file [open floorplan/south_edge_pins.txt]
-set names [split [string trim [read $pin_file]] \n]
+set names [lsearch -all -inline -not -glob [split [string trim [read $pin_file]] \n] #*]
 close $pin_file
 
 set ports {}
@@ -13,6 +13,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 set order {}
 foreach name $names {
+  if {$name in $ports} {
+    lappend order $name
+    continue
+  }
   set members [lsearch -all -inline -regexp $ports "^${name}(\\\[\[0-9\]+\\\])?\$"]
   if {$members eq {}} {
     error "no port $name"
@@ -40,7 +44,8 @@ foreach {bits low high} $spans {
   set pitch [expr {($high - $low) / [llength $bits]}]
   set x [expr {$low + $pitch / 2}]
   foreach bit $bits {
-    set track [expr {round($x / 0.48) * 0.48}]
+    # a slot halfway between two tracks takes the eastern one, whatever the rounding of its position
+    set track [expr {round($x / 0.48 + 1e-6) * 0.48}]
     if {$track in $placed} {
       error "$bit shares the Metal4 track at $track um"
     }
