@@ -531,22 +531,18 @@ Every signal port of ``birch_sau`` has one pin on the slot's south edge,
 which abuts the register-file side of the core. The core's side matches the
 order and positions given here. The supply pins are not part of the order.
 
-The pins lie in three spans along the edge. The bundle span is centred on
-the centre line of the spine at a fixed pitch, so the bundle pins stay under
-the spine whatever the die width. The west span runs from near the
-south-west corner to the bundle span and the east span from the bundle span
-to near the south-east corner. Their pins are spread evenly, so their pitch
-follows the die width. Below, ``west`` and ``east`` are the die's west and
-east edges, ``centre`` is the centre line of the spine (half the die width,
-since the spine is centred), and an ``even`` pitch is the span's length
-divided by its number of slots.
+The pins lie in three spans at fixed pitches, all within 270 um of the
+centre line of the south edge, under the spine that carries the interface
+logic. The bundle span is centred on that line, the west span ends at the
+bundle span and the east span starts there. Below, ``centre`` is the centre
+line, at half the die width, and positions grow from west to east.
 
 ======  ==========  ====================  ====================  ==========
 span    slots       west end (um)         east end (um)         pitch (um)
 ======  ==========  ====================  ====================  ==========
-west    0 to 176    ``west + 20``         ``centre - 124.8``    even
-bundle  177 to 306  ``centre - 124.8``    ``centre + 124.8``    1.92
-east    307 to 417  ``centre + 124.8``    ``east - 20``         even
+west    0 to 176    ``centre - 269.49``   ``centre - 62.4``     1.17
+bundle  177 to 306  ``centre - 62.4``     ``centre + 62.4``     0.96
+east    307 to 417  ``centre + 62.4``     ``centre + 268.86``   1.86
 ======  ==========  ====================  ====================  ==========
 
 Slot ``k`` of a span whose first slot is ``f`` lies nominally at the span's

@@ -29,9 +29,11 @@ set partitions {
 set macro_script flow/top_macros.tcl
 set pin_script flow/top_pins.tcl
 set pdn_script flow/top_pdn.tcl
-set bundle_pin_pitch 0.96
+# west, bundle and east spans, as the Birch-SAU interface gives them
+set pin_pitches {1.17 0.96 1.86}
 set signal_layers Metal1-TopMetal1
-set utilisation_target 0.48
+# what the die leaves the top beside four partitions at 62%, measured on the placed top (53.5%)
+set utilisation_target 0.53
 
 # fences for the pipeline stages along the spine, which the placer would otherwise pile into the strip; each box is
 # given from the centre of the spine across and from the line between the partition rows up, in um

@@ -1,6 +1,5 @@
-# south edge, in the order of the pin file
+# south edge, in the order of the pin file, which the interface's pin order generates
 set pin_length 1.0
-set pin_margin 10.0
 set pin_file [open floorplan/south_edge_pins.txt]
 set names [lsearch -all -inline -not -glob [split [string trim [read $pin_file]] \n] #*]
 close $pin_file
@@ -27,26 +26,25 @@ if {[llength $order] != [llength $ports] || [llength [lsort -unique $order]] != 
   error "the pin file holds [llength $order] of [llength $ports] ports"
 }
 
-# without a strip every pin lies under the spine, since the partitions reach down to the south edge
-if {$strip_height > 0} {
-  set pins_low $pin_margin
-  set pins_high [expr {$die_width - $pin_margin}]
-} else {
-  set pins_low [expr {$spine_low + $pin_margin}]
-  set pins_high [expr {$spine_high - $pin_margin}]
-}
-
-# the bundle is centred under the spine, the ports before it spread over the strip to its west and those after it to its east
+# the bundle is centred on the spine, the ports before it to its west and those after it to its east, each span at its own pitch
+lassign $pin_pitches west_pitch bundle_pitch east_pitch
 set bundle [lsearch -all -glob $order bundle_*]
 set first_bundle [lindex $bundle 0]
 set last_bundle [lindex $bundle end]
-set bundle_span [expr {[llength $bundle] * $bundle_pin_pitch}]
-set bundle_low [expr {($spine_low + $spine_high - $bundle_span) / 2}]
-set bundle_high [expr {$bundle_low + $bundle_span}]
-set spans [list \
-  [lrange $order 0 [expr {$first_bundle - 1}]] $pins_low $bundle_low \
-  [lrange $order $first_bundle $last_bundle] $bundle_low $bundle_high \
-  [lrange $order [expr {$last_bundle + 1}] end] $bundle_high $pins_high]
+set west [lrange $order 0 [expr {$first_bundle - 1}]]
+set east [lrange $order [expr {$last_bundle + 1}] end]
+set centre [expr {($spine_low + $spine_high) / 2}]
+set bundle_low [expr {$centre - [llength $bundle] * $bundle_pitch / 2}]
+set bundle_high [expr {$centre + [llength $bundle] * $bundle_pitch / 2}]
+set west_low [expr {$bundle_low - [llength $west] * $west_pitch}]
+set east_high [expr {$bundle_high + [llength $east] * $east_pitch}]
+set spans [list $west $west_low $bundle_low [lrange $order $first_bundle $last_bundle] $bundle_low $bundle_high \
+  $east $bundle_high $east_high]
+
+# with no strip the partitions stand on the south edge, so every pin must lie under the spine
+if {$strip_height == 0 && ($west_low < $spine_low || $east_high > $spine_high)} {
+  error [format "south pins from %.2f to %.2f um reach beyond the spine" $west_low $east_high]
+}
 
 set placed {}
 foreach {bits low high} $spans {
