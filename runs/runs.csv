@@ -19,3 +19,7 @@ sau_part_route_4,2026-12-24,6fc3de6,sau_part,detailed route,0.352,0.000,0.077,25
 birch_sau_place_4,2026-12-24,53d4ec8,birch_sau,global route,-0.227,-0.630,0.196,6798,,671544,39931
 birch_sau_route_1,2026-12-24,804879d,birch_sau,detailed route,0.162,0.000,0.091,950,0,703623,43260
 birch_sau_signoff_2,2026-12-24,b185f0a,birch_sau,sign-off,0.162,0.000,0.091,,0,703623,43256
+sau_part_outline_2,2026-12-24,6961965,sau_part,detailed route,0.356,0.000,0.089,,0,506575,
+birch_sau_outline_2,2026-12-24,6961965,birch_sau,global route,-0.427,-2.802,0.026,17028,,,
+sau_part_outline_3,2026-12-24,a3fabba,sau_part,detailed route,0.363,0.000,0.094,,0,505212,34666
+birch_sau_outline_3,2026-12-24,a3fabba,birch_sau,detailed route,0.788,0.000,0.069,58,0,702746,42794
