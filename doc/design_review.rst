@@ -183,3 +183,48 @@ Second review
        register uses it synchronously.
      - ``+test=reset_axi`` and the AXI unit test; structural, since the
        simulation is zero-delay
+
+Outline change
+--------------
+
+The south strip was removed so that the partitions could be sized for 62%
+within 7.0 mm2 at 1.42 to 1 (the Birch-SAU outline run record). The new
+arrangement was worked through the same kinds of cases before it was
+adopted. Its findings follow, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - O1
+     - With the southern partitions one row above the south edge, a pin
+       placed under a partition has no room to reach the logic: the old
+       spread put ``s_axi_awvalid`` at 20 um from the west corner.
+     - serious
+     - Every pin lies under the spine, at fixed pitches from the centre
+       line, and the pin placement stops if a span reaches beyond the
+       spine.
+     - The floorplan check's south-edge items against the Birch-SAU
+       interface, section South-edge pin order, on the routed top
+   * - O2
+     - The core's register-file side was to match the old, die-width
+       dependent spread, so any later outline change would move every pin.
+     - minor
+     - The interface now gives the spans at fixed pitches from the centre
+       line, so the positions no longer follow the die width.
+     - Same check
+   * - O3
+     - The interface registers moved from the strip into the spine's south
+       end, so the bundle's two transport stages (E3, E4) now run from
+       there to pins up to 1.1 mm away beside partitions instead of above
+       them.
+     - minor
+     - No change of pipeline: the distance is the same as from the strip,
+       and the stages keep their fences along the spine.
+     - Sign-off timing of the top and flat timing across both levels, slow
+       and fast

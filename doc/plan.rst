@@ -62,13 +62,13 @@ without taking one out elsewhere.
      - where
    * - E0
      - bundle skid buffer entry
-     - south strip
+     - spine, south end
    * - E1
      - pairwise pixel compare and per-bank demand
-     - south strip
+     - spine, south end
    * - E2
      - admission and issue
-     - south strip
+     - spine, south end
    * - E3, E4
      - lane operation transport
      - spine
@@ -253,34 +253,43 @@ The slot is one rectangle of about 1.4 to 1 within 7.0 mm2. About 1.4 to 1
 means a long side from 1.35 to 1.45 times the short side. All wide
 interfaces sit on the long south edge, in the core's pin order. West to east
 that order is AXI4-Lite and resets, pulse port, ``clk`` and ``axi_clk``,
-bundle port, tile port, then scan. The bundle pins lie under the spine
-because the bundle is the widest and most latency-critical interface.
+bundle port, tile port, then scan, and every pin lies under the spine (the
+Birch-SAU interface, section South-edge pin order). The bundle pins are
+centred on the spine because the bundle is the widest and most
+latency-critical interface.
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - plan
-   * - south strip
-     - full width, about 140 um: interface registers, admission, AXI slave,
-       configuration, reset synchronisers
    * - spine
-     - about 320 um wide, centred, from the strip to the north edge:
-       transport, merge, queues, crossbar, tile sweep
+     - centred, from the south edge to the north edge: interface registers,
+       admission, AXI slave, configuration and reset synchronisers at its
+       south end, then transport, merge, queues, crossbar and tile sweep
    * - partitions
-     - four, two each side of the spine, stacked, channels at most 40 um
+     - four, two each side of the spine, stacked, the southern pair one row
+       above the south edge; channels of 5 um to the spine and a middle
+       channel of 7.56 um
    * - orientation
      - ``u_part0`` lower right R0, ``u_part1`` upper right MX, ``u_part2``
        lower left MY, ``u_part3`` upper left R180
 
+The plan first had a south strip across the full width for the interface
+logic. That strip held only 223,000 um2 of cells in 0.45 mm2, and with the
+partitions sized for 62% the spine left beside it could not carry the
+vertical traffic (the Birch-SAU outline run record). The interface logic
+now sits at the south end of the spine, right above its pins.
+
 Each partition has all its pins on the edge that faces the spine (west in its
-own frame), with the signal pins in the half nearest the die centre. The
-mirrored placement then brings every partition's pins to the die centre,
-where the merge, queues and crossbar sit, so one pin set serves four
-instances at the same distance. The longest top wires are the spine runs
-between the strip and the centre, about 1.1 mm; they stay in the top's own
-region, run north and south on Metal4 and TopMetal1, and are pipelined. No
-top signal crosses a partition or an SRAM.
+own frame), packed on every second Metal3 track and ending 20 um from the
+corner that faces the die centre. The mirrored placement then brings every
+partition's pins to the die centre, where the merge, queues and crossbar
+sit, so one pin set serves four instances at the same distance. The longest
+top wires are the spine runs between the interface logic and the centre,
+about 1.1 mm. They stay in the top's own region, run north and south on
+Metal2, Metal4 and TopMetal1, and are pipelined. No top signal crosses a
+partition or an SRAM.
 
 Inside a partition the six SRAMs (702.83 x 136.97 um each) form one column
 against the outer edge, in three facing pairs: lane 0 even and odd, lane 1
@@ -291,20 +300,19 @@ the logic fills the partition between the column and the pin edge.
 Area
 ~~~~
 
-A provisional partition of 1,395 x 1,033 um holds its SRAMs (0.578 mm2) and
-leaves about 0.82 mm2 for cells after halos. At the specification's 62%
-utilisation that is about 0.51 mm2 of final cell area, scan, clock tree and
-repair included. The partition and die outlines are re-derived from the first
-synthesis; the derivation and its figures are kept in the floorplan run
-record. The 7.0 mm2 outline and the 62% utilisation stand as targets, and a
-miss is recorded with its figures.
-
-The outline so derived is a partition of 1,374.72 x 997.92 um in a die of
-3,245.28 x 2,156.76 um (6.999 mm2, 1.50:1), with the spine 495.84 um wide
-because its routing needs that width. After routing, the partition's cells
-fill 67.0% of its free area, so the 62% target is missed. At 62% the
-partition would need to be about 1,436 um wide and the die about 3,368 x
-2,157 um (7.26 mm2), over the area limit (run record ``own_checks_1``).
+The layout scripts derive both outlines from the netlist and a few sizes.
+The partition is six SRAM heights and three bands of 91.1 um tall, with a
+spare row at each edge (1,103.76 um). Its width gives the routed cells 62%
+of the area left beside the SRAMs and keep-outs. The routed cell area is
+taken as the synthesized cells with scan flops (458,896 um2) times the
+growth that the clock tree and repairs added in an earlier routed partition
+(504,953 over 458,896 um2, 1.100), plus one point for the spread between
+runs. With keep-outs of 10 um west of the SRAM column and 3 um along its pin
+edges (23,700 um2) this gives 1,289.28 um. The die is then two partitions
+and their channels beside a spine of 560.64 um, 3,149.28 um wide, and two
+partitions with the middle channel and a spare row at each edge,
+2,222.64 um tall: 6.9997 mm2 at 1.42 to 1. The spine width is what the
+7.0 mm2 leaves.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -312,8 +320,8 @@ Layers and power
 Partitions route signals on Metal1 to Metal5 and carry their grid on
 TopMetal1, with Metal5 straps crossing the SRAMs' Metal4 supply pins. The top
 routes signals on Metal1 to TopMetal1 and carries power on TopMetal2 straps,
-joined to the partitions' TopMetal1 pins and, in the strip and spine, to
-TopMetal1 straps and Metal1 rails. TopMetal2 lines wider than 5 um keep 5 um
+joined to the partitions' TopMetal1 pins and, in the spine, to TopMetal1
+straps and Metal1 rails. TopMetal2 lines wider than 5 um keep 5 um
 from a neighbour that runs alongside for over 50 um (the kit's TM2.bR).
 
 The static IR-drop limit of 2% is shared between the levels, since their
