@@ -95,10 +95,10 @@ netlist, links the top with its hierarchy, and reads the partition's
 parasitics once under each instance path (``u_part0`` to ``u_part3``) and
 the top's for the rest. It then reads the committed top SDC of the mode and
 reads the parasitics again, because a load that the SDC sets after them is
-otherwise timed wrongly. The partition SDCs are not read, so the budgets
+otherwise timed wrongly. The partition SDCs are not applied, so the budgets
 stay as the Birch-SAU partition budgets give them. One session runs for each
 of the modes ``func`` and ``shift`` at the slow and fast corners. Each
-session prints up to seven items:
+session prints the items below that apply to it:
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +125,15 @@ session prints up to seven items:
      - only where an SDC of the mode sets ``set_max_transition
        -clock_path``: the slew at every pin of the clock network, under
        ``u_part*`` against the partition SDC's limit, elsewhere the top's
+   * - setup shares (``func``, slow corner) and hold shares (``func``,
+       fast corner)
+     - for every port of every instance that the partition's functional
+       SDC gives a port delay, the partition side within the partition
+       share and the top side within the top share, split as the Birch-SAU
+       partition budgets, section Split of a boundary path, describe; one
+       line for each port group (a port delay command of the SDC) and
+       instance with the worst port of each side, a miss for every port
+       outside its share, and one line for the worst boundary path
 
 Once sign-off has run, the check reads its final netlists and its extracted
 parasitics, with clocks propagated. Until then it takes the layout flow's
@@ -135,9 +144,31 @@ their trees, and are ideal otherwise. ``CORNER`` in a parasitics path stands
 for the corner's short name (``slow``) or its library corner
 (``slow_1p08V_125C``), as sign-off's extraction names its files; a corner
 whose file is found under neither stops the session, which then misses. The
-worst paths are written to ``build/checks/flat/MODE_CORNER_setup.rpt`` and
-``_hold.rpt``, and those across partition edges to ``_edge_setup.rpt`` and
-``_edge_hold.rpt``.
+worst paths are written to ``MODE_CORNER_setup.rpt`` and ``_hold.rpt`` in the
+output folder (``FLAT_OUT``, by default ``build/checks/flat``), and those
+across partition edges to ``_edge_setup.rpt`` and ``_edge_hold.rpt``.
+
+The shares items read the partition's functional SDC in a Tcl interpreter of
+their own, which keeps only the clock period, the uncertainty and the port
+delays, and take each instance's mean clock arrival over its own registers.
+An SDC that cannot be read there, a port delay option that the split cannot
+follow (such as ``-clock_fall``), no port delay at all, and a budgeted port
+on no timed path are misses. ``MODE_CORNER_shares.txt`` lists every port
+with both margins, the slack, the skew of the top's far register, the far
+end and, for an output, the load on the partition's port buffer in fF.
+``_share_worst.rpt`` holds the worst boundary path. The items add about a
+second to a session. On the current layout the setup shares item misses on
+54 ports, as the Birch-SAU partition budgets, section Budgets that do not
+hold, explain.
+
+The shares items were seen to fail on a copy of the SDCs (``FLAT_SDC_DIR``)
+in which the partition's functional SDC keeps 5.0 ns instead of 4.0 ns
+outside the data inputs. The data input group, which passes on the
+committed SDCs, missed on all four instances, with 29 ports over the
+partition share of 1.466 ns (worst 1.703 ns at ``u_part0``'s
+``load_data[60]``), while the flat slack stayed the same. A copy with a
+``set_max_delay`` line added to that SDC missed both shares items as
+unread.
 
 Targets
 -------
