@@ -48,7 +48,8 @@ check-xprop: $(XPROP_BENCH) checks/sau_part_xprop_tb.sv checks/birch_sau_xprop_t
 # parasitics extracted from its routed database or estimated from its placed one
 FLAT_PART_NETLIST ?= $(firstword $(wildcard build/signoff/sau_part/layout/final.v build/sau_part/layout/final.v) build/sau_part/layout/placed.v)
 FLAT_TOP_NETLIST ?= $(firstword $(wildcard build/signoff/birch_sau/layout/final.v build/birch_sau/layout/final.v) build/birch_sau/layout/placed.v)
-flat_spef = $(if $(findstring signoff,$(2)),build/signoff/$(1)/parasitics/CORNER.spef,$(CHECKS)/flat/$(1)_$(basename $(notdir $(2))).spef)
+FLAT_OUT ?= $(CHECKS)/flat
+flat_spef = $(if $(findstring signoff,$(2)),build/signoff/$(1)/parasitics/CORNER.spef,$(FLAT_OUT)/$(1)_$(basename $(notdir $(2))).spef)
 FLAT_PART_SPEF ?= $(call flat_spef,sau_part,$(FLAT_PART_NETLIST))
 FLAT_TOP_SPEF ?= $(call flat_spef,birch_sau,$(FLAT_TOP_NETLIST))
 # clocks are propagated only when both levels have their trees
@@ -56,21 +57,21 @@ FLAT_CLOCK_TREE ?= $(if $(findstring placed,$(FLAT_TOP_NETLIST) $(FLAT_PART_NETL
 FLAT_SDC_DIR ?= constraints
 
 check-flat: checks/flat_timing.tcl checks/parasitics.tcl
-	mkdir -p $(CHECKS)/flat
-	for spef in $(filter $(CHECKS)/%,$(FLAT_PART_SPEF) $(FLAT_TOP_SPEF)); do \
+	mkdir -p $(FLAT_OUT)
+	for spef in $(filter $(FLAT_OUT)/%,$(FLAT_PART_SPEF) $(FLAT_TOP_SPEF)); do \
 	  stem=$$(basename $$spef .spef); level=$${stem%_*}; stage=$${stem##*_}; \
 	  LEVEL=$$level DB=build/$$level/layout/$$stage.odb ROUTED=$$([ $$stage = placed ] && echo 0 || echo 1) SPEF=$$spef \
-	    $(LAYPNR) checks/parasitics.tcl > $(CHECKS)/flat/parasitics_$$stem.log 2>&1 \
-	    || { tail -3 $(CHECKS)/flat/parasitics_$$stem.log; exit 1; }; \
+	    $(LAYPNR) checks/parasitics.tcl > $(FLAT_OUT)/parasitics_$$stem.log 2>&1 \
+	    || { tail -3 $(FLAT_OUT)/parasitics_$$stem.log; exit 1; }; \
 	done
 	echo "flat timing of $(FLAT_TOP_NETLIST) and $(FLAT_PART_NETLIST) with $(FLAT_TOP_SPEF) and $(FLAT_PART_SPEF)"
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    MODE=$$mode CORNER=$$corner OUT=$(CHECKS)/flat CLOCK_TREE=$(FLAT_CLOCK_TREE) SDC_DIR=$(FLAT_SDC_DIR) \
+	    MODE=$$mode CORNER=$$corner OUT=$(FLAT_OUT) CLOCK_TREE=$(FLAT_CLOCK_TREE) SDC_DIR=$(FLAT_SDC_DIR) \
 	    PART_NETLIST=$(FLAT_PART_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) \
-	      $(LAYPNR) checks/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -h "^ok \|^MISS \|ERROR\|Error" $(CHECKS)/flat/$${mode}_$$corner.log || { tail -3 $(CHECKS)/flat/$${mode}_$$corner.log; status=1; }; \
+	      $(LAYPNR) checks/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^ok \|^MISS \|ERROR\|Error" $(FLAT_OUT)/$${mode}_$$corner.log || { tail -3 $(FLAT_OUT)/$${mode}_$$corner.log; status=1; }; \
 	  done; \
 	done; \
 	exit $$status
