@@ -4,9 +4,17 @@ Birch-SAU integration notes
 Birch-SAU abuts the register-file side of the VLIW core. Every signal pin is
 on the slot's long south edge, in the order of the core's interface, so the
 core's bundle, pulse, tile and AXI4-Lite wiring runs straight across the
-abutment. The pin order is kept in the floorplan's south-edge pin file, which
-the pin placement reads. The ports and registers are specified in the
-Birch-SAU interface.
+abutment. The pin order and positions are given in the Birch-SAU interface
+(section South-edge pin order), and the floorplan's pin file that the pin
+placement reads is generated from it. The ports and registers are specified
+in the Birch-SAU interface.
+
+The figures below were measured on the layouts that the last whole sign-off
+run of each level passed (run records ``sau_part_signoff_1`` and
+``birch_sau_signoff_2``, the top signed off at commit b185f0a). Each hand-off
+set carries them for its own layout in ``integration_figures.rst``, and the
+tables here are copied from that file, so they are refreshed from it when the
+layout changes.
 
 Clocks
 ------
@@ -26,12 +34,121 @@ Clocks
        ``clk`` at the pins
 
 The crossing between the two clocks inside the slot is timed, with no
-synchroniser, so ``axi_clk`` must come from the same source as ``clk`` and
-keep its phase at the pins within the clock budget of the chip's tree. The
-port budgets count from the mean clock arrival at the slot's port registers.
-The chip's clock tree must therefore deliver ``clk`` to the core's registers
-at the slot's insertion delay at its port registers; that figure is measured
-on the built clock tree and recorded with the layout runs.
+synchroniser, so ``axi_clk`` must come from the same source as ``clk``. The
+slot's paths between the clocks are timed with the rising edges aligned at
+the pins. Their slack, beyond the clock uncertainty of the constraints,
+allows ``axi_clk`` to reach its pin at most 0.186 ns before and 0.213 ns
+after the coincident rising edge of ``clk``, and the chip's tree must hold
+the phase within that window at every corner.
+
+.. list-table:: Worst slack between the clocks, ns
+   :header-rows: 1
+
+   * - paths
+     - slow setup
+     - slow hold
+     - typ setup
+     - typ hold
+     - fast setup
+     - fast hold
+   * - ``clk`` to ``axi_clk``
+     - 1.182
+     - 0.685
+     - 2.445
+     - 0.396
+     - 2.860
+     - 0.213
+   * - ``axi_clk`` to ``clk``
+     - 1.373
+     - 0.496
+     - 2.253
+     - 0.290
+     - 2.663
+     - 0.186
+
+The port delays of the constraints count from the mean clock arrival at the
+top's own registers, with the partitions timed by their views. The chip's
+clock tree should therefore deliver ``clk`` to the core's registers at that
+insertion delay, and ``axi_clk`` to the AXI master's at its own.
+
+.. list-table:: Mean arrival that the port delays count from, ns
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typ
+     - fast
+   * - ``clk``
+     - 2.068
+     - 1.297
+     - 0.856
+   * - ``axi_clk``
+     - 2.022
+     - 1.274
+     - 0.875
+
+The insertion delay and skew below come from flat timing of the routed
+levels with sign-off's parasitics, one corner a session. Min is the earliest
+early arrival and max the latest late arrival, with the constraints' derates
+of 0.95 and 1.05. The skew is the spread of the sinks' arrivals taken midway
+between early and late. Port registers are the first register behind each
+data input and the register that drives each output (506 on ``clk``, 77 of
+the 80 on ``axi_clk``). All registers include the four partitions' (18,331
+on ``clk``). The 48 SRAM clock pins are fed early on a branch of their own
+in each partition.
+
+.. list-table:: Clock arrival from the clock pins, ns
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - port registers, min / mean / max
+     - port skew
+     - all registers, min / max
+     - register skew
+     - earliest SRAM clock pin
+   * - ``clk``
+     - slow
+     - 1.911 / 2.058 / 2.211
+     - 0.094
+     - 1.775 / 2.278
+     - 0.301
+     - 1.163
+   * - ``clk``
+     - typ
+     - 1.204 / 1.303 / 1.404
+     - 0.070
+     - 1.148 / 1.434
+     - 0.157
+     - 0.791
+   * - ``clk``
+     - fast
+     - 0.798 / 0.869 / 0.948
+     - 0.063
+     - 0.761 / 0.967
+     - 0.120
+     - 0.569
+   * - ``axi_clk``
+     - slow
+     - 1.912 / 2.022 / 2.133
+     - 0.018
+     - 1.912 / 2.133
+     - 0.018
+     -
+   * - ``axi_clk``
+     - typ
+     - 1.207 / 1.275 / 1.344
+     - 0.009
+     - 1.207 / 1.344
+     - 0.009
+     -
+   * - ``axi_clk``
+     - fast
+     - 0.823 / 0.876 / 0.926
+     - 0.015
+     - 0.823 / 0.926
+     - 0.015
+     -
 
 In shift mode both clock pins carry the 50 MHz tester clock.
 
@@ -39,11 +156,33 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and must stay low
-for at least 8 ``clk`` cycles. ``rst_n`` resets the whole slot, the AXI slave
-included. ``axi_rst_n`` resets only the AXI slave, and core traffic goes on.
-After ``rst_n`` rises the slot clears its image banks in 256 cycles before
-``bundle_ready`` first rises. The AXI master must not start an access while it
-holds ``rst_n`` low.
+for at least 8 ``clk`` cycles (4 ``axi_clk`` cycles), alone or together.
+``rst_n`` resets the whole slot, the AXI slave included. ``axi_rst_n`` resets
+only the AXI slave, and core traffic goes on. After ``rst_n`` rises the slot
+clears its image banks in 256 cycles before ``bundle_ready`` first rises. The
+AXI master must not start an access while it holds ``rst_n`` low, since an
+access taken in the two ``axi_clk`` cycles before the AXI domain's reset
+asserts is abandoned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted
+     - released
+   * - ``rst_n``
+     - at once in the ``clk`` domain, at the second ``axi_clk`` edge after
+       it falls in the AXI domain
+     - 2 ``clk`` edges after it rises in the ``clk`` domain, 2 ``axi_clk``
+       edges after that in the AXI domain
+   * - ``axi_rst_n``
+     - at the second ``axi_clk`` edge after it falls
+     - 2 ``axi_clk`` edges after it rises
+
+Both reset pins reach only the synchronisers in the south strip, and their
+wires are bounded at 3.0 ns from the pins in functional mode. In shift mode
+each drives every reset pin of its domain, partitions included, within
+15 ns.
 
 Programming rules
 -----------------
@@ -78,42 +217,291 @@ at 0.
 Power
 -----
 
-The slot's supplies are on TopMetal2 straps. The static IR drop inside the
-slot is at most 2% of the supply, of which 1% is the top grid's and 1% each
-partition's.
+The slot's supplies are on TopMetal2 straps, 10 um wide, that run across
+the whole slot from the west edge to the east edge. VDD and VSS alternate,
+and the pins of the abstract are the straps themselves. The abstract blocks
+TopMetal2 over the whole outline, so the chip's grid joins the straps at the
+west and east edges and cannot drop vias onto them from above. The rail ends
+on Metal1 at those edges, in the south strip, are pins as well.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - net
+     - straps
+     - pitch
+     - strap centres from the south edge
+   * - VDD
+     - 35
+     - 60 um
+     - 53.78 to 2,093.78 um
+   * - VSS
+     - 36
+     - 60 um
+     - 23.78 to 2,123.78 um
+
+The static IR drop inside the slot is at most 2% of the supply, of which 1%
+is the top grid's and 1% each partition's. Sign-off measured it with ideal
+supplies at the top's TopMetal2 pins and at the partition's TopMetal1 pins.
+Its power figure for the slot at the testbench's workload is 121.4 mW.
+
+.. list-table:: Static IR drop, sign-off
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+   * - ``birch_sau``
+     - 0.057% (0.681 mV)
+     - 0.062% (0.748 mV)
+   * - ``sau_part``
+     - 0.045% (0.535 mV)
+     - 0.030% (0.364 mV)
+
+Outline and layers
+------------------
+
+The slot is one rectangle of 3,245.28 x 2,156.76 um. Its abstract blocks
+every routing layer, Metal1 to TopMetal2, over the whole outline, so no wire
+of the chip crosses the slot. The signal pins are on Metal4 at the south
+edge.
+
+The slot's layout reaches its outline, so the chip keeps the kit's spacing
+of each layer from the slot's shapes rather than a fixed halo. On the west
+and east edges the cell rows run to the outline, and the wells of their
+edge cells reach past it. The table gives the nearest shape of each drawn
+layer that comes within 1 um of the outline, from the merged GDS. A negative
+distance lies outside the outline.
+
+.. list-table:: Shapes at the outline, um
+   :header-rows: 1
+
+   * - layer
+     - west
+     - east
+     - south
+     - north
+   * - NWell
+     - -0.240
+     - -0.240
+     - 5.520
+     - 7.690
+   * - pSD
+     - -0.070
+     - -0.070
+     - 3.600
+     - 5.760
+   * - Activ
+     - 0.000
+     - 0.000
+     - 3.630
+     - 5.790
+   * - GatPoly
+     - 0.160
+     - 0.160
+     - 4.075
+     - 7.170
+   * - Cont
+     - 0.160
+     - 0.160
+     - 3.700
+     - 5.860
+   * - Metal1
+     - 0.000
+     - 0.000
+     - 1.155
+     - 5.720
+   * - Via1
+     - 0.315
+     - 0.315
+     - 1.165
+     - 5.845
+   * - Metal2
+     - 0.310
+     - 0.310
+     - 0.695
+     - 5.795
+   * - Via2
+     - 0.315
+     - 0.315
+     - 0.745
+     - 5.845
+   * - Metal3
+     - 0.000
+     - 0.000
+     - 0.315
+     - 5.840
+   * - Metal4
+     - 6.145
+     - 5.545
+     - 0.000
+     - 5.795
+   * - Metal5
+     - 0.000
+     - 0.000
+     - 0.320
+     - 5.630
+   * - TopMetal2
+     - 0.000
+     - 0.000
+     - 18.780
+     - more than 20
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views for integration in
-``build/handoff/birch_sau/``, with a ``SHA256SUMS`` list, and stops when any
-of them is missing:
+``make handoff`` makes the set of views for integration in
+``build/handoff/birch_sau/``, or in the folder that ``HANDOFF`` names, with
+the top's views in ``TOP_VIEWS``. It reads the layouts and the sign-off runs
+in ``build/`` and never starts the flow. It stops when the constraints, the
+partition budgets, the pin file or its own scripts differ from the commit,
+unless ``HANDOFF_LOCAL=1`` is given, and the set then names the changed
+files beside the commit. Every file is listed with its SHA-256 in
+``SHA256SUMS`` and described in the set's ``README.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
-   * - ``birch_sau.gds``
-     - the top's layout merged with the four partitions' layout
-   * - ``birch_sau.lef``
-     - abstract: outline, pins and obstructions of every routing layer, with
+   * - ``birch_sau.gds``, ``sau_part.gds``
+     - the top's layout merged with the four partitions' layout, and the
+       partition's layout
+   * - ``birch_sau.lef``, ``sau_part.lef``
+     - abstracts: outline, pins and obstructions of every routing layer, with
        the gate and diffusion areas on each pin's net where the abstract
        carries none
-   * - ``birch_sau_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
-       written in a session that loads that corner alone, from the
-       functional SDC without its driving cells, with the routed clock
-       trees propagated
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views of each level at 1.08 V 125 C, 1.20 V 25 C and 1.32 V
+       -40 C
    * - ``birch_sau.v``, ``sau_part.v``
      - routed netlists; the top instantiates ``sau_part`` four times
-   * - ``birch_sau_func.sdc``, ``birch_sau_shift.sdc``
-     - the slot's constraints in functional and shift mode
-   * - ``birch_sau_CORNER.spef``, ``sau_part_CORNER.spef``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each level in each mode, resolved as plain SDC
+   * - ``LEVEL_CORNER.spef``
      - parasitics of each level at each corner from its last whole sign-off
        run; the partition's are read once under each instance path
        (``u_part0`` to ``u_part3``)
+   * - ``sau_part_budgets.csv``
+     - the partition budgets, one row for each group of ports
+   * - ``south_edge_pins.txt``
+     - the signal pins of the south edge, west to east
+   * - ``integration_figures.rst``
+     - the figures of these notes for the set's layout
 
-The timing models are single-level views of the slot's ports. Timing
-inside the slot with the integrating core should use the netlists and
-parasitics, as the flat timing check does.
+The committed constraints take their port delays from the sign-off
+command's helper, which finds the register nearest the mean clock arrival
+on the layout at hand. The set's constraints are those files resolved on the
+final layout: the router reads the final database with sign-off's
+parasitics at all three corners and the committed constraints, and writes
+them back as plain SDC. Each port delay then names its reference register,
+the one nearest the mean arrival at every corner, so the file is read with
+the routed netlist of its level. Sign-off chooses the register for each
+corner alone, which moves an arrival or a slack by a few picoseconds. The
+first line of each file names the commit.
+
+The budgets file is written by ``flow/budgets.py`` from the tables of the
+Birch-SAU partition budgets whose first column is the ports and whose
+caption ends in ns. It has a column for each column of the table, and the
+number of port bits that each row matches in the partition's functional
+constraints.
+
+Timing views
+~~~~~~~~~~~~
+
+The timing views are single-level models of each level's ports, for the
+functional mode. Each is written in a session that loads its corner alone,
+from the final database with the router's own extraction, the routed clock
+trees propagated, and the functional constraints less their driving cells,
+since a driving cell on a clock port would be counted into every arc. Their
+clock tree paths carry the insertion delay of each clock pin.
+
+.. list-table:: Constraints of the views, ns
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty, setup / hold
+     - port delays outside the slot
+   * - ``clk``
+     - 6.666
+     - 0.2 / 0.05
+     - 3.0 (``bundle_*``, scan ports), 3.6 (``pulse_*``, ``tile_*``)
+   * - ``axi_clk``
+     - 13.332
+     - 0.2 / 0.05
+     - 5.3 (``s_axi_*``)
+
+Outputs are loaded with 10 fF, and cell and net delays are derated by 0.95
+early and 1.05 late.
+
+.. list-table:: Clock tree paths of the top's views, rising edge at the least input transition, ns
+   :header-rows: 1
+
+   * - clock
+     - slow min / max
+     - typ min / max
+     - fast min / max
+   * - ``clk``
+     - 1.013 / 2.019
+     - 0.683 / 1.287
+     - 0.494 / 0.858
+   * - ``axi_clk``
+     - 1.943 / 1.964
+     - 1.225 / 1.236
+     - 0.839 / 0.848
+
+Timing inside the slot with the integrating core should use the netlists,
+the parasitics and the set's constraints, as the flat timing check does.
+
+Checks of the set
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` prints one line for every item, starting with ``ok`` or
+``MISS``, and stops at the first check with a miss. Each check missed as it
+should on the bad input in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - holds
+     - missed on
+   * - sources
+     - the constraints, budgets, pin file and hand-off scripts are committed
+     - the hand-off scripts before their commit
+   * - inputs
+     - both sign-off runs passed; the build files that they read are
+       unchanged; each final database writes the DEF that sign-off read;
+       each routed netlist has the connections of the one sign-off timed
+     - a sign-off report with one input checksum changed, one with a
+       failing verdict, a DEF with one character added, a partition
+       netlist with one SRAM data pin on another net
+   * - constraints
+     - no ``source`` line and no helper call; the commit on the first line;
+       every constraint, reference registers aside, equal to what sign-off
+       applied at each corner; each mean arrival within 5 ps of sign-off's
+     - a ``source`` line of the helper, one port delay at 3.5 ns, a mean
+       arrival 0.1 ns off
+   * - read back
+     - each SDC read alone in openroad with the set's netlist, views and
+       parasitics, without a message; worst setup and hold slack within
+       5 ps of sign-off's at every corner and mode
+     - a delay on a port that does not exist (a warning), a setup
+       uncertainty of 0.3 ns (slack 0.105 against 0.205 ns), a helper call
+       (the read stops)
+   * - budgets
+     - every budget row matches constrained ports, whose delay outside is
+       the table's
+     - a row at 3.5 ns against the constraints' 4.0 ns, a document without
+       the table
+   * - pin order
+     - the pin file lists the abstract's south-edge pins west to east
+     - two pins swapped
+   * - clocks
+     - the clock report has every clock, corner and group of sinks, and
+       paths between the clocks
+     - constraints without ``axi_clk``
+   * - files
+     - every file of the set present and described
+     - a timing view missing, an extra file

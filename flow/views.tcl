@@ -6,6 +6,9 @@ read_db $out/final.odb
 
 # a driving cell on the clock port would be counted into every arc of the view
 set views build/$design/views
+if {[info exists ::env(VIEWS)]} {
+  set views $::env(VIEWS)
+}
 file mkdir $views
 set source [open $sdc]
 set view_sdc [open $views/${design}_$corner.sdc w]
