@@ -10,7 +10,7 @@ TOP_FINAL := build/birch_sau/final
 TOP_VIEWS := build/birch_sau/views
 HANDOFF := build/handoff/birch_sau
 
-.PHONY: floorplan-part place-part cts-part route-part gds-part views-part views-top handoff signoff-part floorplan-top place-top cts-top route-top gds-top signoff-top check-part check-top pictures
+.PHONY: floorplan-part place-part cts-part route-part gds-part views-part views-top handoff clock-report signoff-part floorplan-top place-top cts-top route-top gds-top signoff-top check-part check-top pictures
 
 floorplan-part: $(PART_LAYOUT)/floorplan.odb
 place-part: $(PART_LAYOUT)/placed.odb
@@ -69,7 +69,7 @@ runs/sau_part_routed.png: $(PART_LAYOUT)/final.def flow/picture.tcl
 # one corner a session, since a session with several gives every view the slow clock-to-output
 $(PART_VIEWS)/sau_part_%.lib: $(PART_LAYOUT)/final.odb flow/views.tcl
 	mkdir -p $(@D)
-	LEVEL=sau_part CORNER=$* $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+	LEVEL=sau_part CORNER=$* VIEWS=$(@D) $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 $(PART_VIEWS)/sau_part.lef: $(PART_VIEWS)/sau_part_slow.lib
 
@@ -137,24 +137,84 @@ views-top: $(TOP_VIEWS)/birch_sau.lef $(TOP_VIEWS)/birch_sau_slow.lib $(TOP_VIEW
 
 $(TOP_VIEWS)/birch_sau_%.lib: $(TOP_LAYOUT)/final.odb $(PART_VIEWS)/sau_part_%.lib flow/views.tcl
 	mkdir -p $(@D)
-	LEVEL=birch_sau CORNER=$* $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+	LEVEL=birch_sau CORNER=$* VIEWS=$(@D) $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 $(TOP_VIEWS)/birch_sau.lef: $(TOP_VIEWS)/birch_sau_slow.lib
 
-# hand-off set: merged GDS, abstract, timing views, routed netlists of both levels, the committed SDCs and the
-# parasitics of the last whole sign-off run of each level; a missing file stops the target
+# hand-off set, from the layouts that both levels' whole sign-off runs passed; it never starts the flow, and a missing
+# file or a miss in its checks stops it
+HANDOFF_WORK := $(dir $(HANDOFF))work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-handoff: views-top $(TOP_FINAL)/birch_sau.gds
+HANDOFF_SOURCES := constraints doc/budgets.rst floorplan/south_edge_pins.txt tools/layout.mk flow/libraries.tcl \
+    flow/sau_part.tcl flow/birch_sau.tcl flow/views.tcl flow/handoff_sdc.tcl flow/sdc_readback.tcl flow/clock_report.tcl \
+    flow/handoff.py flow/budgets.py
+HANDOFF_KEEP := $(TOP_LAYOUT)/final.odb $(PART_VIEWS)/sau_part_slow.lib $(PART_VIEWS)/sau_part_typ.lib $(PART_VIEWS)/sau_part_fast.lib
+handoff_check = python3 flow/handoff.py $(1) --set $(HANDOFF) --work $(HANDOFF_WORK) --signoff build/signoff
+
+handoff:
+	mkdir -p $(HANDOFF_WORK)
+	changed=$$(git status --porcelain -- $(HANDOFF_SOURCES) | cut -c4- | tr '\n' ' '); \
+	if [ -n "$$changed" ] && [ "$(HANDOFF_LOCAL)" != 1 ]; then \
+	  echo "not committed: $$changed(HANDOFF_LOCAL=1 hands off with them, and the set says so)"; exit 1; \
+	fi; \
+	echo "commit $$(git rev-parse HEAD)$${changed:+ with local changes to $$changed}" | sed 's/ $$//' > $(HANDOFF_WORK)/commit.txt
+	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_KEEP)) views-top
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(TOP_FINAL)/birch_sau.gds $(TOP_VIEWS)/birch_sau.lef $(TOP_VIEWS)/birch_sau_slow.lib \
-	    $(TOP_VIEWS)/birch_sau_typ.lib $(TOP_VIEWS)/birch_sau_fast.lib $(HANDOFF)/
+	for level in sau_part birch_sau; do \
+	  for mode in func shift; do \
+	    LEVEL=$$level MODE=$$mode CONSTRAINTS=constraints/$${level}_$$mode.sdc SPEF=build/signoff/$$level/parasitics/CORNER.spef \
+	    OUT=$(HANDOFF)/$${level}_$$mode.sdc DEF=$(HANDOFF_WORK)/$${level}_$$mode.def COMMIT="$$(cat $(HANDOFF_WORK)/commit.txt)" \
+	      $(LAYPNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$${level}_$$mode.log 2>&1 \
+	      || { tail -5 $(HANDOFF_WORK)/sdc_$${level}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	$(call handoff_check,inputs)
+	cp $(TOP_FINAL)/birch_sau.gds $(PART_FINAL)/sau_part.gds $(TOP_VIEWS)/birch_sau.lef $(PART_VIEWS)/sau_part.lef $(HANDOFF)/
+	for corner in slow typ fast; do cp $(TOP_VIEWS)/birch_sau_$$corner.lib $(PART_VIEWS)/sau_part_$$corner.lib $(HANDOFF)/; done
 	cp $(TOP_LAYOUT)/final.v $(HANDOFF)/birch_sau.v
 	cp $(PART_LAYOUT)/final.v $(HANDOFF)/sau_part.v
-	cp constraints/birch_sau_func.sdc constraints/birch_sau_shift.sdc $(HANDOFF)/
 	for level in birch_sau sau_part; do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; \
 	  done; \
 	done
+	$(call handoff_check,sdc)
+# each SDC read back alone in openroad, with the set's netlist, views and parasitics
+	for level in sau_part birch_sau; do \
+	  for mode in func shift; do \
+	    for corner in slow typ fast; do \
+	      LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) openroad -no_splash -threads 4 -exit flow/sdc_readback.tcl \
+	        > $(HANDOFF_WORK)/readback_$${level}_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(HANDOFF_WORK)/readback_$${level}_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	$(call handoff_check,readback)
+	python3 flow/budgets.py doc/budgets.rst --sdc $(HANDOFF)/sau_part_func.sdc --out $(HANDOFF)/sau_part_budgets.csv
+	cp floorplan/south_edge_pins.txt $(HANDOFF)/south_edge_pins.txt
+	$(call handoff_check,pins)
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT=$(HANDOFF_WORK) CLOCK_SDC=$(HANDOFF)/birch_sau_func.sdc \
+	    CLOCK_TOP_NETLIST=$(HANDOFF)/birch_sau.v CLOCK_PART_NETLIST=$(HANDOFF)/sau_part.v \
+	    CLOCK_TOP_SPEF=$(HANDOFF)/birch_sau_CORNER.spef CLOCK_PART_SPEF=$(HANDOFF)/sau_part_CORNER.spef
+	$(call handoff_check,figures) --commit "$$(cat $(HANDOFF_WORK)/commit.txt)" --out $(HANDOFF)/integration_figures.rst
+	$(call handoff_check,readme) --commit "$$(cat $(HANDOFF_WORK)/commit.txt)"
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@echo "hand-off set in $(HANDOFF):"; ls -l $(HANDOFF)
+
+# insertion delay and skew of the top's clocks at each corner, flat with sign-off's parasitics, one corner a session
+CLOCK_REPORT ?= build/handoff/work
+CLOCK_SDC ?= constraints/birch_sau_func.sdc
+CLOCK_TOP_NETLIST ?= build/signoff/birch_sau/layout/final.v
+CLOCK_PART_NETLIST ?= build/signoff/sau_part/layout/final.v
+CLOCK_TOP_SPEF ?= build/signoff/birch_sau/parasitics/CORNER.spef
+CLOCK_PART_SPEF ?= build/signoff/sau_part/parasitics/CORNER.spef
+
+clock-report:
+	mkdir -p $(CLOCK_REPORT)
+	for corner in slow typ fast; do \
+	  CORNER=$$corner SDC=$(CLOCK_SDC) TOP_NETLIST=$(CLOCK_TOP_NETLIST) PART_NETLIST=$(CLOCK_PART_NETLIST) \
+	  TOP_SPEF=$(CLOCK_TOP_SPEF) PART_SPEF=$(CLOCK_PART_SPEF) \
+	    $(LAYPNR) flow/clock_report.tcl > $(CLOCK_REPORT)/clocks_$$corner.log 2>&1 \
+	    || { tail -5 $(CLOCK_REPORT)/clocks_$$corner.log; exit 1; }; \
+	  grep -h "^clock " $(CLOCK_REPORT)/clocks_$$corner.log; \
+	done
