@@ -19,14 +19,34 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # partition budgets, derived in the partition budgets document
 [[timing.port]]
-name = ["op_*", "load_*", "upd_*", "cfg_*", "rst_n", "scan_in*"]
+name = ["op_*", "load_*", "upd_*", "cfg_*", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = ["res_*", "rd_*", "wr_done", "scan_out*"]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["res_valid*", "res_i*", "res_q*", "rd_data*", "wr_done"]
 modes = ["func"]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["res_pixel*"]
+modes = ["func"]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["rd_valid"]
+modes = ["func"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["*"]
