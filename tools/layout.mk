@@ -60,7 +60,7 @@ $(PART_FINAL)/sau_part.gds: $(PART_LAYOUT)/final.def flow/gds.py
 	python3 flow/gds.py $< $@ --top sau_part > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 signoff-part: $(PART_LAYOUT)/final.def $(PART_FINAL)/sau_part.gds
-	signoff run signoff/sau_part.toml
+	signoff run signoff/sau_part.toml $(SIGNOFF_ARGS)
 
 runs/sau_part_routed.png: $(PART_LAYOUT)/final.def flow/picture.tcl
 	BLOCK_LEFS= DEF=$< PICTURE=$@ RESOLUTION=3 \
@@ -113,7 +113,7 @@ $(TOP_FINAL)/birch_sau.gds: $(TOP_LAYOUT)/final.def $(PART_FINAL)/sau_part.gds $
 signoff-top: $(TOP_LAYOUT)/final.def $(TOP_FINAL)/birch_sau.gds
 	ln -sf ../final/birch_sau.gds $(TOP_LAYOUT)/final.gds
 	ln -sf ../final/sau_part.gds $(PART_LAYOUT)/final.gds
-	signoff run signoff/birch_sau.toml
+	signoff run signoff/birch_sau.toml $(SIGNOFF_ARGS)
 
 runs/birch_sau_routed.png: $(TOP_LAYOUT)/final.def flow/picture.tcl
 	BLOCK_LEFS=$(PART_VIEWS)/sau_part.lef DEF=$< PICTURE=$@ RESOLUTION=3.7 \
