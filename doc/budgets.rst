@@ -25,34 +25,55 @@ own hold.
      - delay outside the partition
      - partition share
      - top share
-   * - ``op_*``, ``load_*``, ``upd_*``, ``cfg_pitch``, ``rst_n``
+   * - ``op_*``, ``load_*``, ``upd_*``, ``cfg_*``, ``rst_n``
      - input
      - 4.0
      - 2.466
      - 4.0
-   * - ``res_*``, ``rd_*``, ``wr_done``
+   * - ``res_valid*``, ``res_i*``, ``res_q*``, ``rd_data*``, ``wr_done``
      - output
      - 4.0
      - 2.466
      - 4.0
+   * - ``res_pixel*``
+     - output
+     - 4.8
+     - 1.666
+     - 4.8
+   * - ``rd_valid``
+     - output
+     - 4.2
+     - 2.266
+     - 4.2
    * - ``scan_in*``
      - input
-     - 4.0
-     - 2.466
-     - 4.0
+     - 4.5
+     - 1.966
+     - 4.5
    * - ``scan_out*``
      - output
-     - 4.0
-     - 2.466
-     - 4.0
+     - 4.5
+     - 1.966
+     - 4.5
 
-The scan ports carry no traffic in functional mode but are timed with the
-data ports' budget. ``rst_n`` reaches the partition through registered
-stages along the spine, so it is a timed input with the data ports' budget
-in functional mode. In shift mode ``test_mode`` routes the slot's reset port
-straight to every reset pin, and ``rst_n`` is then bounded at 8 ns inside the
-partition and at 15 ns from the slot's port. In shift mode every port has
-8 ns of the 20 ns tester period outside.
+Three groups have budgets of their own, which give the top more of the
+period than the data ports' 4.0 ns:
+
+* ``res_pixel`` has 4.8 ns outside, because the merge compares the result
+  pixels before its first register.
+* ``rd_valid`` has 4.2 ns outside. It enables the tile stage's clock gate,
+  whose clock arrives about 0.6 ns early, and the top's side holds that
+  skew.
+* The scan ports have 4.5 ns outside in functional mode. They carry no
+  traffic there, but the top's side of them reaches the slot's scan ports,
+  which keep 3.0 ns outside the slot.
+
+``rst_n`` reaches the partition through registered stages along the spine,
+so it is a timed input with the data ports' budget in functional mode. In
+shift mode ``test_mode`` routes the slot's reset port straight to every
+reset pin, and ``rst_n`` is then bounded at 8 ns inside the partition and at
+15 ns from the slot's port. In shift mode every port has 8 ns of the 20 ns
+tester period outside.
 
 The budgets stand in the partition's functional constraints and in its
 sign-off configuration as port limits.
@@ -79,24 +100,33 @@ registers, midway between early and late.
   or from one of the slot's ports, it also holds the delay that the top's
   constraints keep outside the slot.
 
-The two margins add up to the path's slack. The flat timing check reports
-each side against its share for every port of every instance, setup at the
-slow corner and hold at the fast corner, as described in the Birch-SAU own
-checks.
+On one path and edge the two margins add up to its slack. A port's margins
+are the worst of each side over its paths and both edges, so they can add up
+to less than the port's worst slack. The flat timing check reports each side
+against its share for every port of every instance, setup at the slow corner
+and hold at the fast corner, as described in the Birch-SAU own checks,
+section Flat timing.
 
 Derivation on the routed top
 ----------------------------
 
-The figures below come from the flat timing check on the signed-off routed
-top (``final.def``) with the sign-off parasitics of both levels at the slow
-corner (1.08 V, 125 C). For each instance and port group they give the
-farthest binding port of each side. A top delay is its path plus the skew.
+The figures below come from the flat timing check on the routed levels at
+commit c63e95a, on the outline without the south strip. The spine runs the
+full height of the die, the partitions are 1,289.28 by 1,103.76 um and the
+die is 3,149.28 by 2,222.64 um. The check read the layout flow's routed
+netlists of both levels, with parasitics that it extracted from the routed
+databases (one set for both corners) rather than sign-off's. Setup is
+timed at the slow corner (1.08 V, 125 C) and hold at the fast corner
+(1.32 V, -40 C). For each port group the figures give the binding port of
+each side over the four instances. Data inputs are ``op_*``, ``load_*``,
+``upd_*``, ``cfg_*`` and ``rst_n``, and data outputs are ``res_valid*``,
+``res_i*``, ``res_q*``, ``rd_data*`` and ``wr_done``. A top delay is its
+path plus the skew.
 
-.. list-table:: Setup, delays in ns
+.. list-table:: Setup at the slow corner, delays in ns
    :header-rows: 1
 
-   * - instance
-     - ports
+   * - port group
      - partition delay
      - partition margin
      - binding port
@@ -104,171 +134,109 @@ farthest binding port of each side. A top delay is its path plus the skew.
      - skew
      - top margin
      - binding port
-   * - ``u_part0``
-     - data inputs
-     - 1.703
-     - 0.763
-     - ``load_data[60]``
-     - 2.992
-     - 0.237
-     - 0.771
-     - ``cfg_pitch[9]``
-   * - ``u_part1``
-     - data inputs
-     - 1.697
-     - 0.769
-     - ``load_data[60]``
-     - 3.646
-     - 0.282
-     - 0.072
-     - ``load_data[11]``
-   * - ``u_part2``
-     - data inputs
-     - 1.674
-     - 0.792
-     - ``load_data[60]``
-     - 3.130
-     - 0.178
-     - 0.692
-     - ``upd_addr[4]``
-   * - ``u_part3``
-     - data inputs
-     - 1.680
-     - 0.786
-     - ``load_data[60]``
-     - 3.680
-     - 0.217
-     - 0.103
-     - ``load_word[2]``
-   * - ``u_part0``
-     - data outputs
-     - 2.158
-     - 0.308
-     - ``res_q[21]``
-     - 4.084
-     - 0.028
-     - -0.112
-     - ``res_pixel[13]``
-   * - ``u_part1``
-     - data outputs
-     - 2.144
-     - 0.322
-     - ``rd_data[27]``
-     - 4.094
-     - -0.005
-     - -0.089
-     - ``res_pixel[4]``
-   * - ``u_part2``
-     - data outputs
-     - 2.009
-     - 0.457
-     - ``res_i[29]``
-     - 4.959
-     - 0.079
-     - -1.038
-     - ``res_pixel[13]``
-   * - ``u_part3``
-     - data outputs
-     - 2.168
-     - 0.298
-     - ``rd_data[27]``
-     - 4.074
-     - 0.085
-     - -0.159
-     - ``res_pixel[14]``
-   * - ``u_part0``
-     - ``scan_in*``
-     - 1.326
-     - 1.140
-     - ``scan_in[1]``
-     - 4.297
+   * - data inputs
+     - 1.528
+     - 0.938
+     - ``u_part3/load_valid``
+     - 3.112
+     - 0.222
+     - 0.666
+     - ``u_part2/upd_addr[3]``
+   * - data outputs
+     - 1.904
+     - 0.562
+     - ``u_part1/res_i[19]``
+     - 3.059
+     - -0.033
+     - 0.974
+     - ``u_part0/res_valid[0]``
+   * - ``res_pixel*``
+     - 1.330
+     - 0.336
+     - ``u_part2/res_pixel[3]``
+     - 3.850
+     - 0.056
+     - 0.894
+     - ``u_part0/res_pixel[11]``
+   * - ``rd_valid``
+     - 1.339
+     - 0.927
+     - ``u_part1/rd_valid``
+     - 3.736
+     - 0.013
+     - 0.451
+     - ``u_part3/rd_valid``
+   * - ``scan_in*``
+     - 1.165
+     - 0.801
+     - ``u_part1/scan_in[3]``
+     - 3.983
      - port
-     - -0.297
-     - ``scan_in[0]``
-   * - ``u_part1``
-     - ``scan_in*``
-     - 1.265
-     - 1.201
-     - ``scan_in[1]``
-     - 4.847
+     - 0.517
+     - ``u_part3/scan_in[2]``
+   * - ``scan_out*``
+     - 1.583
+     - 0.383
+     - ``u_part0/scan_out[3]``
+     - 4.140
      - port
-     - -0.847
-     - ``scan_in[0]``
-   * - ``u_part2``
-     - ``scan_in*``
-     - 1.334
-     - 1.132
-     - ``scan_in[1]``
-     - 4.502
-     - port
-     - -0.502
-     - ``scan_in[0]``
-   * - ``u_part3``
-     - ``scan_in*``
-     - 1.237
-     - 1.229
-     - ``scan_in[1]``
-     - 4.418
-     - port
-     - -0.418
-     - ``scan_in[0]``
-   * - ``u_part0``
-     - ``scan_out*``
-     - 1.987
-     - 0.479
-     - ``scan_out[1]``
-     - 4.183
-     - port
-     - -0.183
-     - ``scan_out[1]``
-   * - ``u_part1``
-     - ``scan_out*``
-     - 1.199
-     - 1.267
-     - ``scan_out[3]``
-     - 4.931
-     - port
-     - -0.931
-     - ``scan_out[1]``
-   * - ``u_part2``
-     - ``scan_out*``
-     - 1.345
-     - 1.121
-     - ``scan_out[2]``
-     - 4.463
-     - port
-     - -0.463
-     - ``scan_out[0]``
-   * - ``u_part3``
-     - ``scan_out*``
-     - 1.386
-     - 1.080
-     - ``scan_out[2]``
-     - 4.641
-     - port
-     - -0.641
-     - ``scan_out[1]``
+     - 0.360
+     - ``u_part1/scan_out[0]``
 
 For a scan port the top path runs to or from the slot's own scan port and
 holds the 3.0 ns that the top's constraints keep outside the slot, so no
-skew is given. At the fast corner every side keeps its hold share. The
-smallest margins are 0.104 ns on the partition side (``u_part0``,
-``res_valid[1]``) and 0.075 ns on the top side (``u_part3``, ``res_i[11]``
-to the merge).
+skew is given.
 
-The partition side stays inside its share on every port of every
-instance. The top side stays inside its share on every data input, but not
-on 54 ports: every scan input, 13 of the 16 scan outputs and 25 pixel
-outputs (``res_pixel``). Flat timing still closes on those paths, because
-the partition side finishes early on them.
+.. list-table:: Hold at the fast corner, margins in ns
+   :header-rows: 1
+
+   * - port group
+     - partition margin
+     - binding port
+     - top margin
+     - binding port
+   * - data inputs
+     - 0.161
+     - ``u_part1/cfg_pitch[11]``
+     - 0.144
+     - ``u_part2/load_valid``
+   * - data outputs
+     - 0.116
+     - ``u_part0/res_q[1]``
+     - 0.021
+     - ``u_part3/res_i[29]``
+   * - ``res_pixel*``
+     - 0.092
+     - ``u_part0/res_pixel[12]``
+     - 0.165
+     - ``u_part3/res_pixel[12]``
+   * - ``rd_valid``
+     - 0.283
+     - ``u_part3/rd_valid``
+     - 0.164
+     - ``u_part0/rd_valid``
+   * - ``scan_in*``
+     - 0.156
+     - ``u_part0/scan_in[2]``
+     - 0.110
+     - ``u_part0/scan_in[2]``
+   * - ``scan_out*``
+     - 0.224
+     - ``u_part3/scan_out[0]``
+     - 0.141
+     - ``u_part0/scan_out[3]``
+
+Every side of every port of every instance stays inside its share at both
+corners. Flat timing closes with worst slacks of 0.452 ns for setup and
+0.060 ns for hold.
 
 Worst boundary path
 -------------------
 
 The worst setup path across a partition edge runs from
-``u_part0/g_lane[1].u_lane.s_q[15]$_DFF_P_`` (the last flop of scan chain 1
-of ``u_part0``) through ``u_part0/scan_out[1]`` to the slot's port
-``scan_out[1]``, with a slack of 0.295 ns.
+``u_part2/g_lane[1].u_lane.odd_data_q[31]$_DFF_P_`` (the last flop of scan
+chain 3 of ``u_part2``) through ``u_part2/scan_out[3]`` to the slot's port
+``scan_out[11]``, with a slack of 1.210 ns on its rising edge.
 
 .. list-table:: Worst boundary path at the slow corner, ns
    :header-rows: 1
@@ -276,67 +244,50 @@ of ``u_part0``) through ``u_part0/scan_out[1]`` to the slot's port
    * - step
      - side
      - delay
-   * - launch clock after the mean arrival of ``u_part0`` (behind a clock
+   * - launch clock after the mean arrival of ``u_part2`` (behind a clock
        gate)
      - partition
-     - 0.11
-   * - clock to Q of the scan flop (five loads)
+     - 0.081
+   * - clock to Q of the scan flop
      - partition
-     - 0.65
-   * - wire to the port buffer
+     - 0.328
+   * - four inverters, ``rebuffer6251`` to ``rebuffer6254``
      - partition
-     - 0.06
-   * - port buffer ``sg13g2_buf_1`` into 220 fF of the top's wire
+     - 0.943
+   * - port buffer ``sg13g2_buf_1`` into 12 fF of the top's wire
      - partition
-     - 1.17
-   * - wire, ``rebuffer2039`` and the output buffer to ``scan_out[1]``
+     - 0.202
+   * - wire, ``rebuffer1882`` and the output buffer to ``scan_out[11]``
      - top
-     - 1.18
+     - 0.685
    * - delay kept outside the slot for a scan port
      - top
-     - 3.00
+     - 3.000
    * - capture reference clock against the mean, less reconvergence
      - top
-     - 0.01
-   * - partition side, of 2.466
+     - 0.017
+   * - partition side, of 1.966
      -
-     - 1.99
-   * - top side, of 4.0
+     - 1.554
+   * - top side, of 4.5
      -
-     - 4.18
+     - 3.702
+
+The falling edge of the same path gives the port's partition side of
+1.571 ns, which the check reports for ``u_part2/scan_out[3]``.
 
 An earlier estimate from the platform's Metal4 figures predicted over a
 nanosecond of margin on each side. It assumed 0.46 ns for the partition's
 clock to Q and port buffer at 10 fF, and 2.40 ns for the top, which it took
 to be a ``sg13g2_buf_8`` driving at most 1.1 mm of wire and 1.2 ns of merge
-logic. It also kept 0.5 ns for skew without subtracting it. The routed
-layout differs from it in four ways.
+logic. It also kept 0.5 ns for skew without subtracting it. Flat timing
+finds less for three reasons.
 
-* The worst boundary path ends at a slot port, which the estimate did not
-  cover. The top's constraints keep 3.0 ns of a scan port outside the slot,
-  so the top has 1.0 ns for the crossing. The crossing takes up to 1.93 ns.
+* The estimate did not cover the paths to and from the slot's scan ports,
+  where the top's constraints keep 3.0 ns outside the slot. The crossing
+  takes up to 1.14 ns of the top's remaining 1.5 ns.
 * The top leaves the partition's port buffers to drive its wire. The
-  partition's constraints load each output with 10 fF, but ``u_part0``'s
-  ``scan_out[1]`` buffer drives 220 fF and takes 1.17 ns.
-* The wire and the merge compare behind ``res_pixel`` take 4.07 to 4.96 ns
-  on the binding path of each instance, against the 2.40 ns estimated.
-* Skew is measured per path. At the binding ports it ranges from -0.005 to
-  0.085 ns at the merge registers and from 0.18 to 0.28 ns at the spine
-  registers that drive the partition inputs.
-
-Budgets that do not hold
-------------------------
-
-The data input budget holds with margin on both sides. Two budgets do not
-hold on the current layout, and they are left unchanged here.
-
-* The scan port budget of 4.0 ns conflicts with the 3.0 ns that the top's
-  constraints keep outside the slot for its scan ports. Every scan input
-  and most scan outputs miss the top share by up to 0.93 ns.
-* The output budget of 4.0 ns leaves the merge compare too little. The top
-  needs up to 5.04 ns on ``res_pixel`` (``u_part2``), while the partition
-  needs up to 1.80 ns on ``res_pixel`` and 2.17 ns on ``rd_data``. No
-  single ``res_pixel`` budget fits every instance on this layout (it would
-  have to be at least 5.04 ns and at most 4.67 ns). Closing the split needs
-  a shorter top path to the merge registers, buffers at the partition's
-  output pins, or separate budgets for ``res_pixel`` and ``rd_data``.
+  partition's constraints load each output with 10 fF, but the buffers
+  drive up to 171 fF (``u_part1/res_i[2]``).
+* The wire and the merge compare behind ``res_pixel`` take up to 3.93 ns,
+  against the 2.40 ns estimated.
