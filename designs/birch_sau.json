@@ -78,9 +78,11 @@
       "+test=window",
       "+test=axi",
       "+test=pulse_errors",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_access +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_window +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -335,12 +335,76 @@ Verification
 The reference model is a bit-exact Python model of the slot, described in the
 Birch-SAU reference model. It generates the cases that the top testbench
 reads. The testbench is written from the interface, checks every tile beat,
-the counters and the latency, and has ten runs: a sustained pulse-parallel
+the counters and the latency, and has twelve runs: a sustained pulse-parallel
 workload that loads the next window set while the current one is read (it
 prints the throughput and latency figures and gives the activity for power),
 a spread workload, random bundles with merges and bank conflicts, tile
 unloads against updates in flight, window edges and loads against reads,
-AXI accesses, malformed pulse records, and each reset alone and both
-together. The partition is tested in place by the same testbench. The bank
-forwarding is also proved formally. The accumulation is commutative and the
+AXI accesses, malformed pulse records, and the five reset runs below. The
+partition is tested in place by the same testbench. The bank forwarding is
+also proved formally. The accumulation is commutative and the
 forwarding is a pipeline hazard, so no protocol model is needed.
+
+Reset runs
+~~~~~~~~~~
+
+Every reset in these runs is held low for exactly 8 ``clk`` cycles, the
+minimum in the Birch-SAU interface, section Resets, and each run starts from
+a random state under its own seed. Offsets into an access are counted in
+``clk`` cycles from the one in which the master raises its request, so they
+fall in both halves of an ``axi_clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - resets
+     - checked
+   * - ``reset_core``
+     - ``rst_n`` in bundle, record and AXI traffic, in a tile sweep, during
+       the clear after release, and after 1, 2, 3 and 40 beats of a record
+       with fifteen windows FULL and a bundle waiting for the sixteenth
+     - ready and valid low in reset; afterwards every window waits for a
+       record of its own, no earlier bundle is written and every register
+       reads its reset value; bundle, pulse and AXI requests raised in the
+       first cycle after release are served, ``CMD.UNLOAD`` as the first
+       access giving a zero tile
+   * - ``reset_axi``
+     - ``axi_rst_n`` at offsets 0 to 11 into a write and 0 to 5 into a read,
+       every 40 to 80 cycles in bundle and record traffic, twice in a tile
+       sweep and over its last beat
+     - bundles, beats and tile beats go on through the reset; registers,
+       counters and ``STATUS`` are kept; a write in the first cycle after
+       release is served
+   * - ``reset_both``
+     - both together at either ``clk`` cycle of an ``axi_clk`` cycle, at
+       every offset into a write and with ``test_mode`` raised; released in
+       either order, 1, 2, 3, 4, 8, 30 and 290 cycles apart
+     - reset values after the later release, an access in its first cycle,
+       ``bundle_ready`` high while only the AXI slave is still in reset
+   * - ``reset_access``
+     - each reset alone at every offset from 1 to two cycles past the
+       response of a ``TILE_X0`` write and a ``TILE_Y0`` read, with the
+       response taken at once and held off for 2 ``axi_clk`` cycles; the
+       master drops its requests when it asserts a reset
+     - after ``axi_rst_n``, ``TILE_X0`` holds the old or the new value on
+       two reads (the new one if answered) and every other register and
+       counter is kept; after ``rst_n``, every register reads its reset
+       value; no response follows the release
+   * - ``reset_window``
+     - as ``reset_access``, with a master that goes on until the AXI
+       domain's reset asserts
+     - as ``reset_access``, and no response after the AXI domain's reset
+       asserts to an access whose address or data transferred after the
+       reset fell
+
+The first run of ``reset_window`` failed. With either reset falling 2 or 3
+``clk`` cycles after a read request, the address transfers at the first
+``axi_clk`` edge after the fall and the response at the second, the edge at
+which the AXI domain's reset asserts, answered OKAY and, after ``rst_n``,
+with the reset value 0. The interface then promised no response to such an
+access, which no slave can keep: a response raised at the address transfer
+is taken at the next edge, and the slave learns of the reset only at that
+edge through its synchroniser. The interface, section Resets, now states
+that a response at the asserting edge completes its access, and the run
+checks that no response follows that edge.

@@ -193,6 +193,7 @@ module birch_sau_tb;
   logic pulse_abort = 1'b0;
   logic axi_abort = 1'b0;
   logic tile_armed = 1'b0;
+  logic unload_in_clear = 1'b0;
   logic perf_clear_armed = 1'b0;
   logic [31:0] perf_clear_stamp = '0;
   logic [31:0] unload_stamp = '0;
@@ -608,13 +609,18 @@ module birch_sau_tb;
     if (address == REG_CMD && strobes[0] && data[0])
       unload_stamp = write_stamp;
 
-    repeat (response_hold + $urandom_range(response_delay))
+    repeat (response_hold + $urandom_range(response_delay)) begin
       axi_step();
+      if (axi_abort) begin
+        aborted = 1'b1;
+        return;
+      end
+    end
     s_axi_bready = 1'b1;
     waited = 0;
     do begin
       axi_step();
-      if (axi_abort) begin
+      if (axi_abort && !b_taken) begin
         aborted = 1'b1;
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
@@ -667,13 +673,18 @@ module birch_sau_tb;
     s_axi_arvalid = 1'b0;
     read_stamp = axi_edge_stamp;
 
-    repeat (response_hold + $urandom_range(response_delay))
+    repeat (response_hold + $urandom_range(response_delay)) begin
       axi_step();
+      if (axi_abort) begin
+        aborted = 1'b1;
+        return;
+      end
+    end
     s_axi_rready = 1'b1;
     waited = 0;
     do begin
       axi_step();
-      if (axi_abort) begin
+      if (axi_abort && !r_taken) begin
         aborted = 1'b1;
         s_axi_arvalid = 1'b0;
         s_axi_rready = 1'b0;
@@ -784,7 +795,13 @@ module birch_sau_tb;
   endtask
 
   task automatic hold_resets(input logic core, input logic axi, input int cycles);
-    if (core) begin
+    release_resets(core ? cycles : 0, axi ? cycles : 0);
+  endtask
+
+  // both fall at one negedge and each rises after its own count, 0 leaving that reset alone;
+  // with master_lag the AXI master goes on until the AXI domain's reset asserts
+  task automatic release_resets(input int core_cycles, input int axi_cycles, input logic master_lag = 1'b0);
+    if (core_cycles > 0) begin
       rst_n = 1'b0;
       bundle_abort = 1'b1;
       pulse_abort = 1'b1;
@@ -794,17 +811,57 @@ module birch_sau_tb;
       bundle_freeze = 1'b0;
       perf_clear_armed = 1'b0;
     end
-    if (axi || core)
-      axi_abort = 1'b1;
-    if (axi)
+    if (axi_cycles > 0)
       axi_rst_n = 1'b0;
-    axi_master_idle();
-    step(cycles);
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
-    bundle_abort = 1'b0;
-    pulse_abort = 1'b0;
+    if (!master_lag) begin
+      axi_abort = 1'b1;
+      axi_master_idle();
+    end
+    for (int i = 1; i <= core_cycles || i <= axi_cycles; i++) begin
+      step();
+      if (!axi_abort && axi_sync2 === 1'b0) begin
+        axi_abort = 1'b1;
+        axi_master_idle();
+      end
+      if (i == core_cycles) begin
+        rst_n = 1'b1;
+        bundle_abort = 1'b0;
+        pulse_abort = 1'b0;
+      end
+      if (i == axi_cycles)
+        axi_rst_n = 1'b1;
+    end
     axi_abort = 1'b0;
+  endtask
+
+  // an access taken after a reset fell gets no response after the AXI domain's reset asserts;
+  // one that transfers at the asserting edge itself completes, as the interface allows
+  logic request_in_reset = 1'b0;
+
+  always @(posedge axi_clk) begin
+    if (checks_on && request_in_reset && axi_sync2 !== 1'b1
+        && (s_axi_bvalid === 1'b1 && s_axi_bready || s_axi_rvalid === 1'b1 && s_axi_rready))
+      fail($sformatf("%s: a response (bvalid %b, rvalid %b with 0x%08h) to an access taken after the reset fell",
+                     case_name, s_axi_bvalid, s_axi_rvalid, s_axi_rdata));
+    if (axi_quiet)
+      request_in_reset <= 1'b0;
+    else if (checks_on && (!rst_n || !axi_rst_n)
+             && (s_axi_awvalid && s_axi_awready === 1'b1 || s_axi_wvalid && s_axi_wready === 1'b1
+                 || s_axi_arvalid && s_axi_arready === 1'b1))
+      request_in_reset <= 1'b1;
+  end
+
+  // the negedge after the clk domain's release edge, 2 clk edges after rst_n rose
+  task automatic wait_core_release();
+    while (core_sync[1] !== 1'b1)
+      step();
+  endtask
+
+  // the negedge after the AXI domain's release edge, with axi_clk high, so that
+  // an access started here is sampled by the first axi_clk edge out of reset
+  task automatic wait_axi_release();
+    while (!(axi_clk && axi_sync2 === 1'b1))
+      step();
   endtask
 
   task automatic power_up();
@@ -2059,6 +2116,15 @@ module birch_sau_tb;
     unload_in_clear = 1'b0;
     clear_status(STATUS_TILE_DONE);
     short_case("after an unload during the clear");
+
+    // a record cut at its header, its geometry and its samples
+    reset_in_record(1);
+    reset_in_record(2);
+    reset_in_record(3);
+    reset_in_record(40);
+
+    first_cycle_after_core_reset(1'b0);
+    first_cycle_after_core_reset(1'b1);
   endtask
 
   task automatic test_reset_axi();
@@ -2128,6 +2194,8 @@ module birch_sau_tb;
     pulse_run = 1'b0;
     reg_expect(REG_TILE_X0, case_x0, "TILE_X0 restored");
     finish_tile(case_updates, case_bundles, case_pulse_error, 1'b0, 1'b0, PIXELS + 400);
+
+    axi_reset_traffic();
   endtask
 
   task automatic test_reset_both();
@@ -2187,6 +2255,411 @@ module birch_sau_tb;
     wait_bundle_ready(600, "after test mode");
     check_reset_values("after test mode under reset");
     short_case("after test mode under reset");
+
+    release_orders();
+  endtask
+
+  // a string-typed select, since a select between literals is padded to the longer one
+  function automatic string choose(input logic condition, input string yes, input string no);
+    return condition ? yes : no;
+  endfunction
+
+  // drives the next bundle and beat at this negedge, ahead of the drivers' own turn
+  task automatic present_streams_now();
+    bundle_run = 1'b1;
+    pulse_run = 1'b1;
+    if (!bundle_valid && bundle_next < bundle_limit) begin
+      bundle_valid = 1'b1;
+      bundle_data = bundle_words[bundle_next];
+    end
+    if (!pulse_valid && beat_next < beat_limit) begin
+      pulse_valid = 1'b1;
+      {pulse_last, pulse_data} = beat_words[beat_next];
+    end
+  endtask
+
+  function automatic int window_pixel(input int window_index, input int generation);
+    return (61 * window_index + 7 + 509 * generation) % PIXELS;
+  endfunction
+
+  function automatic logic [31:0] window_sample(input int window_index, input int generation);
+    return {16'(-9000 + 1171 * window_index - 5003 * generation), 16'(7000 - 877 * window_index + 3001 * generation)};
+  endfunction
+
+  // rst_n cuts a record after a given number of its beats, with fifteen windows FULL and a
+  // bundle waiting for the sixteenth; afterwards every window must wait for a record of its own
+  task automatic reset_in_record(input int cut);
+    logic [31:0] sample;
+    int lane;
+    int window;
+    string what;
+    what = $sformatf("rst_n after beat %0d of a record", cut);
+    case_x0 = 32'd0;
+    case_y0 = 32'd0;
+    case_pitch = 32'd16;
+    configure();
+    bundle_total = 0;
+    beat_total = 0;
+    for (int k = 0; k < 2 * LANES - 1; k++) begin
+      sample = window_sample(k, 0);
+      append_aimed_record(k / 2, k % 2, window_pixel(k, 0), sample[15:0], sample[31:16]);
+    end
+    sample = window_sample(2 * LANES - 1, 0);
+    append_deep_record(LANES - 1, 1, window_pixel(2 * LANES - 1, 0), 0, sample, sample);
+    append_bundle(lane_bundle(LANES - 1, operation(window_pixel(2 * LANES - 1, 0), 1, 1'b1)));
+    analyse_streams();
+    streams_from_start();
+    beat_limit = record_first_beat[2 * LANES - 1] + cut;
+    bundle_limit = 0;
+    pulse_run = 1'b1;
+    wait_streams_done(2000, what);
+    step(10);
+    bundle_limit = 1;
+    bundle_run = 1'b1;
+    wait_bundles_done(200, what);
+    step(10);
+    hold_resets(1'b1, 1'b0, 8);
+
+    // bundles for every window first, then one record after another
+    case_name = what;
+    u_tile_checker.expect_zero();
+    bundle_total = 0;
+    beat_total = 0;
+    for (int k = 0; k < 2 * LANES; k++) begin
+      lane = k / 2;
+      window = k % 2;
+      sample = window_sample(k, 1);
+      append_aimed_record(lane, window, window_pixel(k, 0), sample[15:0], sample[31:16]);
+      append_bundle(lane_bundle(lane, operation(window_pixel(k, 0), window, 1'b1)));
+      expect_aimed(window_pixel(k, 0), sample[15:0], sample[31:16]);
+    end
+    analyse_streams();
+    streams_from_start();
+    beat_limit = 0;
+    bundle_run = 1'b1;
+    pulse_run = 1'b1;
+    wait_bundle_ready(600, what);
+    wait_settled(1000);
+    expect_updates(0, {what, ", no record yet"});
+    for (int r = 0; r < record_total; r++) begin
+      beat_limit = record_last_beat[r] + 1;
+      wait_settled(2000);
+      expect_updates(settled_updates(beat_limit, bundle_limit), $sformatf("%s, %0d records since", what, r + 1));
+    end
+    wait_streams_done(2000, what);
+    bundle_run = 1'b0;
+    pulse_run = 1'b0;
+    finish_tile(2 * LANES, 2 * LANES, 1'b0, 1'b0, 1'b0, PIXELS + 400);
+    note($sformatf("%s: every window waited for its own record", what));
+  endtask
+
+  // own records and one bundle a lane at the reset values of the tile registers
+  task automatic lane_streams(input int generation);
+    logic [31:0] sample;
+    case_x0 = 32'd0;
+    case_y0 = 32'd0;
+    case_pitch = 32'd16;
+    bundle_total = 0;
+    beat_total = 0;
+    for (int l = 0; l < LANES; l++) begin
+      sample = window_sample(2 * l, generation);
+      append_aimed_record(l, 0, window_pixel(2 * l, generation), sample[15:0], sample[31:16]);
+      append_bundle(lane_bundle(l, operation(window_pixel(2 * l, generation), 0, 1'b1)));
+    end
+    analyse_streams();
+    streams_from_start();
+  endtask
+
+  task automatic expect_lane_streams(input int generation);
+    logic [31:0] sample;
+    u_tile_checker.expect_zero();
+    for (int l = 0; l < LANES; l++) begin
+      sample = window_sample(2 * l, generation);
+      expect_aimed(window_pixel(2 * l, generation), sample[15:0], sample[31:16]);
+    end
+  endtask
+
+  // bundle, pulse and AXI master each start in the first cycle after rst_n's release; with
+  // unload_first the first access is CMD.UNLOAD, which gives a zero tile during the clear
+  task automatic first_cycle_after_core_reset(input logic unload_first);
+    string what;
+    what = choose(unload_first, "unload in the first AXI cycle after rst_n", "first cycle after rst_n");
+    case_name = what;
+    lane_streams(unload_first);
+    hold_resets(1'b1, 1'b0, 8);
+    wait_core_release();
+    present_streams_now();
+    wait_axi_release();
+    if (unload_first) begin
+      u_tile_checker.expect_zero();
+      unload_in_clear = 1'b1;
+      unload_at_once();
+      wait_tile(2 * PIXELS + 400, what);
+      wait_bundle_ready(64, {what, ", after its tile"});
+      unload_in_clear = 1'b0;
+      clear_status(STATUS_TILE_DONE);
+    end else begin
+      reg_expect(REG_TILE_PITCH, 32'd16, what);
+    end
+    expect_lane_streams(unload_first);
+    wait_streams_done(2000, what);
+    bundle_run = 1'b0;
+    pulse_run = 1'b0;
+    finish_tile(LANES, LANES, 1'b0, 1'b0, 1'b0, PIXELS + 400);
+    note($sformatf("%s: bundles accepted from PERF_CYCLE %0d, first header at %0d", what, accept_stamp[0],
+                   beat_stamp[0]));
+  endtask
+
+  // registers that a reset of the AXI slave alone must keep
+  localparam int KEPT = 9;
+  localparam logic [11:0] KEPT_REGS [KEPT] = '{REG_TILE_Y0, REG_TILE_PITCH, REG_STATUS, REG_PERF_FIRST_ACCEPT,
+                                              REG_PERF_LAST_ACCEPT, REG_PERF_FIRST_WRITE, REG_PERF_LAST_WRITE,
+                                              REG_PERF_UPDATES, REG_PERF_BUNDLES};
+  logic [31:0] kept_values [KEPT];
+
+  task automatic read_kept(output logic [31:0] values [KEPT]);
+    foreach (KEPT_REGS[i])
+      reg_read(KEPT_REGS[i], values[i]);
+  endtask
+
+  task automatic expect_kept(input string what);
+    foreach (KEPT_REGS[i])
+      reg_expect(KEPT_REGS[i], kept_values[i], {what, ", kept"});
+    check_perf_cycle(what);
+  endtask
+
+  localparam logic [31:0] SWEEP_OLD = 32'h0012_3456;
+  localparam logic [31:0] SWEEP_NEW = 32'h00ED_CBA9;
+  localparam logic [31:0] SWEEP_NEW_READ = 32'hFFED_CBA9;
+  localparam logic [31:0] SWEEP_Y0 = 32'h0003_C5A7;
+  localparam logic [31:0] SWEEP_PITCH = 32'h0000_0ABC;
+
+  // counters, STATUS and tile registers all away from their reset values
+  task automatic kept_state();
+    short_case("before the access sweep");
+    reg_write(REG_TILE_X0, SWEEP_OLD);
+    reg_write(REG_TILE_Y0, SWEEP_Y0);
+    reg_write(REG_TILE_PITCH, SWEEP_PITCH);
+    u_tile_checker.expect_zero();
+    case_name = "zero tile before the access sweep";
+    start_unload();
+    wait_tile(PIXELS + 400, case_name);
+    read_kept(kept_values);
+    if (kept_values[2] !== STATUS_TILE_DONE || kept_values[8] == 0)
+      fail($sformatf("access sweep starts with STATUS 0x%08h and PERF_BUNDLES %0d", kept_values[2], kept_values[8]));
+  endtask
+
+  // one reset alone at every clk cycle of a TILE_X0 write or a TILE_Y0 read, from the cycle
+  // after the request to two cycles past the response
+  task automatic access_sweep(input logic core, input logic write, input int hold, input logic lag = 1'b0);
+    logic [31:0] data;
+    logic [31:0] seen;
+    logic [1:0] response;
+    logic aborted;
+    int start;
+    int span;
+    int effect = 0;
+    int answered = 0;
+    string what;
+    response_hold = hold;
+    start = int'(cycle);
+    if (write)
+      reg_write(REG_TILE_X0, SWEEP_OLD);
+    else
+      reg_read(REG_TILE_Y0, data);
+    span = int'(cycle) - start;
+    note($sformatf("%s with the response held %0d axi_clk cycles takes %0d clk cycles",
+                   choose(write, "a write", "a read"), hold, span));
+    for (int k = 1; k <= span + 2; k++) begin
+      what = $sformatf("%s %0d clk cycles into a %s (response held %0d%s)", choose(core, "rst_n", "axi_rst_n"), k,
+                       choose(write, "write", "read"), hold, choose(lag, ", master unaware", ""));
+      case_name = what;
+      if (core) begin
+        reg_write(REG_TILE_X0, SWEEP_OLD);
+        reg_write(REG_TILE_Y0, SWEEP_Y0);
+      end
+      axi_step();
+      fork
+        begin
+          if (write)
+            axi_write_raw(REG_TILE_X0, SWEEP_NEW, 4'hF, response, aborted);
+          else
+            axi_read_raw(REG_TILE_Y0, data, response, aborted);
+        end
+        begin
+          step(k);
+          release_resets(core ? 8 : 0, core ? 0 : 8, lag);
+        end
+      join
+      if (!aborted) begin
+        answered++;
+        if (response !== OKAY)
+          fail($sformatf("%s: answered %b", what, response));
+
+        // a read answered between rst_n and the AXI domain's reset may see either value
+        if (!write && data !== SWEEP_Y0 && !(lag && data === 32'd0))
+          fail($sformatf("%s: answered 0x%08h, expected 0x%08h", what, data, SWEEP_Y0));
+      end
+
+      if (core) begin
+        wait_bundle_ready(600, what);
+        check_reset_values(what);
+        reg_expect(REG_TILE_X0, 32'd0, {what, ", again"});
+        note($sformatf("%s: %s", what, choose(aborted, "abandoned", "answered")));
+        continue;
+      end
+
+      // the write acted whole or not at all, once, and never after the reset
+      reg_read(REG_TILE_X0, seen);
+      if (write && !aborted && seen !== SWEEP_NEW_READ)
+        fail($sformatf("%s: TILE_X0 reads 0x%08h after its answered write of 0x%08h", what, seen, SWEEP_NEW));
+      else if (seen !== SWEEP_NEW_READ && seen !== SWEEP_OLD)
+        fail($sformatf("%s: TILE_X0 reads 0x%08h, neither 0x%08h nor 0x%08h", what, seen, SWEEP_OLD,
+                       SWEEP_NEW_READ));
+      else if (!write && seen !== SWEEP_OLD)
+        fail($sformatf("%s: TILE_X0 reads 0x%08h, a read changed it", what, seen));
+      if (seen === SWEEP_NEW_READ && write)
+        effect++;
+      expect_kept(what);
+      reg_expect(REG_TILE_X0, seen, {what, ", again"});
+      if (seen === SWEEP_NEW_READ)
+        reg_write(REG_TILE_X0, SWEEP_OLD);
+      note($sformatf("%s: %s%s", what, choose(aborted, "abandoned", "answered"),
+                     choose(write, choose(seen === SWEEP_NEW_READ, ", took effect", ", no effect"), "")));
+    end
+    note($sformatf("%s in a %s%s: %0d of %0d answered%s", choose(core, "rst_n", "axi_rst_n"),
+                   choose(write, "write", "read"), choose(lag, " (master unaware)", ""), answered, span + 2,
+                   choose(write && !core, $sformatf(", %0d took effect", effect), "")));
+    response_hold = 0;
+  endtask
+
+  // the AXI domain's reset first, which keeps the registers, then rst_n, which clears them
+  task automatic reset_access_sweeps(input logic lag);
+    power_up();
+    kept_state();
+    for (int core = 0; core < 2; core++)
+      for (int write = 1; write >= 0; write--)
+        for (int hold = 0; hold <= 2; hold += 2)
+          access_sweep(core[0], write[0], hold, lag);
+    short_case("after the access sweeps");
+  endtask
+
+  // the master drops its requests when it asserts a reset
+  task automatic test_reset_access();
+    reset_access_sweeps(1'b0);
+  endtask
+
+  // the master goes on until the AXI domain's reset asserts, as one that does not see the reset would
+  task automatic test_reset_window();
+    reset_access_sweeps(1'b1);
+  endtask
+
+  // axi_rst_n at the minimum length, with counts of the clk-domain transfers that go on
+  int bundles_in_axi_reset = 0;
+  int beats_in_axi_reset = 0;
+  int pixels_in_axi_reset = 0;
+  int first_cycle_transfers = 0;
+
+  task automatic axi_reset_in_traffic(input string what);
+    int bundles = bundle_transfers;
+    int beats = pulse_transfers;
+    int pixel = tile_pixel;
+    int tile_count = tiles;
+    hold_resets(1'b0, 1'b1, 8);
+    bundles_in_axi_reset += bundle_transfers - bundles;
+    beats_in_axi_reset += pulse_transfers - beats;
+    pixels_in_axi_reset += (tiles - tile_count) * PIXELS + tile_pixel - pixel;
+
+    // a write of the value already there and a read, from the first cycle after the release
+    wait_axi_release();
+    bundles = bundle_transfers;
+    beats = pulse_transfers;
+    pixel = tile_pixel;
+    fork
+      reg_write(REG_TILE_Y0, case_y0);
+      begin
+        step(1);
+        if (bundle_transfers != bundles || pulse_transfers != beats || tile_pixel != pixel)
+          first_cycle_transfers++;
+      end
+    join
+    reg_expect(REG_TILE_X0, case_x0, {what, ", TILE_X0 kept"});
+  endtask
+
+  // bundles, records and a tile sweep go on through AXI resets, and every counter and STATUS keep
+  task automatic axi_reset_traffic();
+    int start_tiles;
+    case_name = "axi_rst_n in traffic";
+    load_case("random");
+    configure();
+    perf_clear();
+    streams_from_start();
+    pulse_run = 1'b1;
+    bundle_run = 1'b1;
+    while (bundle_next < bundle_limit || beat_next < beat_limit) begin
+      step(40 + $urandom_range(40));
+      axi_reset_in_traffic("axi_rst_n in the streams");
+    end
+    bundle_run = 1'b0;
+    pulse_run = 1'b0;
+
+    // a sweep with resets in it, the last beat inside one
+    tile_mode = TILE_HOLD_LAST;
+    tile_release = 1'b0;
+    start_tiles = tiles;
+    unload_at_once();
+    while (tile_pixel < 100)
+      step();
+    axi_reset_in_traffic("axi_rst_n in a sweep");
+    while (tile_pixel < 700)
+      step();
+    axi_reset_in_traffic("axi_rst_n in a sweep");
+    while (!(tile_pixel == PIXELS - 1 && tile_valid))
+      step();
+    step(2);
+    fork
+      axi_reset_in_traffic("axi_rst_n at the last beat");
+      begin
+        step(4);
+        tile_release = 1'b1;
+      end
+    join
+    wait_tile_from(start_tiles, 2 * PIXELS, case_name);
+    tile_mode = TILE_ALWAYS;
+    tile_release = 1'b0;
+    check_case_perf(case_updates, case_bundles, 1'b0);
+    clear_status(STATUS_TILE_DONE | (case_pulse_error ? STATUS_PULSE_ERR : 0));
+    note($sformatf("during AXI resets: %0d bundles, %0d beats, %0d tile beats; a transfer in %0d first cycles after",
+                   bundles_in_axi_reset, beats_in_axi_reset, pixels_in_axi_reset, first_cycle_transfers));
+    if (bundles_in_axi_reset == 0 || beats_in_axi_reset == 0 || pixels_in_axi_reset == 0 || first_cycle_transfers == 0)
+      fail("the clk-domain ports did not all transfer during and right after the AXI resets");
+  endtask
+
+  // both fall together, and each is released first in turn
+  task automatic reset_release_order(input int core_cycles, input int axi_cycles);
+    string what;
+    what = $sformatf("rst_n for %0d and axi_rst_n for %0d clk cycles", core_cycles, axi_cycles);
+    release_resets(core_cycles, axi_cycles);
+    if (axi_cycles > core_cycles + 2 + 256 + CLEAR_SLACK && bundle_ready !== 1'b1)
+      fail($sformatf("%s: bundle_ready is low while the AXI slave alone is in reset", what));
+    wait_axi_release();
+    reg_expect(REG_TILE_PITCH, 32'd16, {what, ", first access"});
+    wait_bundle_ready(600, what);
+    check_reset_values(what);
+  endtask
+
+  task automatic release_orders();
+    int gaps [6] = '{1, 2, 3, 4, 8, 30};
+    foreach (gaps[i]) begin
+      reset_release_order(8, 8 + gaps[i]);
+      reset_release_order(8 + gaps[i], 8);
+    end
+    reset_release_order(8, 8 + 2 + 256 + 2 * CLEAR_SLACK);
+    short_case("after axi_rst_n released past the clear");
+    reset_release_order(8, 12);
+    short_case("after rst_n released first");
+    reset_release_order(12, 8);
+    short_case("after axi_rst_n released first");
   endtask
 
   // end of run
@@ -2207,7 +2680,6 @@ module birch_sau_tb;
 
   int watchdog_cycles = 20000;
   logic ready_seen;
-  logic unload_in_clear = 1'b0;
 
   // 256 clear cycles after the clk domain leaves reset, and a few edges for the bank pipeline
   always @(posedge clk or negedge rst_n) begin
@@ -2252,9 +2724,11 @@ module birch_sau_tb;
       "window": watchdog_cycles = 40000;
       "axi": watchdog_cycles = 30000;
       "pulse_errors": watchdog_cycles = 8000;
-      "reset_core": watchdog_cycles = 16000;
-      "reset_axi": watchdog_cycles = 12000;
+      "reset_core": watchdog_cycles = 40000;
+      "reset_axi": watchdog_cycles = 16000;
       "reset_both": watchdog_cycles = 60000;
+      "reset_access": watchdog_cycles = 40000;
+      "reset_window": watchdog_cycles = 40000;
       default: watchdog_cycles = 1000;
     endcase
     note($sformatf("test %s, clk period %0.3f ns", test, period_ns));
@@ -2270,6 +2744,8 @@ module birch_sau_tb;
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
+      "reset_access": test_reset_access();
+      "reset_window": test_reset_window();
       default: fail($sformatf("unknown test %s", test));
     endcase
     step(20);

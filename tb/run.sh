@@ -4,11 +4,24 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 
-work=build/tb/verilator
+work=${WORK:-build/tb/verilator}
 period_ns=6.666
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$work"
+
+runs="+test=workload
++test=spread
++test=random
++test=unload
++test=window
++test=axi
++test=pulse_errors
++test=reset_core +verilator+rand+reset+2 +verilator+seed+3
++test=reset_axi +verilator+rand+reset+2 +verilator+seed+5
++test=reset_both +verilator+rand+reset+2 +verilator+seed+7
++test=reset_access +verilator+rand+reset+2 +verilator+seed+11
++test=reset_window +verilator+rand+reset+2 +verilator+seed+13"
 
 build=yes
 [ "${1:-}" = --no-build ] && build=no
@@ -27,7 +40,7 @@ if [ "$build" = yes ] && ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno
     tests/models/sg13g2_slgcp_1.sv $bench > "$work/build.log" 2>&1; then
   grep -E '%Error' "$work/build.log" | head -20
   echo "build failed, see $work/build.log"
-  echo "0 passed, 10 failed"
+  echo "0 passed, $(echo "$runs" | grep -c .) failed"
   exit 1
 fi
 
@@ -54,16 +67,7 @@ while read -r run; do
     printf 'FAIL  %-52s %6.2f s  %s\n' "$name" "$seconds" "$(grep -m 1 ERROR "$log" | cut -c1-160)"
   fi
 done <<EOF
-+test=workload
-+test=spread
-+test=random
-+test=unload
-+test=window
-+test=axi
-+test=pulse_errors
-+test=reset_core
-+test=reset_axi
-+test=reset_both +verilator+rand+reset+2 +verilator+seed+7
+$runs
 EOF
 
 total_end=$(date +%s.%N)
