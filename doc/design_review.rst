@@ -228,3 +228,40 @@ adopted. Its findings follow, in the same form.
        and the stages keep their fences along the spine.
      - Sign-off timing of the top and flat timing across both levels, slow
        and fast
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - L1
+     - The interface promised no response to an access taken in the two
+       ``axi_clk`` cycles before the AXI domain's reset asserts. A read
+       taken one edge before that assertion is answered at the asserting
+       edge itself (OKAY, and after ``rst_n`` with the reset value), since
+       the slave learns of the reset only at that edge through its
+       synchroniser.
+     - minor
+     - The interface, section Resets, now states that a response at the
+       asserting edge completes its access, and that none follows it. No
+       RTL change: no slave that registers its response can see the reset
+       one edge earlier without using the synchroniser's first stage.
+     - ``+test=reset_window``
+   * - L2
+     - With 4.0 ns outside every partition port, flat timing on the new
+       outline found the top's side of ``res_pixel`` up to 4.61 ns, of
+       ``rd_valid`` at ``u_part2`` 4.01 ns and of the scan ports up to
+       4.34 ns, over their share.
+     - minor
+     - Budgets of their own: ``res_pixel`` 4.8 ns (the merge compares the
+       pixels before its register), ``rd_valid`` 4.2 ns (it enables an
+       early-clocked gate), scan ports 4.5 ns in functional mode (their top
+       side reaches the slot's scan ports).
+     - Flat timing's share items, every boundary path
