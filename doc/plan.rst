@@ -304,15 +304,15 @@ The layout scripts derive both outlines from the netlist and a few sizes.
 The partition is six SRAM heights and three bands of 91.1 um tall, with a
 spare row at each edge (1,103.76 um). Its width gives the routed cells 62%
 of the area left beside the SRAMs and keep-outs. The routed cell area is
-taken as the synthesized cells with scan flops (458,896 um2) times the
-growth that the clock tree and repairs added in an earlier routed partition
-(504,953 over 458,896 um2, 1.100), plus one point for the spread between
-runs. With keep-outs of 10 um west of the SRAM column and 3 um along its pin
-edges (23,700 um2) this gives 1,289.28 um. The die is then two partitions
-and their channels beside a spine of 560.64 um, 3,149.28 um wide, and two
-partitions with the middle channel and a spare row at each edge,
-2,222.64 um tall: 6.9997 mm2 at 1.42 to 1. The spine width is what the
-7.0 mm2 leaves.
+taken as the synthesized cells with scan flops (457,924 um2 in the
+current netlist) times the growth that the clock tree and repairs added in
+an earlier routed partition (504,953 over 458,896 um2, 1.100), plus one
+point for the spread between runs. With keep-outs of 10 um west of the SRAM
+column and 3 um along its pin edges (23,700 um2) this gives 1,287.84 um.
+The die is then two partitions and their channels beside a spine of
+560.64 um, 3,146.40 um wide, and two partitions with the middle channel and
+a spare row at each edge, 2,222.64 um tall: 6.993 mm2 at 1.42 to 1. The
+spine width is what the 7.0 mm2 left when the partitions were first sized.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
