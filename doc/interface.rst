@@ -504,10 +504,13 @@ cycles), alone or together. While the logic behind a port is in reset the
 port takes no transfer: ``bundle_ready`` and ``pulse_ready`` are 0,
 ``tile_valid`` is 0, and the AXI ready and valid outputs are 0. An access in
 progress when its domain is reset is abandoned: a write either took effect
-whole or not at all, and gets no response. The AXI master must not start an
-access while it holds ``rst_n`` low, since an access taken in the two
-``axi_clk`` cycles before the AXI domain's reset asserts is abandoned in the
-same way.
+whole or not at all, and gets no response. A response that transfers at the
+``axi_clk`` edge at which the AXI domain's reset asserts still completes its
+access. A read taken in the cycle before that edge is then answered OKAY
+with the register's value at that edge, which after ``rst_n`` is its reset
+value. The AXI master must not start an access while it holds ``rst_n`` low,
+since an access taken in the two ``axi_clk`` cycles before the AXI domain's
+reset asserts is either abandoned or answered in that way.
 
 The AXI domain's reset is synchronised to ``axi_clk`` at both edges, so no
 register that launches into the ``clk`` domain changes between ``axi_clk``
@@ -723,3 +726,42 @@ t + 2 and writes them at t + 5. ``wr_done`` rises at t + 5. A clear returns
 the value before clearing on ``rd_data`` from t + 4 and writes zero at
 t + 5. Writes and clears to one address may follow each other at any
 distance; each reads the value that every earlier one left.
+
+Outputs between transfers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is registered at the pin like the other inputs. The partition
+enters reset as soon as ``rst_n`` falls, which loses every transfer in
+flight, and leaves it at the first edge at which ``rst_n`` is 1. Inputs
+registered at that edge are ignored. In functional operation (``test_mode``
+at 0) the outputs hold the following in every cycle, whether or not the top
+uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - value
+   * - ``res_valid``
+     - 1 for one cycle for each operation, from the edge given in the port
+       table, otherwise 0
+   * - ``res_pixel``, ``res_i``, ``res_q``
+     - change only at an edge at which the lane's ``res_valid`` becomes or
+       stays 1, and hold the last result otherwise
+   * - ``rd_valid``
+     - 1 for one cycle for each clear, from the edge at which it returns its
+       value, otherwise 0
+   * - ``rd_data``
+     - changes only at an edge at which ``rd_valid`` becomes or stays 1, and
+       holds the value of the last clear otherwise
+   * - ``wr_done``
+     - 1 for one cycle for each update, otherwise 0
+   * - ``scan_out``
+     - no defined value outside shift mode
+
+The valid outputs are 0 from the moment ``rst_n`` falls until the first
+transfer after reset. The data outputs are not reset. They keep their value
+through reset, and are undefined from power-up until the lane's first result
+or the bank's first clear. In test mode every clock gate is open, so the data
+outputs can change in any cycle. The rules above apply again once ``rst_n``
+has been low at an edge after test mode.

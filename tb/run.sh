@@ -31,7 +31,7 @@ for file in rtl/*.sv; do
   [ "$file" = rtl/birch_sau_pkg.sv ] || rtl="$rtl $file"
 done
 
-bench="tb/stream_checker.sv tb/tile_checker.sv tb/axi_checker.sv tb/latency_checker.sv tb/birch_sau_tb.sv"
+bench="tb/stream_checker.sv tb/tile_checker.sv tb/axi_checker.sv tb/latency_checker.sv tb/part_boundary_checker.sv tb/birch_sau_tb.sv"
 
 # shellcheck disable=SC2086
 if [ "$build" = yes ] && ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module birch_sau_tb \
