@@ -9,7 +9,7 @@ TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/birch_sau/layout/final.v build
 PART_CHAINS ?= build/sau_part/layout/scan_chains.txt
 TOP_CHAINS ?= build/birch_sau/layout/scan_chains.txt
 
-.PHONY: check-scan check-xprop check-flat check-targets own-checks
+.PHONY: check-scan check-xprop check-flat check-targets check-boundary own-checks
 
 # $(1) log without .log, $(2) bench, $(3) sources and plusargs, $(4) the bench's pass line
 define simulate
@@ -79,6 +79,25 @@ check-flat: checks/flat_timing.tcl checks/parasitics.tcl
 TARGET_TOP_DEF ?= $(firstword $(wildcard build/birch_sau/layout/final.def build/birch_sau/layout/routed.def) build/birch_sau/layout/placed.def)
 TARGET_PART_DEF ?= $(firstword $(wildcard build/sau_part/layout/final.def build/sau_part/layout/routed.def) build/sau_part/layout/placed.def)
 
+# the top bench with the partition boundary checker bound to every partition, in the simulator, since sign-off's
+# bench may not reach inside the design; BOUNDARY_RTL takes a copy of the RTL with a planted fault
+BENCH_RUNS := workload spread random unload window axi pulse_errors reset_core reset_axi reset_both reset_access reset_window
+BOUNDARY_RTL ?= $(RTL)
+BOUNDARY_BENCH := tb/stream_checker.sv tb/tile_checker.sv tb/axi_checker.sv tb/latency_checker.sv tb/part_boundary_checker.sv \
+    tb/birch_sau_tb.sv
+check-boundary: $(BOUNDARY_BENCH)
+	mkdir -p $(CHECKS)/boundary
+	status=0; \
+	for test in $(BENCH_RUNS); do \
+	  poppy sim --top birch_sau_tb $(BOUNDARY_RTL) $(SRAM_MODEL) tests/models/sg13g2_slgcp_1.sv $(BOUNDARY_BENCH) \
+	    +test=$$test +period_ns=6.666 > $(CHECKS)/boundary/$$test.log 2>&1 \
+	    && grep -q "^BENCH PASS" $(CHECKS)/boundary/$$test.log && ! grep -q "u_boundary_checker" $(CHECKS)/boundary/$$test.log \
+	    && echo "ok    $$test" \
+	    || { echo "MISS  $$test: $$(grep -m 1 "u_boundary_checker\|ERROR" $(CHECKS)/boundary/$$test.log | cut -c1-160)"; status=1; }; \
+	done; \
+	exit $$status
+
+
 check-targets: checks/targets.py
 	python3 checks/targets.py --top-def $(TARGET_TOP_DEF) --part-def $(TARGET_PART_DEF) --sdc-dir $(FLAT_SDC_DIR) \
 	    --signoff build/signoff --flat $(CHECKS)/flat
@@ -86,7 +105,7 @@ check-targets: checks/targets.py
 # every own check runs before the first miss fails the target
 own-checks:
 	status=0; \
-	for target in check-scan check-xprop check-flat check-targets check-antenna; do \
+	for target in check-scan check-xprop check-boundary check-flat check-targets check-antenna; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
