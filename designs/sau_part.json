@@ -51,7 +51,6 @@
       "tb/latency_checker.sv",
       "tb/stream_checker.sv",
       "tb/tile_checker.sv",
-      "tb/part_boundary_checker.sv",
       "tb/birch_sau_tb.sv"
     ],
     "inc": [],

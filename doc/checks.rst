@@ -87,6 +87,22 @@ sampled at each falling edge of ``clk`` and must be known:
 The resets must fall from unknown after time zero, since a register's
 asynchronous reset sees no edge from a value that a declaration sets.
 
+Partition boundary
+------------------
+
+The Birch-SAU interface, section Outputs between transfers, states what
+every partition output holds between transfers. ``tb/part_boundary_checker.sv``
+asserts it, and is bound to every ``u_partN`` of the top. Sign-off's design
+check refuses a bench that reaches inside the design, so the checker is not
+in sign-off's bench, and its mutant check does not see it. ``make
+check-boundary`` runs every run of the top testbench with the checker in the
+simulator instead (about 20 s), and ``make bench`` runs them in Verilator.
+A run misses when the bench fails or the checker reports.
+
+It was seen to fail on a copy of the RTL (``BOUNDARY_RTL``) in which the
+bank's ``rd_data`` register takes the free-running clock: every run missed
+with ``rd_data changed without rd_valid``.
+
 Flat timing
 -----------
 
