@@ -173,16 +173,17 @@ on no timed path are misses. ``MODE_CORNER_shares.txt`` lists every port
 with both margins, the slack, the skew of the top's far register, the far
 end and, for an output, the load on the partition's port buffer in fF.
 ``_share_worst.rpt`` holds the worst boundary path. The items add about a
-second to a session. On the current layout the setup shares item misses on
-54 ports, as the Birch-SAU partition budgets, section Budgets that do not
-hold, explain.
+second to a session. On the earlier outline, with 4.0 ns outside every
+port, the setup shares item missed on 54 ports, which led to the budgets of
+their own for ``res_pixel``, ``rd_valid`` and the scan ports (the Birch-SAU
+partition budgets).
 
-The shares items were seen to fail on a copy of the SDCs (``FLAT_SDC_DIR``)
-in which the partition's functional SDC keeps 5.0 ns instead of 4.0 ns
-outside the data inputs. The data input group, which passes on the
-committed SDCs, missed on all four instances, with 29 ports over the
-partition share of 1.466 ns (worst 1.703 ns at ``u_part0``'s
-``load_data[60]``), while the flat slack stayed the same. A copy with a
+The shares items were seen to fail, on the earlier outline, on a copy of
+the SDCs (``FLAT_SDC_DIR``) in which the partition's functional SDC keeps
+5.0 ns instead of 4.0 ns outside the data inputs. The data input group,
+which passed on the committed SDCs, missed on all four instances, with 29
+ports over the partition share of 1.466 ns (worst 1.703 ns at
+``u_part0``'s ``load_data[60]``), while the flat slack stayed the same. A copy with a
 ``set_max_delay`` line added to that SDC missed both shares items as
 unread.
 
