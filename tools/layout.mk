@@ -75,7 +75,8 @@ $(PART_VIEWS)/sau_part.lef: $(PART_VIEWS)/sau_part_slow.lib
 
 # top
 $(TOP_LAYOUT)/floorplan.odb: build/birch_sau/syn/birch_sau.v constraints/birch_sau_func.sdc $(TOP_FLOW) \
-    $(PART_VIEWS)/sau_part.lef $(PART_VIEWS)/sau_part_slow.lib floorplan/south_edge_pins.txt \
+    $(PART_VIEWS)/sau_part.lef $(PART_VIEWS)/sau_part_slow.lib $(PART_VIEWS)/sau_part_fast.lib \
+    $(PART_VIEWS)/sau_part_typ.lib floorplan/south_edge_pins.txt \
     flow/floorplan.tcl flow/top_macros.tcl flow/top_pins.tcl flow/scan_swap.tcl flow/top_pdn.tcl
 	mkdir -p $(@D)
 	LEVEL=birch_sau $(LAYPNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
