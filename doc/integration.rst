@@ -9,12 +9,12 @@ abutment. The pin order and positions are given in the Birch-SAU interface
 placement reads is generated from it. The ports and registers are specified
 in the Birch-SAU interface.
 
-The figures below were measured on the layouts that the last whole sign-off
-run of each level passed (run records ``sau_part_signoff_1`` and
-``birch_sau_signoff_2``, the top signed off at commit b185f0a). Each hand-off
-set carries them for its own layout in ``integration_figures.rst``, and the
-tables here are copied from that file, so they are refreshed from it when the
-layout changes.
+The figures below were measured on the layouts that the release sign-off of
+both levels passed (``make signoff SIGNOFF_ARGS=--release`` at commit
+60dffde, run record ``signoff_3``), and in the hand-off set made from them.
+Each hand-off set carries them for its own layout in
+``integration_figures.rst``, and the tables here are copied from that file,
+so they are refreshed from it when the layout changes.
 
 Clocks
 ------
@@ -37,7 +37,7 @@ The crossing between the two clocks inside the slot is timed, with no
 synchroniser, so ``axi_clk`` must come from the same source as ``clk``. The
 slot's paths between the clocks are timed with the rising edges aligned at
 the pins. Their slack, beyond the clock uncertainty of the constraints,
-allows ``axi_clk`` to reach its pin at most 0.186 ns before and 0.213 ns
+allows ``axi_clk`` to reach its pin at most 0.197 ns before and 0.196 ns
 after the coincident rising edge of ``clk``, and the chip's tree must hold
 the phase within that window at every corner.
 
@@ -52,19 +52,19 @@ the phase within that window at every corner.
      - fast setup
      - fast hold
    * - ``clk`` to ``axi_clk``
-     - 1.182
-     - 0.685
-     - 2.445
-     - 0.396
-     - 2.860
-     - 0.213
+     - 1.512
+     - 0.622
+     - 2.490
+     - 0.360
+     - 2.846
+     - 0.196
    * - ``axi_clk`` to ``clk``
-     - 1.373
-     - 0.496
-     - 2.253
-     - 0.290
-     - 2.663
-     - 0.186
+     - 1.318
+     - 0.555
+     - 2.603
+     - 0.314
+     - 2.916
+     - 0.197
 
 The port delays of the constraints count from the mean clock arrival at the
 top's own registers, with the partitions timed by their views. The chip's
@@ -79,13 +79,13 @@ insertion delay, and ``axi_clk`` to the AXI master's at its own.
      - typ
      - fast
    * - ``clk``
-     - 2.068
-     - 1.297
-     - 0.856
+     - 2.131
+     - 1.341
+     - 0.896
    * - ``axi_clk``
-     - 2.022
-     - 1.274
-     - 0.875
+     - 2.165
+     - 1.345
+     - 0.909
 
 The insertion delay and skew below come from flat timing of the routed
 levels with sign-off's parasitics, one corner a session. Min is the earliest
@@ -109,45 +109,45 @@ in each partition.
      - earliest SRAM clock pin
    * - ``clk``
      - slow
-     - 1.911 / 2.058 / 2.211
-     - 0.094
-     - 1.775 / 2.278
-     - 0.301
-     - 1.163
+     - 1.973 / 2.132 / 2.307
+     - 0.120
+     - 1.921 / 2.364
+     - 0.230
+     - 1.137
    * - ``clk``
      - typ
-     - 1.204 / 1.303 / 1.404
-     - 0.070
-     - 1.148 / 1.434
-     - 0.157
-     - 0.791
+     - 1.229 / 1.338 / 1.451
+     - 0.088
+     - 1.214 / 1.522
+     - 0.172
+     - 0.776
    * - ``clk``
      - fast
-     - 0.798 / 0.869 / 0.948
-     - 0.063
-     - 0.761 / 0.967
-     - 0.120
-     - 0.569
+     - 0.813 / 0.892 / 0.968
+     - 0.066
+     - 0.803 / 1.048
+     - 0.153
+     - 0.568
    * - ``axi_clk``
      - slow
-     - 1.912 / 2.022 / 2.133
-     - 0.018
-     - 1.912 / 2.133
-     - 0.018
+     - 2.042 / 2.166 / 2.286
+     - 0.028
+     - 2.042 / 2.286
+     - 0.028
      -
    * - ``axi_clk``
      - typ
-     - 1.207 / 1.275 / 1.344
-     - 0.009
-     - 1.207 / 1.344
-     - 0.009
+     - 1.265 / 1.346 / 1.423
+     - 0.024
+     - 1.265 / 1.423
+     - 0.024
      -
    * - ``axi_clk``
      - fast
-     - 0.823 / 0.876 / 0.926
-     - 0.015
-     - 0.823 / 0.926
-     - 0.015
+     - 0.852 / 0.909 / 0.963
+     - 0.020
+     - 0.852 / 0.963
+     - 0.020
      -
 
 In shift mode both clock pins carry the 50 MHz tester clock.
@@ -179,10 +179,10 @@ asserts is abandoned.
      - at the second ``axi_clk`` edge after it falls
      - 2 ``axi_clk`` edges after it rises
 
-Both reset pins reach only the synchronisers in the south strip, and their
-wires are bounded at 3.0 ns from the pins in functional mode. In shift mode
-each drives every reset pin of its domain, partitions included, within
-15 ns.
+Both reset pins reach only the synchronisers at the south end of the spine,
+and their wires are bounded at 3.0 ns from the pins in functional mode. In
+shift mode each drives every reset pin of its domain, partitions included,
+within 15 ns.
 
 Programming rules
 -----------------
@@ -221,8 +221,7 @@ The slot's supplies are on TopMetal2 straps, 10 um wide, that run across
 the whole slot from the west edge to the east edge. VDD and VSS alternate,
 and the pins of the abstract are the straps themselves. The abstract blocks
 TopMetal2 over the whole outline, so the chip's grid joins the straps at the
-west and east edges and cannot drop vias onto them from above. The rail ends
-on Metal1 at those edges, in the south strip, are pins as well.
+west and east edges and cannot drop vias onto them from above.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -232,18 +231,18 @@ on Metal1 at those edges, in the south strip, are pins as well.
      - pitch
      - strap centres from the south edge
    * - VDD
-     - 35
+     - 37
      - 60 um
-     - 53.78 to 2,093.78 um
+     - 53.78 to 2,213.78 um
    * - VSS
-     - 36
+     - 37
      - 60 um
-     - 23.78 to 2,123.78 um
+     - 23.78 to 2,183.78 um
 
 The static IR drop inside the slot is at most 2% of the supply, of which 1%
 is the top grid's and 1% each partition's. Sign-off measured it with ideal
 supplies at the top's TopMetal2 pins and at the partition's TopMetal1 pins.
-Its power figure for the slot at the testbench's workload is 121.4 mW.
+Its power figure for the slot at the testbench's workload is 123.5 mW.
 
 .. list-table:: Static IR drop, sign-off
    :header-rows: 1
@@ -252,19 +251,19 @@ Its power figure for the slot at the testbench's workload is 121.4 mW.
      - VDD
      - VSS
    * - ``birch_sau``
-     - 0.057% (0.681 mV)
-     - 0.062% (0.748 mV)
+     - 0.051% (0.612 mV)
+     - 0.048% (0.579 mV)
    * - ``sau_part``
-     - 0.045% (0.535 mV)
-     - 0.030% (0.364 mV)
+     - 0.067% (0.804 mV)
+     - 0.043% (0.520 mV)
 
 Outline and layers
 ------------------
 
-The slot is one rectangle of 3,245.28 x 2,156.76 um. Its abstract blocks
+The slot is one rectangle of 3,146.40 x 2,222.64 um. Its abstract blocks
 every routing layer, Metal1 to TopMetal2, over the whole outline, so no wire
 of the chip crosses the slot. The signal pins are on Metal4 at the south
-edge.
+edge, all of them under the spine between the two pairs of partitions.
 
 The slot's layout reaches its outline, so the chip keeps the kit's spacing
 of each layer from the slot's shapes rather than a fixed halo. On the west
@@ -285,67 +284,77 @@ distance lies outside the outline.
      - -0.240
      - -0.240
      - 5.520
-     - 7.690
+     - 5.530
    * - pSD
      - -0.070
      - -0.070
      - 3.600
-     - 5.760
+     - 3.600
    * - Activ
      - 0.000
      - 0.000
      - 3.630
-     - 5.790
+     - 3.630
    * - GatPoly
      - 0.160
      - 0.160
      - 4.075
-     - 7.170
+     - 5.010
    * - Cont
      - 0.160
      - 0.160
      - 3.700
-     - 5.860
+     - 3.700
    * - Metal1
      - 0.000
      - 0.000
-     - 1.155
-     - 5.720
+     - 3.560
+     - 3.560
    * - Via1
      - 0.315
      - 0.315
-     - 1.165
-     - 5.845
+     - 3.685
+     - 3.685
    * - Metal2
      - 0.310
      - 0.310
-     - 0.695
-     - 5.795
+     - 0.275
+     - 3.635
    * - Via2
      - 0.315
      - 0.315
-     - 0.745
-     - 5.845
+     - 0.325
+     - 3.685
    * - Metal3
      - 0.000
      - 0.000
      - 0.315
-     - 5.840
+     - 3.680
+   * - Via3
+     - 6.210
+     - 6.210
+     - 0.325
+     - 3.685
    * - Metal4
      - 6.145
-     - 5.545
+     - 6.145
      - 0.000
-     - 5.795
+     - 3.635
+   * - Via4
+     - 6.340
+     - 6.340
+     - 0.745
+     - 3.685
    * - Metal5
      - 0.000
      - 0.000
-     - 0.320
-     - 5.630
+     - 0.740
+     - 3.470
    * - TopMetal2
      - 0.000
      - 0.000
      - 18.780
-     - more than 20
+     - 3.860
 
 Hand-off views
 --------------
@@ -443,13 +452,13 @@ early and 1.05 late.
      - typ min / max
      - fast min / max
    * - ``clk``
-     - 1.013 / 2.019
-     - 0.683 / 1.287
-     - 0.494 / 0.858
+     - 0.992 / 2.132
+     - 0.667 / 1.357
+     - 0.484 / 0.908
    * - ``axi_clk``
-     - 1.943 / 1.964
-     - 1.225 / 1.236
-     - 0.839 / 0.848
+     - 2.100 / 2.129
+     - 1.309 / 1.330
+     - 0.885 / 0.901
 
 Timing inside the slot with the integrating core should use the netlists,
 the parasitics and the set's constraints, as the flat timing check does.
@@ -459,7 +468,8 @@ Checks of the set
 
 ``make handoff`` prints one line for every item, starting with ``ok`` or
 ``MISS``, and stops at the first check with a miss. Each check missed as it
-should on the bad input in the last column.
+should on the bad input in the last column, made on the earlier outline's
+set; the set of the release run passed every check (81 items).
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +498,7 @@ should on the bad input in the last column.
        parasitics, without a message; worst setup and hold slack within
        5 ps of sign-off's at every corner and mode
      - a delay on a port that does not exist (a warning), a setup
-       uncertainty of 0.3 ns (slack 0.105 against 0.205 ns), a helper call
+       uncertainty of 0.3 ns (slack 0.105 against 0.205 ns on the earlier outline), a helper call
        (the read stops)
    * - budgets
      - every budget row matches constrained ports, whose delay outside is
