@@ -323,9 +323,10 @@ the check must pass before the fault and report it after:
      - flat timing on the layout flow's extraction, a miss on the SRAM
        pins at the slow corner
 
-The targets check cannot serve there, since it misses the partition
-utilisation and the aspect on the clean copy too, and the antenna check would take 23
-minutes on the clean copy's GDS.
+The targets check was left out there while it missed the partition
+utilisation and the aspect on the clean copy too. It passes on the new
+outline, but has not been made a fault yet. The antenna check would take
+23 minutes on the clean copy's GDS.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +396,8 @@ caught that at once, on every simulator tried.
 Results on the current layout
 -----------------------------
 
-The results on the signed-off layout of both levels are in the run record
-``runs/own_checks_1.rst``: every item passes except the partition
-utilisation (67.0% against 62%).
+The results on the signed-off layout of both levels, from the release
+run of ``make signoff``, are in the run record ``runs/signoff_3.rst``:
+every item of every own check passes. The earlier outline's results, with
+the partition utilisation missed (67.0% against 62%), are in
+``runs/own_checks_1.rst``.

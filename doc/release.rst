@@ -1,10 +1,13 @@
 Birch-SAU release 1.0
 =====================
 
-Release 1.0 is the Birch-SAU slot as signed off on its current outline of
-3,245.28 x 2,156.76 um (6.999 mm2): the RTL frozen at commit 804879d, the
-partition and the top routed from it, and the hand-off set that ``make
-handoff`` makes from their layouts.
+Release 1.0 is the Birch-SAU slot on its outline of 3,146.40 x 2,222.64 um
+(6.993 mm2, 1.42 to 1): the RTL frozen at commit 804879d, the partition and
+the top routed from it, and the hand-off set that ``make handoff`` makes
+from their layouts. Both levels were signed off with the release bars by
+one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone at commit
+60dffde (run record ``signoff_3``). Later commits change only documents
+and run records.
 
 Contents
 --------
@@ -17,48 +20,55 @@ Contents
      - record
    * - RTL
      - frozen at commit 804879d, 100% line and branch coverage at both
-       levels
-     - run record ``verification_1``
+       levels on the twelve bench runs
+     - run records ``verification_1``, ``verification_2``
    * - partition ``sau_part``
-     - whole sign-off ended in ``SIGNOFF PASS`` on the layout of flow commit
-       6fc3de6; setup +0.205 ns at the slow corner, hold +0.079 ns at the
-       fast corner
-     - run record ``sau_part_signoff_1``
+     - ``SIGNOFF PASS`` with the release bars; 1,287.84 x 1,103.76 um,
+       utilisation 61.1%, setup +0.312 ns at the slow corner, hold
+       +0.037 ns at the fast corner
+     - run record ``signoff_3``
    * - top ``birch_sau``
-     - whole sign-off ended in ``SIGNOFF PASS`` at commit b185f0a, with the
-       three planted faults caught; setup +0.162 ns, hold +0.091 ns
-     - run record ``birch_sau_signoff_2``, run 4
+     - ``SIGNOFF PASS`` with the release bars, three planted faults caught;
+       setup +0.542 ns, hold +0.069 ns
+     - run record ``signoff_3``
+   * - flat timing across both levels
+     - func and shift, slow and fast, with the partition budgets unchanged
+       since the partition's sign-off: setup +0.313 ns, hold +0.037 ns,
+       every boundary path inside both shares
+     - run record ``signoff_3``, Birch-SAU partition budgets
    * - own checks
-     - pass on the signed-off layouts except the partition utilisation; the
-       aspect item, added since, misses as well
-     - run record ``own_checks_1``, Birch-SAU own checks
+     - all pass: scan shift, four-state reset, partition boundary, flat
+       timing, targets, antennas
+     - run record ``signoff_3``, Birch-SAU own checks
    * - hand-off set
      - GDS, abstracts, timing views at three corners, routed netlists,
-       parasitics and resolved constraints of both levels, the partition
-       budgets, the south-edge pin order and the integration figures, with
-       checksums
+       parasitics at three corners and plain constraints for each mode of
+       both levels, the partition budgets, the south-edge pin order and the
+       integration figures, with checksums
      - Birch-SAU integration notes, section Hand-off views
 
 Known limits
 ------------
 
-- The partition's cells fill 67.0% of its free area after routing, against
-  the specification's 62%. Meeting it would need a partition about 1,436 um
-  wide and a die of about 7.26 mm2, over the 7.0 mm2 limit.
-- The outline's aspect is 1.50:1, against about 1.4:1.
 - The top's cell count is 48% over its estimate, mostly in the four bank
-  queues.
+  queues, which must take eight updates in one cycle.
 - Seven of the sign-off command's mutants survive, three at the top and four
-  in the partition.
+  in the partition. Two of the partition's are caught by the partition
+  boundary checker, which sign-off's bench cannot hold because it reaches
+  inside the design.
+- The partition's data outputs have no reset and are unknown until the
+  first result or clear (Birch-SAU interface, section Outputs between
+  transfers).
 - The timing views are written with the router's own extraction, not with
   sign-off's parasitics. The set's constraints name one reference register
   for all corners, where sign-off chooses one at each corner, which moves a
   slack by a few picoseconds.
+- The south-edge pin positions follow the Birch-SAU interface, section
+  South-edge pin order. That order is the one the plan assumed; the core's
+  own interface definition was not available to compare with.
 
 Open items
 ----------
 
-- The floorplan is being reworked on a new outline, to meet the partition
-  utilisation and the aspect. Both levels must then be routed and signed off
-  again, and the hand-off set and the figures of the Birch-SAU integration
-  notes made anew from the new layouts.
+None of the specification's targets is open. The flat timing's share items
+split the functional mode only; shift mode is judged as a whole.

@@ -23,3 +23,5 @@ sau_part_outline_2,2026-12-24,6961965,sau_part,detailed route,0.356,0.000,0.089,
 birch_sau_outline_2,2026-12-24,6961965,birch_sau,global route,-0.427,-2.802,0.026,17028,,,
 sau_part_outline_3,2026-12-24,a3fabba,sau_part,detailed route,0.363,0.000,0.094,,0,505212,34666
 birch_sau_outline_3,2026-12-24,a3fabba,birch_sau,detailed route,0.788,0.000,0.069,58,0,702746,42794
+sau_part_signoff_3,2026-12-24,60dffde,sau_part,sign-off,0.312,0.000,0.037,,0,500959,34397
+birch_sau_signoff_3,2026-12-24,60dffde,birch_sau,sign-off,0.542,0.000,0.069,,0,709610,43107
