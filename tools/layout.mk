@@ -1,4 +1,4 @@
-LAYPNR := laypnr -threads 4 -exit
+LAYPNR := TREE_HOOK=tools/tree_hook.tcl laypnr -threads 4 -exit
 PART_LAYOUT := build/sau_part/layout
 TOP_LAYOUT := build/birch_sau/layout
 PART_VIEWS := build/sau_part/views
@@ -37,7 +37,7 @@ $(PART_LAYOUT)/placed.odb: $(PART_LAYOUT)/floorplan.odb flow/place.tcl flow/scan
 $(PART_LAYOUT)/placed.def: $(PART_LAYOUT)/placed.odb
 
 # each stage starts from the database of the one before
-$(PART_LAYOUT)/cts.odb: $(PART_LAYOUT)/placed.odb flow/cts.tcl flow/stage_report.tcl $(PART_FLOW) constraints/sau_part_func.sdc
+$(PART_LAYOUT)/cts.odb: $(PART_LAYOUT)/placed.odb flow/cts.tcl tools/tree_hook.tcl flow/stage_report.tcl $(PART_FLOW) constraints/sau_part_func.sdc
 	LEVEL=sau_part $(LAYPNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	grep -h "^cts " $(@D)/cts.log
 
@@ -87,7 +87,7 @@ $(TOP_LAYOUT)/placed.odb: $(TOP_LAYOUT)/floorplan.odb flow/place.tcl flow/scan_s
 
 $(TOP_LAYOUT)/placed.def: $(TOP_LAYOUT)/placed.odb
 
-$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/placed.odb flow/cts.tcl flow/top_clock_balance.tcl flow/stage_report.tcl $(TOP_FLOW) constraints/birch_sau_func.sdc
+$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/placed.odb flow/cts.tcl tools/tree_hook.tcl flow/top_clock_balance.tcl flow/stage_report.tcl $(TOP_FLOW) constraints/birch_sau_func.sdc
 	LEVEL=birch_sau $(LAYPNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	grep -h "^cts \|CTS-0901" $(@D)/cts.log
 
