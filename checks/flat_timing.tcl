@@ -211,7 +211,7 @@ if {$mode eq "func" && [dict exists $share_sides $corner]} {
   set share_budgets {}
   set reader [interp create -safe]
   foreach command {set_timing_derate set_case_analysis set_driving_cell set_load set_max_fanout set_max_transition
-      set_max_capacitance source current_design all_inputs all_outputs get_clocks} {
+      set_max_capacitance source current_design all_inputs all_outputs all_clocks get_clocks} {
     $reader eval [list proc $command args {}]
   }
   $reader eval {
@@ -433,22 +433,32 @@ set top_limit [clock_path_limit $sdc_dir/birch_sau_$mode.sdc]
 set part_limit [clock_path_limit $sdc_dir/sau_part_$mode.sdc]
 if {$top_limit ne "" || $part_limit ne ""} {
   set report [open $out/${name}_clock_slew.txt w]
-  puts $report "# clock tree $::clock_tree_built, parasitics $::env(TOP_SPEF) and $::env(PART_SPEF)"
+  puts $report "# clock tree $::clock_tree_built, corner $cell_corner($corner), parasitics $::env(TOP_SPEF) and $::env(PART_SPEF)"
+  array set measured {top 0 partition 0}
   set over 0
-  set worst 0
-  set pins 0
-  foreach pin [get_pins -hierarchical -quiet -filter "is_clock == 1 && is_hierarchical == 0" *] {
-    set limit [expr {[string match u_part*/* [get_full_name $pin]] ? $part_limit : $top_limit}]
+  set worst_slew 0
+  # the whole clock network, tree buffers included, as -clock_path limits it; the pin property is_clock gives the sinks alone
+  foreach pin [get_pins -hierarchical -quiet -filter "is_hierarchical == 0" *] {
+    if {![sta::is_clock $pin]} continue
+    set level [expr {[string match u_part*/* [get_full_name $pin]] ? "partition" : "top"}]
+    set limit [expr {$level eq "partition" ? $part_limit : $top_limit}]
     if {$limit eq ""} continue
-    incr pins
+    incr measured($level)
     set slew [get_property $pin slew_max]
-    set worst [expr {max($worst, $slew)}]
+    set worst_slew [expr {max($worst_slew, $slew)}]
     if {$slew > $limit} {
       incr over
       puts $report [format "%.3f %.3f %s" $slew $limit [get_full_name $pin]]
     }
   }
+  set top_shown [expr {$top_limit eq "" ? "none" : $top_limit}]
+  set part_shown [expr {$part_limit eq "" ? "none" : $part_limit}]
+  puts $report [format "# measured %d top clock pins against %s ns and %d partition clock pins against %s ns" \
+    $measured(top) $top_shown $measured(partition) $part_shown]
   close $report
-  verdict [expr {$over == 0}] [format "clock slew: %d of %d clock pins over the limit, worst %.3f ns" $over $pins $worst]
+  # a level with a limit and no clock pin measured is a miss, not a pass
+  set unmeasured [expr {($top_limit ne "" && !$measured(top)) || ($part_limit ne "" && !$measured(partition))}]
+  verdict [expr {$over == 0 && !$unmeasured}] [format "clock slew: %d of %d clock pins over the limit (top %s ns, partition %s ns), worst %.3f ns%s" \
+    $over [expr {$measured(top) + $measured(partition)}] $top_shown $part_shown $worst_slew [expr {$unmeasured ? ", a limited level with no clock pin" : ""}]]
 }
 exit [expr {$misses > 0}]

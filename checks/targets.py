@@ -240,9 +240,12 @@ for mode in sorted({re.sub(r"^(birch_sau|sau_part)_", "", os.path.basename(p)[:-
             continue
         lines = open(path).read().splitlines()
         routed = bool(lines) and "clock tree 1" in lines[0]
-        over = [line for line in lines[1:] if line.strip()]
-        check(routed and not over, f"clock slew {mode} {corner}: {len(over)} clock pins over the limit"
+        over = [line for line in lines[1:] if line.strip() and not line.startswith("#")]
+        measured = [int(count) for line in lines if line.startswith("# measured")
+                    for count in re.findall(r"(\d+) (?:top|partition) clock pins", line)]
+        check(routed and sum(measured) > 0 and not over, f"clock slew {mode} {corner}: {len(over)} of {sum(measured)} clock pins over the limit"
               + ("" if routed else ", measured before the clock tree")
+              + ("" if measured else ", no count of measured pins")
               + (f", such as {over[0].split()[2]} at {over[0].split()[0]} ns" if over else ""))
 
 print(f"{len(misses)} misses")

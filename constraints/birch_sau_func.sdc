@@ -6,6 +6,17 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock transition
+set_max_transition 0.15 -clock_path [all_clocks]
+
+# phase window: the divider beside the slot leaves axi_clk up to 0.035 ns behind clk or 0.085 ns ahead of it at the
+# pins, at the worst corner for each side; sign-off refuses a source latency on a generated clock, so each side widens
+# the uncertainty of the checks that it shortens
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -setup 0.285
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -hold 0.085
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -setup 0.235
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold 0.135
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -6,6 +6,9 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 1 [get_p
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock transition
+set_max_transition 0.15 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

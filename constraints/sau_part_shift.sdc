@@ -3,6 +3,9 @@ create_clock -name clk -period 20.0 [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# clock transition
+set_max_transition 0.15 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -14,7 +17,8 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # spine side
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+# the top's load on every output, from the routed top
+source constraints/sau_part_ports.sdc
 set_max_fanout 8 [current_design]
 
 source /opt/signoff/sdc.tcl

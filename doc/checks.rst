@@ -139,8 +139,10 @@ session prints the items below that apply to it:
        under a wrong path passes with its pin loads alone
    * - clock slew
      - only where an SDC of the mode sets ``set_max_transition
-       -clock_path``: the slew at every pin of the clock network, under
-       ``u_part*`` against the partition SDC's limit, elsewhere the top's
+       -clock_path``: the slew at every cell pin of the clock network, tree
+       buffers, clock gates and sinks alike, under ``u_part*`` against the
+       partition SDC's limit and elsewhere against the top's. A level with
+       a limit and no pin measured misses.
    * - setup shares (``func``, slow corner) and hold shares (``func``,
        fast corner)
      - for every port of every instance that the partition's functional
@@ -231,15 +233,23 @@ which it runs on the top's DEF, so that each rule is written once.
      - each level's ``ir_drop_pct`` at most 1%, and their sum at most 2%
      - ``build/signoff/LEVEL/report.json``
    * - clock slew
-     - where an SDC sets a clock-path limit, no clock pin over it at either
-       corner, measured by flat timing after the clock tree
+     - where an SDC sets a clock-path limit, no clock network pin over it
+       at the slow or the fast corner, measured by flat timing after the
+       clock tree, with a count of the pins measured
      - the SDCs and flat timing's ``MODE_CORNER_clock_slew.txt``
 
-A missing sign-off report or slew measurement is a miss. Vias and pin
-shapes on TopMetal2 are not measured, because they lie inside the straps
-that they join. No committed SDC sets a clock-path slew limit, so the clock
-slew item passes with that statement, and sign-off's own clock check holds
-the clock-pin slew at the typical corner.
+A missing sign-off report or slew measurement is a miss, and so is a slew
+file without its count of measured pins. Vias and pin shapes on TopMetal2
+are not measured, because they lie inside the straps that they join.
+
+Every mode's SDC of both levels limits the clock network to 0.15 ns of
+transition. The limit binds at the slow corner, where edges are slowest.
+It lies below the third slew point of the cell library's delay tables
+(0.174 ns), and at 0.15 ns the clock-to-output delay of the scan flop
+``sg13g2_sdfrbpq_1`` at the slow corner and a 23 fF load is 0.066 ns over
+its value at the tables' sharpest edge (0.019 ns), about a third of the
+0.2 ns setup uncertainty. It is also the figure of sign-off's own clock
+slew check, which holds the sinks alone, at the typical corner.
 
 Floorplan check
 ---------------
@@ -349,6 +359,15 @@ outline, but has not been made a fault yet. The antenna check would take
        on ``clk`` in the top's functional SDC
      - clock slew item missed, 5,392 of 5,414 top clock pins over the
        limit on the placed top, worst 2.691 ns
+   * - flat timing and targets, clock slew
+     - a copy of the SDCs with the clock-path limit lowered from 0.15 to
+       0.10 ns in both functional SDCs, on the routed levels with the
+       layout flow's extraction
+     - ``func`` slow clock slew missed with 874 of 26,013 clock network
+       pins over, worst 0.139 ns at a clock gate's output in ``u_part3``,
+       and the other three sessions passed. The targets check missed the
+       same item. It also missed on slew files that were missing or had no
+       count of measured pins.
    * - flat timing, edges
      - a copy of the SDCs with ``clk`` at 6.2 ns in the top's functional
        SDC, on sign-off's routed netlists and parasitics

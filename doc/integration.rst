@@ -152,6 +152,150 @@ in each partition.
 
 In shift mode both clock pins carry the 50 MHz tester clock.
 
+Clock trees inside the slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level builds its own trees from buffers alone, ``sg13g2_buf_16`` at
+the root and ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+below, so that rising and falling edges pass the same cells. A leaf buffer
+drives at most eight sinks, the cell library's fanout limit. The trunk
+nets, which drive tree buffers only, are routed at twice the layer's width
+and spacing, and are kept to Metal3 to Metal5 in the partition and to
+Metal4 to TopMetal1 at the top, where the ``clk`` trunk runs up the spine
+on Metal4 and Metal5. The first
+buffer of each gated branch is placed beside its clock gate. The SRAM
+clock pins keep their early branch from the partition's clock pin.
+
+``axi_clk`` is brought to the mean arrival of the top's ``clk`` registers
+by a planned delay at the root of its tree: one ``sg13g2_buf_4`` next to
+the tree, ``sg13g2_dlygate4sd3_1`` delay cells for the bulk of the delay
+and ``sg13g2_buf_4`` cells for the rest, counted from the delay of one
+cell of each kind measured in place, to within 0.06 ns. Timing repair
+leaves these cells as they are. Every pin of the clock network inside the
+slot is held to 0.15 ns of transition at every corner (the Birch-SAU own
+checks, section Targets).
+
+The tables above were measured on the release 1.0 layout. The planned
+trees have not yet passed a whole sign-off run, and their figures from the
+layout flow's extraction are in the run record ``clock_1``.
+
+Clock phase window
+------------------
+
+The chip makes ``axi_clk`` by dividing ``clk`` by 2 in a register beside
+the slot, so the ``axi_clk`` pin lags the point where the divider takes
+``clk`` by the register's clock to output and the short tree to the pin. The
+chip's tree delays ``clk`` to its own pin by the same amount, but a register
+and a buffer chain scale differently between the corners, so the two pins
+can be in phase at one corner only. On-chip variation moves both sides
+further apart.
+
+The window below assumes a divider ``sg13g2_dfrbp_1`` clocked with a 0.1 ns
+transition, one ``sg13g2_buf_4`` from its output to the ``axi_clk`` pin with
+20 fF of wire and pin, and a ``clk`` side made of buffers whose delay equals
+the divider's path at the typical corner. The delays are the kit's Liberty
+figures for a rising edge. The early and late phase apply the derates of the
+constraints (0.95 and 1.05) to both sides, with an early ``axi_clk`` side
+against a late ``clk`` side and the reverse. A negative phase means that
+``axi_clk`` reaches its pin before ``clk``.
+
+.. list-table:: Phase of ``axi_clk`` against ``clk`` at the pins, ns
+   :header-rows: 1
+
+   * - corner
+     - divider clock to Q
+     - buffer to the pin
+     - ``axi_clk`` side
+     - ``clk`` side
+     - phase, nominal
+     - phase, early
+     - phase, late
+   * - slow
+     - 0.357
+     - 0.155
+     - 0.512
+     - 0.543
+     - -0.030
+     - -0.083
+     - 0.022
+   * - typ
+     - 0.241
+     - 0.097
+     - 0.338
+     - 0.338
+     - 0.000
+     - -0.034
+     - 0.034
+   * - fast
+     - 0.166
+     - 0.064
+     - 0.230
+     - 0.224
+     - 0.006
+     - -0.017
+     - 0.029
+
+The functional constraints take the window as 0.085 ns early and 0.035 ns
+late, the worst corner on each side rounded up to 5 ps, at every corner.
+Sign-off refuses a source latency on a generated clock, so the window is
+added to the uncertainty between the two clocks on the checks that each side
+shortens. An early ``axi_clk`` shortens the setup of paths into it and the
+hold of paths out of it, and a late one the reverse.
+
+.. list-table:: Uncertainty between the clocks, ns
+   :header-rows: 1
+
+   * - paths
+     - setup
+     - hold
+   * - ``clk`` to ``axi_clk``
+     - 0.285
+     - 0.085
+   * - ``axi_clk`` to ``clk``
+     - 0.235
+     - 0.135
+
+A chip whose divider stands further from the slot, or whose tree is
+balanced at another corner, must recompute the window and keep it inside
+these figures.
+
+With the window, the paths between the registers of the two clocks pass
+at every corner on the routed top, timed with the partition's views and
+sign-off's parasitics. Their slack is what the phase may still move beyond
+the window, and hold binds at the fast corner.
+
+.. list-table:: Worst slack between the clocks' registers with the window, ns
+   :header-rows: 1
+
+   * - paths
+     - slow setup
+     - slow hold
+     - typ setup
+     - typ hold
+     - fast setup
+     - fast hold
+   * - ``clk`` to ``axi_clk``
+     - 1.840
+     - 0.609
+     - 3.575
+     - 0.345
+     - 4.531
+     - 0.186
+   * - ``axi_clk`` to ``clk``
+     - 1.067
+     - 0.632
+     - 2.557
+     - 0.324
+     - 2.883
+     - 0.162
+
+The top's ``axi_clk`` tree serves the crossing best where both fast-corner
+hold margins are equal. Its mean arrival at the ``axi_clk`` port registers
+is then 0.043 ns after the mean arrival of ``clk`` at the ``clk`` port
+registers at the fast corner (0.048 ns at typical, 0.067 ns at slow), and
+it may lie from 0.131 ns before to 0.217 ns after that mean at the fast
+corner.
+
 Resets
 ------
 
@@ -418,11 +562,16 @@ constraints.
 Timing views
 ~~~~~~~~~~~~
 
-The timing views are single-level models of each level's ports, for the
-functional mode. Each is written in a session that loads its corner alone,
-from the final database with the router's own extraction, the routed clock
-trees propagated, and the functional constraints less their driving cells,
-since a driving cell on a clock port would be counted into every arc. Their
+The timing views are single-level models of each level's ports, one for
+each mode and corner (``LEVEL_CORNER.lib`` for the functional mode and
+``LEVEL_shift_CORNER.lib`` for shift). Each is written in a session that
+loads its corner alone, from the final database with sign-off's parasitics
+of that corner, the routed clock trees propagated, and the mode's
+constraints less their driving cells, since a driving cell on a clock port
+would be counted into every arc. The parasitics come from a run of
+sign-off's extraction alone on the final layout, which gives the whole
+run's files but for the date in their header, and the set checks that. The
+top's views are written over the partition's view of the same mode. Their
 clock tree paths carry the insertion delay of each clock pin.
 
 .. list-table:: Constraints of the views, ns
@@ -441,8 +590,28 @@ clock tree paths carry the insertion delay of each clock pin.
      - 0.2 / 0.05
      - 5.3 (``s_axi_*``)
 
-Outputs are loaded with 10 fF, and cell and net delays are derated by 0.95
-early and 1.05 late.
+The partition's outputs are loaded with the top's wire and pins, measured
+on the routed top for each group of ports, and the top's outputs with
+10 fF. Cell and net delays are derated by 0.95 early and 1.05 late, and the
+uncertainty between ``clk`` and ``axi_clk`` holds the phase window. A view
+gives its output arcs as tables of load, so these loads set only the view's
+own checks.
+
+Of the partition's 331 pins, only ``rst_n`` has arcs that differ by more
+than 2 ps between the views of the two modes. In the functional view
+``rst_n`` is captured by a register next to its pin (setup -0.577 ns, hold
+0.783 ns at the slow corner), and in the shift view it drives every reset
+pin directly (setup 1.022 ns for the recovery of the farthest reset pin, no
+hold).
+
+The top's sign-off configuration names one view of the partition for each
+corner and has no key for a mode, so the top's sign-off reads the
+functional views in shift mode too. It then times ``rst_n`` into the
+partitions in shift mode against the register, about 1.6 ns earlier at the
+slow corner than the reset pins need it, and with a hold check that shift
+mode does not have. The 15 ns bound on the reset ports in shift mode leaves
+far more than that, and the flat timing check times the path in full with
+the partition's netlist. Every other port has the same arcs in both views.
 
 .. list-table:: Clock tree paths of the top's views, rising edge at the least input transition, ns
    :header-rows: 1
@@ -452,13 +621,13 @@ early and 1.05 late.
      - typ min / max
      - fast min / max
    * - ``clk``
-     - 0.992 / 2.132
-     - 0.667 / 1.357
-     - 0.484 / 0.908
+     - 1.100 / 2.138
+     - 0.747 / 1.341
+     - 0.547 / 0.910
    * - ``axi_clk``
-     - 2.100 / 2.129
-     - 1.309 / 1.330
-     - 0.885 / 0.901
+     - 2.119 / 2.134
+     - 1.312 / 1.329
+     - 0.884 / 0.902
 
 Timing inside the slot with the integrating core should use the netlists,
 the parasitics and the set's constraints, as the flat timing check does.
@@ -469,7 +638,11 @@ Checks of the set
 ``make handoff`` prints one line for every item, starting with ``ok`` or
 ``MISS``, and stops at the first check with a miss. Each check missed as it
 should on the bad input in the last column, made on the earlier outline's
-set; the set of the release run passed every check (81 items).
+set; the set of the release run passed every check (81 items). The views
+check came after the release. It missed on its bad inputs with rebuilt
+views of both levels, checked against the release run's parasitics and
+against a log edited to name a missing file, and passed against the
+extraction of their own layout.
 
 .. list-table::
    :header-rows: 1
@@ -508,6 +681,12 @@ set; the set of the release run passed every check (81 items).
    * - pin order
      - the pin file lists the abstract's south-edge pins west to east
      - two pins swapped
+   * - views
+     - every timing view was written with the parasitics of its level's
+       last whole sign-off run, or with an extraction of the same layout
+       that equals them but for the date
+     - views of a layout other than the signed-off one, a view log that
+       names a missing parasitics file
    * - clocks
      - the clock report has every clock, corner and group of sinks, and
        paths between the clocks

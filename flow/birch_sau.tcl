@@ -61,13 +61,19 @@ set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0
 
 # clock tree
 set port_buffer sg13g2_buf_4
+# buffers alone, so that rising and falling edges take the same cells
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
+# vertical runs up the spine on Metal4 and TopMetal1
+set cts_trunk_layers Metal4-TopMetal1
 set cts_max_skew 0.15
-# axi_clk reaches the AXI slave about 1.2 ns ahead of the clk registers that it exchanges data with
+# axi_clk reaches the AXI slave about 1.7 ns ahead of the clk registers that it exchanges data with
 set post_tree_script flow/top_clock_balance.tcl
 set clock_balance {clk axi_clk}
-set clock_balance_buffer sg13g2_buf_4
-set clock_balance_step 0.1
+# delay cells for the bulk of the delay and buffers to trim it, to within about half a buffer's delay
+set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+set clock_balance_tolerance 0.06
 
 # repair after the tree
 set setup_margin 0.1

@@ -28,7 +28,15 @@ if {[info exists early_clock_masters]} {
   }
 }
 
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# options that only the router's own tree builder takes come from its hook
+set cts_tool_options {}
+if {[info exists ::env(TREE_HOOK)]} {
+  source $::env(TREE_HOOK)
+}
+
+# the trunk gets a rule of its own below, so the tree builder adds none
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+  {*}$cts_tool_options -apply_ndr none
 set_propagated_clock [all_clocks]
 
 if {$early_pins ne {}} {
@@ -38,13 +46,50 @@ if {$early_pins ne {}} {
     lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   insert_buffer -buffer_cell $early_clock_buffer -load_pins $loads -buffer_name early_clock -net_name early_clock
-  clock_tree_synthesis -clk_nets [[[lindex $early_pins 0] getNet] getName] -sink_clustering_size $cts_cluster_size
+  clock_tree_synthesis -clk_nets [[[lindex $early_pins 0] getNet] getName] -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -apply_ndr none
 }
 
 # a level's own trim of its trees, such as a delay that lines one clock up with another
 if {[info exists post_tree_script]} {
   source $post_tree_script
 }
+
+# a clock gate has a weak output, so the first buffer of its branch is placed beside it, inside the gate's fence if it has
+# one, and the long wire starts at the buffer
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set buffer [lindex $loads 0]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+  $buffer setLocation {*}[$gate getLocation]
+  if {[$gate getGroup] ne "NULL"} {
+    [$gate getGroup] addInst $buffer
+  }
+}
+
+# trunk
+create_ndr -name clock_trunk -width *2 -spacing *2
+set_routing_layers -clock $cts_trunk_layers
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {![llength $loads] || [lsearch -not -glob $loads sg13g2_buf_*] >= 0} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk_nets
+}
+puts "clock trunk: $trunk_nets nets on $cts_trunk_layers at double width and spacing"
 
 detailed_placement
 estimate_parasitics -placement

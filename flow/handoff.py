@@ -11,6 +11,7 @@ LEVELS = ["birch_sau", "sau_part"]
 MODES = ["func", "shift"]
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 CLOCKS = {"birch_sau": ["clk", "axi_clk"], "sau_part": ["clk"]}
+VIEWS = ["slow", "typ", "fast", "shift_slow", "shift_typ", "shift_fast"]
 # arrivals and slacks may move by the reference pin, which is chosen once for all corners here and per corner in sign-off
 TOLERANCE_NS = 0.005
 HELPER_WORDS = ["at_mean_arrival", "mean_clock_arrival", "clock_arrival", "/opt/signoff", "sdc.tcl"]
@@ -100,9 +101,9 @@ def normalised(text, capacitance_scale):
     for line in logical_lines(text):
         line = re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin PIN", line)
         line = re.sub(r" -library \S+", "", line)
-        load = re.match(r"(set_load -pin_load )(\S+)( .*)", line)
+        load = re.match(r"(set_load -pin_load (?:-min |-max )?)(\S+)( .*)", line)
         if load:
-            line = f"{load.group(1)}{float(load.group(2)) * capacitance_scale:.6f}{load.group(3)}"
+            line = f"{load.group(1)}{float(load.group(2)) * capacitance_scale:.3f}{load.group(3)}"
         lines.append(line)
     return sorted(lines)
 
@@ -174,6 +175,31 @@ def readback(args):
                 signed_hold = figure(run, f"hold_slack_{mode}_{corner}_ns")
                 item(abs(setup - signed_setup) <= TOLERANCE_NS and abs(hold - signed_hold) <= TOLERANCE_NS,
                      f"{name}: setup {setup:.3f} ns, hold {hold:.3f} ns; sign-off {signed_setup:.3f} and {signed_hold:.3f} ns")
+
+
+def without_date(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as file:
+        for line in file:
+            if not line.startswith(b"*DATE"):
+                sha.update(line)
+    return sha.hexdigest()
+
+
+# every view of the set was written from the parasitics of the level's last whole sign-off run, or from an extraction
+# of that run's layout that equals them but for the date
+def views(args):
+    for level, folder in zip(LEVELS, args.views.split(",")):
+        for view in VIEWS:
+            mode, corner = ("shift", view[6:]) if view.startswith("shift_") else ("func", view)
+            log = os.path.join(folder, f"views_{view}.log")
+            used = re.findall(rf"^views: {mode} {corner} from (\S+)$", read(log), re.M) if os.path.exists(log) else []
+            signed = os.path.join(args.signoff, level, "parasitics", f"{CORNERS[corner]}.spef")
+            if len(used) != 1 or not os.path.exists(used[0]) or not os.path.exists(signed):
+                item(False, f"{level}_{view}.lib: no sign-off parasitics named in {log}")
+                continue
+            same = used[0] == signed or without_date(used[0]) == without_date(signed)
+            item(same, f"{level}_{view}.lib: written with {used[0]}" + ("" if same else f", which differs from {signed}"))
 
 
 # the pin file against the abstract's south edge, west to east
@@ -377,7 +403,7 @@ def constraint_rows(path):
         rows.append([f"``{clock}``", f"{period:.3f}", f"{float(setup.group(1)):g} / {float(hold.group(1)):g}",
                      ", ".join(f"{value:g}" for value in sorted(delays.get("input", []))) or "-",
                      ", ".join(f"{value:g}" for value in sorted(delays.get("output", []))) or "-"])
-    loads = {float(value) for value in re.findall(r"set_load -pin_load (\S+)", "\n".join(lines))}
+    loads = {float(value) for value in re.findall(r"set_load -pin_load (?:-min |-max )?(\S+)", "\n".join(lines))}
     derates = re.findall(r"set_timing_derate -(early|late) (\S+)", "\n".join(lines))
     return rows, loads, derates
 
@@ -415,9 +441,9 @@ def figures(args):
     # a late axi_clk takes from the hold of clk to axi_clk and the setup of axi_clk to clk, an early one the reverse
     late = min(min(crossings[("clk", corner)][1], crossings[("axi_clk", corner)][0]) for corner in CORNERS.values())
     early = min(min(crossings[("clk", corner)][0], crossings[("axi_clk", corner)][1]) for corner in CORNERS.values())
-    text += ["", "Paths between the clocks, with the rising edges aligned at the pins. Their slack, beyond the clock "
-             f"uncertainty of the constraints, bounds the phase of ``axi_clk`` against ``clk`` at the pins to "
-             f"{early:.3f} ns early and {late:.3f} ns late.", ""]
+    text += ["", "Paths between the clocks, with the rising edges aligned at the pins and the phase window of the "
+             "constraints taken in their uncertainty. Their slack is what remains beyond that window, "
+             f"{early:.3f} ns for an earlier ``axi_clk`` and {late:.3f} ns for a later one.", ""]
     text.append(table("Worst slack between the clocks, ns", ["paths", "corner", "setup", "hold"], rows))
 
     rows = []
@@ -426,9 +452,9 @@ def figures(args):
         rows += [[f"``{clock}``", corner, f"{paths[(clock, 'min')]:.3f}", f"{paths[(clock, 'max')]:.3f}"]
                  for clock in CLOCKS["birch_sau"]]
     text += ["", "Timing views", "------------", "",
-             "The clock tree paths of the top's timing views at the least input transition. The views are written "
-             "from the functional constraints without their driving cells, with the routed trees propagated and "
-             "the router's own extraction.", ""]
+             "The clock tree paths of the top's functional timing views at the least input transition. The views "
+             "are written from each mode's constraints without their driving cells, with the routed trees "
+             "propagated and the parasitics of the last whole sign-off run.", ""]
     text.append(table("Clock tree paths of the views, rising edge, ns", ["clock", "corner", "min", "max"], rows))
     rows, loads, derates = constraint_rows(os.path.join(args.set, "birch_sau_func.sdc"))
     text += ["", table("Functional constraints, ns",
@@ -471,7 +497,8 @@ DESCRIPTIONS = [
     (r"birch_sau\.gds", "the slot's layout, merged with the four partitions' layout"),
     (r"sau_part\.gds", "the partition's layout, as the slot's GDS holds it"),
     (r"(\w+)\.lef", "abstract of {0}: outline, pins and obstructions of every routing layer"),
-    (r"(\w+)_(slow|typ|fast)\.lib", "timing view of {0} at the {1} corner"),
+    (r"(\w+?)_shift_(slow|typ|fast)\.lib", "timing view of {0} in shift mode at the {1} corner"),
+    (r"(\w+?)_(slow|typ|fast)\.lib", "timing view of {0} in func mode at the {1} corner"),
     (r"(\w+)\.v", "routed netlist of {0}"),
     (r"(\w+)_(func|shift)\.sdc", "constraints of {0} in {1} mode, resolved as plain SDC"),
     (r"(\w+)_((?:slow|typ|fast)_\w+)\.spef", "parasitics of {0} at {1}, from its last whole sign-off run"),
@@ -492,7 +519,7 @@ def describe(name):
 
 def readme(args):
     expected = [f"{level}{suffix}" for level in LEVELS for suffix in
-                [".gds", ".lef", ".v"] + [f"_{short}.lib" for short in CORNERS] + [f"_{mode}.sdc" for mode in MODES]
+                [".gds", ".lef", ".v"] + [f"_{view}.lib" for view in VIEWS] + [f"_{mode}.sdc" for mode in MODES]
                 + [f"_{corner}.spef" for corner in CORNERS.values()]]
     expected += ["sau_part_budgets.csv", "south_edge_pins.txt", "integration_figures.rst"]
     present = sorted(os.listdir(args.set))
@@ -505,7 +532,8 @@ def readme(args):
         return
     rows = [[f"``{name}``", f"{os.path.getsize(os.path.join(args.set, name)):,}", describe(name)]
             for name in present if name not in ("README.rst", "SHA256SUMS")]
-    corners = [[short, corner, f"``*_{short}.lib``, ``*_{corner}.spef``"] for short, corner in CORNERS.items()]
+    corners = [[short, corner, f"``*_{short}.lib``, ``*_shift_{short}.lib``, ``*_{corner}.spef``"]
+               for short, corner in CORNERS.items()]
     text = ["Birch-SAU hand-off set", "======================", "",
             "These are the views of Birch-SAU (``birch_sau``) and of its hardened partition (``sau_part``, "
             f"instances ``u_part0`` to ``u_part3``) for chip integration, made at {args.commit}. They come from "
@@ -518,6 +546,16 @@ def readme(args):
             "``scan_en`` and ``test_mode`` at 1). Each names the register whose clock arrival its port delays "
             "count from, so it is read with the routed netlist of its level. The partition's parasitics apply "
             "once under each instance path of the top.", "",
+            "Timing views", "------------", "",
+            "Each timing view models one level at one corner in one mode, and was written in a session that loaded "
+            "that corner alone, from the final layout with the parasitics of the level's last whole sign-off run, "
+            "the routed clock trees propagated and the mode's constraints less their driving cells. The partition's "
+            "outputs carry the top's load from the routed top. The top's views take the partition's view of the same "
+            "mode and corner. A view holds only the arcs between the ports and the clock pins, so paths inside the "
+            "level are left out, and the clock tree paths hold the insertion delay of each clock pin. The func views "
+            "hold ``scan_en`` and ``test_mode`` at 0 and time ``axi_clk`` as ``clk`` divided by 2, the shift views "
+            "hold both at 1 and time both clocks at the 50 MHz tester clock, with ``rst_n`` reaching the reset pins "
+            "directly.", "",
             "The integration figures and the rules for using these views are given in the Birch-SAU "
             "integration notes.", ""]
     with open(os.path.join(args.set, "README.rst"), "w") as file:
@@ -526,7 +564,7 @@ def readme(args):
 
 parser = argparse.ArgumentParser(description="checks and documents of the hand-off set")
 commands = parser.add_subparsers(dest="command", required=True)
-for name in ("inputs", "sdc", "readback", "pins", "figures", "readme"):
+for name in ("inputs", "sdc", "readback", "views", "pins", "figures", "readme"):
     command = commands.add_parser(name)
     command.add_argument("--set", default="build/handoff/birch_sau")
     command.add_argument("--work", default="build/handoff/work")
@@ -534,7 +572,8 @@ for name in ("inputs", "sdc", "readback", "pins", "figures", "readme"):
     command.add_argument("--commit", default="")
     command.add_argument("--out", default="")
     command.add_argument("--band", type=float, default=20.0)
+    command.add_argument("--views", default="build/birch_sau/views,build/sau_part/views")
 args = parser.parse_args()
-{"inputs": inputs, "sdc": sdc, "readback": readback, "pins": pins, "figures": figures,
+{"inputs": inputs, "sdc": sdc, "readback": readback, "views": views, "pins": pins, "figures": figures,
  "readme": readme}[args.command](args)
 sys.exit(1 if misses else 0)

@@ -15,12 +15,14 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $out/reports/route_drc.rpt -droute_end_iter $route_iterations
 
-# long wires that detoured round the crowded bands come out slower than their global routes, so setup is repaired once on extracted parasitics and the changed nets are routed again
+# long wires that detoured round the crowded bands come out slower than their global routes, so setup is repaired once on extracted parasitics,
+# hold is brought back to the margin of the earlier stages, and the changed nets are routed again
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 source flow/stage_report.tcl
 stage_report route_first
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

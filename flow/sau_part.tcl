@@ -39,7 +39,16 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # clock tree
 set port_buffer sg13g2_buf_4
+# outputs drive up to 190 fF of the top's wire, which the constraints set. Each output buffer takes the first cell
+# whose floor in pF its port's load reaches, and repair leaves it there.
+set post_tree_script flow/port_buffers.tcl
+set output_buffer_sizes {0.1 sg13g2_buf_8 0.0 sg13g2_buf_4}
+
+# buffers alone, so that rising and falling edges take the same cells
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
+set cts_trunk_layers Metal3-Metal5
 set cts_max_skew 0.15
 # the srams take their clock from the port on a branch of their own, ahead of the registers in their bands, for the read data and the hold at their inputs
 set early_clock_masters RM_IHPSG13_2P_256x32_c2_bm_bist

@@ -1,5 +1,12 @@
 source flow/$::env(LEVEL).tcl
 set corner $::env(CORNER)
+set mode $::env(MODE)
+set sdc constraints/${design}_$mode.sdc
+set suffix [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+# a block's view of the same mode, since its scan and reset arcs differ between the modes
+if {$mode ne "func"} {
+  set block_libs [string map [list _CORNER _${mode}_CORNER] $block_libs]
+}
 set_thread_count 4
 source flow/libraries.tcl
 read_db $out/final.odb
@@ -11,7 +18,7 @@ if {[info exists ::env(VIEWS)]} {
 }
 file mkdir $views
 set source [open $sdc]
-set view_sdc [open $views/${design}_$corner.sdc w]
+set view_sdc [open $views/${design}_$suffix.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* [string trim $line]]} {
     puts $view_sdc $line
@@ -19,15 +26,20 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $view_sdc
+# sign-off's parasitics, which read slower than the router's own extraction
+set spef [string map [list CORNER $cell_corner($corner)] $::env(SPEF)]
+read_spef $spef
+puts "views: $mode $corner from $spef"
 set ::clock_tree_built 1
-read_sdc $views/${design}_$corner.sdc
+read_sdc $views/${design}_$suffix.sdc
 set_propagated_clock [all_clocks]
+# a load set after the parasitics is timed wrongly until they are read again
+read_spef $spef
 
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$suffix $views/${design}_$suffix.lib
 
-# one abstract, written with the slow view
-if {$corner eq "slow"} {
+# one abstract, written with the slow functional view
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef.raw
 
   # where the abstract carries no antenna figures for a pin, the gate and diffusion areas on its net are added for the top's check

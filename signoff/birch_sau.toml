@@ -17,6 +17,8 @@ sdc = ["constraints/birch_sau_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# one view a corner serves every mode, so shift mode is timed with the functional views, which differ from the
+# shift views only at rst_n, where the functional view has a register
 [[macro]]
 name = "sau_part"
 lef = "build/sau_part/views/sau_part.lef"

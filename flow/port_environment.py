@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import re
+from collections import defaultdict
+
+# the clock port is left out, and so are the test controls, which case analysis holds
+SKIPPED = {"clk", "scan_en", "test_mode"}
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("measured")
+parser.add_argument("--run", required=True)
+parser.add_argument("--def", dest="layout", required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+# the parasitics must be those of the layout measured, or the nets would carry another layout's wires
+with open(os.path.join(args.run, "report.json")) as file:
+    read = json.load(file)["inputs"]
+signed = [sha for path, sha in read.items() if path.endswith("/layout/final.def")]
+with open(args.layout, "rb") as file:
+    layout = hashlib.sha256(file.read()).hexdigest()
+if signed != [layout]:
+    raise SystemExit(f"MISS  {args.run} did not extract {args.layout}")
+
+loads = defaultdict(lambda: defaultdict(list))
+slews = defaultdict(list)
+buses = set()
+for line in open(args.measured):
+    words = line.split()
+    group = re.sub(r"\[\d+\]$", "", words[2])
+    if group != words[2]:
+        buses.add(group)
+    if group in SKIPPED:
+        continue
+    if words[0] == "load":
+        loads[(group, words[3])][words[4]].append(float(words[5]))
+    elif words[0] == "slew":
+        slews[group].append(float(words[5]))
+if not loads:
+    raise SystemExit(f"no partition pin in {args.measured}")
+names = {group for group, _ in loads}
+for bus in buses & names:
+    if any(other != bus and other.startswith(bus) for other in names):
+        raise SystemExit(f"{bus}* would match more than the bus {bus}")
+
+lines = [f"# written by flow/port_environment.py from the routed top (final.def sha256 {layout[:12]}) and its sign-off",
+         "# parasitics. Regenerate it with make port-environment.",
+         "", "# outputs: the top's wire and pins, the worst instance at slow with max RC and the least at fast with min RC"]
+for (group, direction), corners in sorted(loads.items()):
+    if direction == "output":
+        ports = f"[get_ports {{{group}*}}]" if group in buses else f"[get_ports {group}]"
+        lines.append(f"set_load -max {max(corners['slow']):.4f} {ports}")
+        lines.append(f"set_load -min {min(corners['fast']):.4f} {ports}")
+
+# a transition on an input needs set_input_transition, which the timer ignores while the driving cell that sign-off asks
+# for holds the port. A load that makes the driving cell reach the transition adds the cell's delay as well, about 1 ns
+# at the slow corner, so the transitions are only listed and left to flat timing.
+lines += ["", "# inputs: the slowest transition at the pins over the four instances at slow, in ns, timed only flat"]
+for (group, direction), corners in sorted(loads.items()):
+    if direction == "input":
+        lines.append(f"#   {group} {max(slews[group]):.3f}")
+with open(args.out, "w") as file:
+    file.write("\n".join(lines) + "\n")
+print(f"{args.out}: {sum(1 for line in lines if line.startswith('set_load'))} loads")
