@@ -10,14 +10,15 @@ TOP_FINAL := build/birch_sau/final
 TOP_VIEWS := build/birch_sau/views
 HANDOFF := build/handoff/birch_sau
 
-.PHONY: floorplan-part place-part cts-part route-part gds-part views-part views-top handoff clock-report signoff-part floorplan-top place-top cts-top route-top gds-top signoff-top check-part check-top pictures
+.PHONY: port-environment floorplan-part place-part cts-part route-part gds-part views-part views-top handoff clock-report signoff-part floorplan-top place-top cts-top route-top gds-top signoff-top check-part check-top pictures
 
 floorplan-part: $(PART_LAYOUT)/floorplan.odb
 place-part: $(PART_LAYOUT)/placed.odb
 cts-part: $(PART_LAYOUT)/cts.odb
 route-part: $(PART_LAYOUT)/final.odb
 gds-part: $(PART_FINAL)/sau_part.gds
-views-part: $(PART_VIEWS)/sau_part.lef $(PART_VIEWS)/sau_part_slow.lib $(PART_VIEWS)/sau_part_fast.lib $(PART_VIEWS)/sau_part_typ.lib
+VIEW_NAMES := slow typ fast shift_slow shift_typ shift_fast
+views-part: $(PART_VIEWS)/sau_part.lef $(foreach view,$(VIEW_NAMES),$(PART_VIEWS)/sau_part_$(view).lib)
 floorplan-top: $(TOP_LAYOUT)/floorplan.odb
 place-top: $(TOP_LAYOUT)/placed.odb
 cts-top: $(TOP_LAYOUT)/cts.odb
@@ -37,7 +38,8 @@ $(PART_LAYOUT)/placed.odb: $(PART_LAYOUT)/floorplan.odb flow/place.tcl flow/scan
 $(PART_LAYOUT)/placed.def: $(PART_LAYOUT)/placed.odb
 
 # each stage starts from the database of the one before
-$(PART_LAYOUT)/cts.odb: $(PART_LAYOUT)/placed.odb flow/cts.tcl tools/tree_hook.tcl flow/stage_report.tcl $(PART_FLOW) constraints/sau_part_func.sdc
+$(PART_LAYOUT)/cts.odb: $(PART_LAYOUT)/placed.odb flow/cts.tcl tools/tree_hook.tcl flow/stage_report.tcl flow/port_buffers.tcl $(PART_FLOW) \
+    constraints/sau_part_func.sdc constraints/sau_part_ports.sdc
 	LEVEL=sau_part $(LAYPNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	grep -h "^cts " $(@D)/cts.log
 
@@ -66,12 +68,42 @@ runs/sau_part_routed.png: $(PART_LAYOUT)/final.def flow/picture.tcl
 	BLOCK_LEFS= DEF=$< PICTURE=$@ RESOLUTION=3 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PART_LAYOUT)/picture_routed.log 2>&1
 
-# one corner a session, since a session with several gives every view the slow clock-to-output
-$(PART_VIEWS)/sau_part_%.lib: $(PART_LAYOUT)/final.odb flow/views.tcl
+# sign-off's parasitics for the views come from a run of its extraction alone on the final layout, which takes about
+# 50 s for the partition and 90 s for the top. The whole run's folder is left alone, since the top's sign-off reads it.
+VIEW_SIGNOFF := build/signoff-views
+PART_VIEW_SPEF ?= $(VIEW_SIGNOFF)/sau_part/parasitics/CORNER.spef
+TOP_VIEW_SPEF ?= $(VIEW_SIGNOFF)/birch_sau/parasitics/CORNER.spef
+view_spef = $(subst CORNER,slow_1p08V_125C,$(1))
+
+$(VIEW_SIGNOFF)/sau_part/parasitics/slow_1p08V_125C.spef: $(PART_LAYOUT)/final.def signoff/sau_part.toml
+	signoff run signoff/sau_part.toml --only parasitics --out $(VIEW_SIGNOFF)/sau_part
+
+$(VIEW_SIGNOFF)/birch_sau/parasitics/slow_1p08V_125C.spef: $(TOP_LAYOUT)/final.def signoff/birch_sau.toml
+	signoff run signoff/birch_sau.toml --only parasitics --out $(VIEW_SIGNOFF)/birch_sau
+
+# one corner a session, since a session with several gives every view the slow clock-to-output; the stem is the corner,
+# or shift_ and the corner for the shift mode's view
+view_mode = $(if $(filter shift_%,$(1)),shift,func)
+view_corner = $(patsubst shift_%,%,$(1))
+PART_CONSTRAINTS := constraints/sau_part_func.sdc constraints/sau_part_shift.sdc constraints/sau_part_ports.sdc
+$(PART_VIEWS)/sau_part_%.lib: $(PART_LAYOUT)/final.odb $(call view_spef,$(PART_VIEW_SPEF)) $(PART_CONSTRAINTS) flow/views.tcl
 	mkdir -p $(@D)
-	LEVEL=sau_part CORNER=$* VIEWS=$(@D) $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+	LEVEL=sau_part MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) SPEF=$(PART_VIEW_SPEF) VIEWS=$(@D) \
+	    $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 $(PART_VIEWS)/sau_part.lef: $(PART_VIEWS)/sau_part_slow.lib
+
+# the partition's port loads from the routed top and the top's sign-off parasitics; the include is committed, since
+# the top is built from the partition, so this runs by hand once the top or its sign-off run changes
+PORT_ENVIRONMENT_LAYOUT ?= $(TOP_LAYOUT)
+PORT_ENVIRONMENT_RUN ?= build/signoff/birch_sau
+port-environment:
+	mkdir -p build/port_environment
+	DB=$(PORT_ENVIRONMENT_LAYOUT)/final.odb SPEF=$(PORT_ENVIRONMENT_RUN)/parasitics/CORNER.spef OUT=build/port_environment/measured.txt \
+	    $(LAYPNR) flow/port_environment.tcl > build/port_environment/measured.log 2>&1 \
+	    || { tail -5 build/port_environment/measured.log; exit 1; }
+	python3 flow/port_environment.py build/port_environment/measured.txt --run $(PORT_ENVIRONMENT_RUN) \
+	    --def $(PORT_ENVIRONMENT_LAYOUT)/final.def --out constraints/sau_part_ports.sdc
 
 # top
 $(TOP_LAYOUT)/floorplan.odb: build/birch_sau/syn/birch_sau.v constraints/birch_sau_func.sdc $(TOP_FLOW) \
@@ -134,11 +166,13 @@ pictures: $(PART_LAYOUT)/placed.def $(TOP_LAYOUT)/placed.def
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1
 
 # the top's views for integration, one corner a session as for the partition
-views-top: $(TOP_VIEWS)/birch_sau.lef $(TOP_VIEWS)/birch_sau_slow.lib $(TOP_VIEWS)/birch_sau_fast.lib $(TOP_VIEWS)/birch_sau_typ.lib
+views-top: $(TOP_VIEWS)/birch_sau.lef $(foreach view,$(VIEW_NAMES),$(TOP_VIEWS)/birch_sau_$(view).lib)
 
-$(TOP_VIEWS)/birch_sau_%.lib: $(TOP_LAYOUT)/final.odb $(PART_VIEWS)/sau_part_%.lib flow/views.tcl
+$(TOP_VIEWS)/birch_sau_%.lib: $(TOP_LAYOUT)/final.odb $(PART_VIEWS)/sau_part_%.lib $(call view_spef,$(TOP_VIEW_SPEF)) \
+    constraints/birch_sau_func.sdc constraints/birch_sau_shift.sdc flow/views.tcl
 	mkdir -p $(@D)
-	LEVEL=birch_sau CORNER=$* VIEWS=$(@D) $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+	LEVEL=birch_sau MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) SPEF=$(TOP_VIEW_SPEF) VIEWS=$(@D) \
+	    $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 $(TOP_VIEWS)/birch_sau.lef: $(TOP_VIEWS)/birch_sau_slow.lib
 
@@ -148,9 +182,10 @@ HANDOFF_WORK := $(dir $(HANDOFF))work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SOURCES := constraints doc/budgets.rst floorplan/south_edge_pins.txt tools/layout.mk flow/libraries.tcl \
     flow/sau_part.tcl flow/birch_sau.tcl flow/views.tcl flow/handoff_sdc.tcl flow/sdc_readback.tcl flow/clock_report.tcl \
-    flow/handoff.py flow/budgets.py
-HANDOFF_KEEP := $(TOP_LAYOUT)/final.odb $(PART_VIEWS)/sau_part_slow.lib $(PART_VIEWS)/sau_part_typ.lib $(PART_VIEWS)/sau_part_fast.lib
-handoff_check = python3 flow/handoff.py $(1) --set $(HANDOFF) --work $(HANDOFF_WORK) --signoff build/signoff
+    flow/handoff.py flow/budgets.py flow/port_buffers.tcl flow/port_environment.tcl flow/port_environment.py
+HANDOFF_KEEP := $(TOP_LAYOUT)/final.odb $(foreach view,$(VIEW_NAMES),$(PART_VIEWS)/sau_part_$(view).lib)
+handoff_check = python3 flow/handoff.py $(1) --set $(HANDOFF) --work $(HANDOFF_WORK) --signoff build/signoff \
+    --views $(TOP_VIEWS),$(PART_VIEWS)
 
 handoff:
 	mkdir -p $(HANDOFF_WORK)
@@ -159,7 +194,8 @@ handoff:
 	  echo "not committed: $$changed(HANDOFF_LOCAL=1 hands off with them, and the set says so)"; exit 1; \
 	fi; \
 	echo "commit $$(git rev-parse HEAD)$${changed:+ with local changes to $$changed}" | sed 's/ $$//' > $(HANDOFF_WORK)/commit.txt
-	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_KEEP)) views-top
+# the top's views from the whole run's parasitics, so that the set starts no extraction
+	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_KEEP)) views-top TOP_VIEW_SPEF=build/signoff/birch_sau/parasitics/CORNER.spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for level in sau_part birch_sau; do \
 	  for mode in func shift; do \
@@ -171,7 +207,8 @@ handoff:
 	done
 	$(call handoff_check,inputs)
 	cp $(TOP_FINAL)/birch_sau.gds $(PART_FINAL)/sau_part.gds $(TOP_VIEWS)/birch_sau.lef $(PART_VIEWS)/sau_part.lef $(HANDOFF)/
-	for corner in slow typ fast; do cp $(TOP_VIEWS)/birch_sau_$$corner.lib $(PART_VIEWS)/sau_part_$$corner.lib $(HANDOFF)/; done
+	for view in $(VIEW_NAMES); do cp $(TOP_VIEWS)/birch_sau_$$view.lib $(PART_VIEWS)/sau_part_$$view.lib $(HANDOFF)/; done
+	$(call handoff_check,views)
 	cp $(TOP_LAYOUT)/final.v $(HANDOFF)/birch_sau.v
 	cp $(PART_LAYOUT)/final.v $(HANDOFF)/sau_part.v
 	for level in birch_sau sau_part; do \
