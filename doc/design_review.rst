@@ -265,3 +265,23 @@ Later findings
        early-clocked gate), scan ports 4.5 ns in functional mode (their top
        side reaches the slot's scan ports).
      - Flat timing's share items, every boundary path
+   * - L3
+     - The merge compared ``res_pixel`` and ``res_valid`` straight from the
+       partition ports, before its first register, although the Birch-SAU
+       implementation plan registers every partition port next to its pin
+       on both sides and gives the compare a registered stage of its own.
+       This is why ``res_pixel`` needed 4.8 ns outside the partition (row
+       L2).
+     - minor
+     - The partition sends ``res_valid`` and ``res_pixel`` one edge ahead of
+       ``res_i`` and ``res_q``, from lane stage L21 through their own pin
+       registers. The merge registers them at its input at E28, compares
+       the registered values and captures the contributions at E29 with
+       the registered valid as enable, so the compare starts from a
+       register at both ends and the wire between the pins holds no logic.
+       All 12 runs of the top testbench pass with the latency at 38 edges,
+       and both synthesized levels are proved equivalent to the RTL. The
+       new port timing is in the Birch-SAU interface, section Outputs
+       between transfers. Its timing on a layout is not measured yet.
+     - ``latency_cycles`` figure of ``+test=workload`` (38), ``make
+       check-boundary``

@@ -649,16 +649,16 @@ Partition ``b`` holds bank ``b`` and lanes ``b*LANES_PER_PART`` onward.
    * - ``res_valid``
      - out
      - ``LANES_PER_PART``
-     - a result per lane, 23 edges after its operation was registered at
+     - a result per lane, 22 edges after its operation was registered at
        the pin
    * - ``res_pixel``
      - out
      - 10 per lane
-     - the operation's pixel
+     - the operation's pixel, with ``res_valid``
    * - ``res_i``, ``res_q``
      - out
      - 17 per lane
-     - contribution
+     - contribution, one edge after ``res_valid``
    * - ``load_valid``
      - in
      - 1
@@ -717,6 +717,13 @@ the SRAM read, 18 edges after the operation was registered at the pin, so the
 top may start a record once that edge of the window's last operation has
 passed.
 
+A result leaves in two parts. If ``res_valid`` of a lane is 1 after edge
+n, ``res_pixel`` of that lane carries the result's pixel from edge n, and
+``res_i`` and ``res_q`` carry its contribution from edge n + 1 until the
+contribution of the lane's next result arrives. The top can therefore
+register the valid and the pixel at its side and compare pixels before the
+contributions arrive.
+
 A bank write registered at the pin at edge t reads the accumulators at
 t + 2 and writes them at t + 5. ``wr_done`` rises at t + 5. A clear returns
 the value before clearing on ``rd_data`` from t + 4 and writes zero at
@@ -741,9 +748,12 @@ uses them.
    * - ``res_valid``
      - 1 for one cycle for each operation, from the edge given in the port
        table, otherwise 0
-   * - ``res_pixel``, ``res_i``, ``res_q``
-     - change only at an edge at which the lane's ``res_valid`` becomes or
-       stays 1, and hold the last result otherwise
+   * - ``res_pixel``
+     - changes only at an edge at which the lane's ``res_valid`` becomes or
+       stays 1, and holds the last result's pixel otherwise
+   * - ``res_i``, ``res_q``
+     - change only at the edge after one at which the lane's ``res_valid``
+       became or stayed 1, and hold the last result's contribution otherwise
    * - ``rd_valid``
      - 1 for one cycle for each clear, from the edge at which it returns its
        value, otherwise 0

@@ -75,14 +75,20 @@ without taking one out elsewhere.
    * - E5
      - partition input pin register (lane stage L0)
      - partition
-   * - E6 to E27
-     - lane stages L1 to L22
+   * - E6 to E26
+     - lane stages L1 to L21
+     - partition
+   * - E27
+     - lane stage L22, partition output pin register of the valid and
+       the pixel
      - partition
    * - E28
-     - partition output pin register (L23)
-     - partition
+     - partition output pin register of the contribution (L23), merge
+       input register of the valid and the pixel
+     - partition, spine centre
    * - E29
-     - merge compare, replicated for each adder tree
+     - merge compare, replicated for each adder tree, and the
+       contributions
      - spine centre
    * - E30, E31
      - merge adder trees
@@ -109,12 +115,15 @@ without taking one out elsewhere.
      - SRAM write
      - partition
 
-The transport from the partition output pins to the merge and the compare
-share one cycle, since the merge sits at the die centre where the partitions
-present their pins. The read data leaves under a nanosecond of its cycle at
-the slow corner (clock to data 5.25 to 5.57 ns), so it goes straight into a
-register at the SRAM pins, and every SRAM input comes from a register in the
-band beside it.
+Every partition port is registered next to its pin on both sides. The valid
+and the pixel of a result leave the partition one edge ahead of its
+contribution, taken from lane stage L21, so the merge registers them at its
+input at E28 and compares the pixels in a cycle of its own. The transport from
+the partition pins to the merge, which sits at the die centre where the
+partitions present their pins, is then a plain wire. The read data leaves
+under a nanosecond of its cycle at the slow corner (clock to data 5.25 to
+5.57 ns), so it goes straight into a register at the SRAM pins, and every SRAM
+input comes from a register in the band beside it.
 
 Lane stages
 ~~~~~~~~~~~
@@ -145,7 +154,8 @@ Lane stages
    * - L21
      - rotation
    * - L22
-     - zeroing of invalid operations and the lane's output register
+     - zeroing of invalid operations and the lane's output register of the
+       contribution
 
 The idle stages sit at the input, where they cost only the pixel, window and
 valid flops that travel to the end anyway. They leave room to split the root

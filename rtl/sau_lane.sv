@@ -37,7 +37,7 @@ module sau_lane
   localparam int GROUP_SIZE = 3;
   localparam int GROUPS = RESULT_STAGE / GROUP_SIZE;
 
-  logic [RESULT_STAGE:1] valid_q;
+  logic [RESULT_STAGE-1:1] valid_q;
   logic [RESULT_STAGE-1:0] occupancy;
   logic [GROUPS-1:0] clk_group;
   logic [RESULT_STAGE:1] clk_stage;
@@ -47,7 +47,7 @@ module sau_lane
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[RESULT_STAGE-1:1], op_valid};
+      valid_q <= {valid_q[RESULT_STAGE-2:1], op_valid};
     end
   end
 
@@ -70,8 +70,8 @@ module sau_lane
     end
   end
 
-  // pixel, carried to the result
-  for (genvar t = 1; t <= RESULT_STAGE; t++) begin : pixel_stage
+  // pixel, carried to the stage before the result
+  for (genvar t = 1; t < RESULT_STAGE; t++) begin : pixel_stage
     logic [9:0] pixel;
 
     if (t == 1) begin : head
@@ -354,13 +354,15 @@ module sau_lane
     result_q_q <= result_q;
   end
 
-  // outputs, zero when not valid
+  // contribution, zero when not valid
   always_ff @(posedge clk_stage[RESULT_STAGE]) begin
     res_i <= contributes_q[ROTATE_STAGE] ? result_i_q : 17'd0;
     res_q <= contributes_q[ROTATE_STAGE] ? result_q_q : 17'd0;
   end
 
-  assign res_pixel = pixel_stage[RESULT_STAGE].pixel;
-  assign res_valid = valid_q[RESULT_STAGE];
+  // Valid and pixel leave one stage ahead of the contribution, so that the
+  // merge can register them at its input before it compares the pixels.
+  assign res_pixel = pixel_stage[RESULT_STAGE-1].pixel;
+  assign res_valid = valid_q[RESULT_STAGE-1];
 
 endmodule

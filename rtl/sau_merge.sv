@@ -41,6 +41,36 @@ module sau_merge import birch_sau_pkg::*; (
     return count;
   endfunction
 
+  // pin registers at e28, one edge ahead of the contributions
+  logic [LANES-1:0]            valid_e28;
+  logic [LANES*PIXEL_BITS-1:0] pixel_e28;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_e28 <= '0;
+    end else begin
+      valid_e28 <= res_valid;
+    end
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_pin
+    logic                  pin_clk;
+    logic [PIXEL_BITS-1:0] pin_pixel;
+
+    clock_gate u_pin_gate (
+      .clk(clk),
+      .en(res_valid[j]),
+      .test_en(test_mode),
+      .gclk(pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
+      pin_pixel <= res_pixel[j*PIXEL_BITS +: PIXEL_BITS];
+    end
+
+    assign pixel_e28[j*PIXEL_BITS +: PIXEL_BITS] = pin_pixel;
+  end
+
   // pairwise pixel compare
   logic [LANES-1:0] same [LANES];
   logic [LANES-1:0] lead;
@@ -48,14 +78,14 @@ module sau_merge import birch_sau_pkg::*; (
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       for (int k = 0; k < LANES; k++) begin
-        same[j][k] = res_valid[j] & res_valid[k] & (res_pixel[j*PIXEL_BITS +: PIXEL_BITS] == res_pixel[k*PIXEL_BITS +: PIXEL_BITS]);
+        same[j][k] = valid_e28[j] & valid_e28[k] & (pixel_e28[j*PIXEL_BITS +: PIXEL_BITS] == pixel_e28[k*PIXEL_BITS +: PIXEL_BITS]);
       end
     end
   end
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      lead[j] = res_valid[j];
+      lead[j] = valid_e28[j];
       for (int k = 0; k < j; k++) begin
         lead[j] = lead[j] & ~same[j][k];
       end
@@ -100,7 +130,7 @@ module sau_merge import birch_sau_pkg::*; (
 
     clock_gate u_compare_gate (
       .clk(clk),
-      .en(res_valid[j]),
+      .en(valid_e28[j]),
       .test_en(test_mode),
       .gclk(compare_clk)
     );
@@ -120,7 +150,7 @@ module sau_merge import birch_sau_pkg::*; (
     );
 
     always_ff @(posedge compare_clk) begin
-      lane_pixel <= res_pixel[j*PIXEL_BITS +: PIXEL_BITS];
+      lane_pixel <= pixel_e28[j*PIXEL_BITS +: PIXEL_BITS];
       lane_i <= res_i[j*CONTRIB_BITS +: CONTRIB_BITS];
       lane_q <= res_q[j*CONTRIB_BITS +: CONTRIB_BITS];
     end

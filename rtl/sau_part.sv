@@ -101,10 +101,11 @@ module sau_part import birch_sau_pkg::*; (
 
   // lanes
   for (genvar l = 0; l < LANES_PER_PART; l++) begin : g_lane
-    logic                    l22_valid;
-    logic [PIXEL_BITS-1:0]   l22_pixel;
+    logic                    l21_valid;
+    logic [PIXEL_BITS-1:0]   l21_pixel;
     logic [CONTRIB_BITS-1:0] l22_i;
     logic [CONTRIB_BITS-1:0] l22_q;
+    logic                    gclk_pixel;
     logic                    gclk_result;
 
     sau_lane u_lane (
@@ -120,36 +121,40 @@ module sau_part import birch_sau_pkg::*; (
       .load_kind(q0_kind),
       .load_word(q0_word),
       .load_data(q0_data),
-      .res_valid(l22_valid),
-      .res_pixel(l22_pixel),
+      .res_valid(l21_valid),
+      .res_pixel(l21_pixel),
       .res_i(l22_i),
       .res_q(l22_q)
     );
 
-    // output pin registers
-    logic                    l23_valid;
-    logic [PIXEL_BITS-1:0]   l23_pixel;
+    // output pin registers, valid and pixel one edge ahead of the contribution
+    logic                    l22_valid;
+    logic [PIXEL_BITS-1:0]   l22_pixel;
     logic [CONTRIB_BITS-1:0] l23_i;
     logic [CONTRIB_BITS-1:0] l23_q;
 
+    clock_gate u_gate_pixel (.clk(clk), .en(l21_valid), .test_en(test_mode), .gclk(gclk_pixel));
     clock_gate u_gate_result (.clk(clk), .en(l22_valid), .test_en(test_mode), .gclk(gclk_result));
 
     always_ff @(posedge clk or negedge rst_n_part) begin
       if (!rst_n_part) begin
-        l23_valid <= 1'b0;
+        l22_valid <= 1'b0;
       end else begin
-        l23_valid <= l22_valid;
+        l22_valid <= l21_valid;
       end
     end
 
+    always_ff @(posedge gclk_pixel) begin
+      l22_pixel <= l21_pixel;
+    end
+
     always_ff @(posedge gclk_result) begin
-      l23_pixel <= l22_pixel;
       l23_i <= l22_i;
       l23_q <= l22_q;
     end
 
-    assign res_valid[l] = l23_valid;
-    assign res_pixel[l*PIXEL_BITS +: PIXEL_BITS] = l23_pixel;
+    assign res_valid[l] = l22_valid;
+    assign res_pixel[l*PIXEL_BITS +: PIXEL_BITS] = l22_pixel;
     assign res_i[l*CONTRIB_BITS +: CONTRIB_BITS] = l23_i;
     assign res_q[l*CONTRIB_BITS +: CONTRIB_BITS] = l23_q;
   end
