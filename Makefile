@@ -15,7 +15,7 @@ TOP_PLACED ?= build/birch_sau/layout/placed.def
 
 .PHONY: all lint model-test cases bench synth-part synth-top equiv-part equiv-top
 .PHONY: early-part early-top check-antenna check-lock-design-bench signoff ci ci-function-part ci-function-top
-.PHONY: ci-layout-part ci-layout-top equiv-final-part equiv-final-top
+.PHONY: ci-layout-part ci-layout-top equiv-final-part equiv-final-top check-outline check-ir-edges
 
 all: synth-part synth-top
 
@@ -46,6 +46,28 @@ early-top: build/birch_sau/syn/birch_sau.v
 ANTENNA_GDS ?= build/birch_sau/final/birch_sau.gds
 check-antenna: checks/antenna_strict.py
 	python3 checks/antenna_strict.py $(ANTENNA_GDS) --top birch_sau --out build/checks/antenna
+
+# shapes of both levels' merged GDS inside their outlines
+OUTLINE_GDS ?= build/sau_part/final/sau_part.gds build/birch_sau/final/birch_sau.gds
+check-outline: checks/outline_shapes.py
+	mkdir -p build/checks/outline
+	python3 checks/outline_shapes.py $(OUTLINE_GDS) | tee build/checks/outline/outline.txt
+
+# the top's static drop fed at the west and east ends of its TopMetal2 straps alone, with the workload's powers of
+# the last whole sign-off runs, each partition at its own total
+IR_ODB ?= build/birch_sau/layout/final.odb
+IR_POWERS ?= build/signoff/birch_sau/power/instances.tsv
+IR_PART_REPORT ?= build/signoff/sau_part/report.json
+IR_SIDES ?= west east
+IR_LIMIT ?= 2
+IR_OUT ?= build/checks/ir_edges
+check-ir-edges: flow/ir_edges.tcl
+	mkdir -p $(IR_OUT)
+	part_watts=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"] / 1e3)' $(IR_PART_REPORT)); \
+	ODB=$(IR_ODB) POWERS=$(IR_POWERS) PART_WATTS=$$part_watts SIDES="$(IR_SIDES)" LIMIT=$(IR_LIMIT) OUT=$(IR_OUT) \
+	  $(ROUTER) flow/ir_edges.tcl > $(IR_OUT)/ir_edges.log 2>&1 || status=1; \
+	grep -h "^power \|^ir \|^ok \|^MISS \|rror" $(IR_OUT)/ir_edges.log; \
+	grep -q "^ok    static drop" $(IR_OUT)/ir_edges.log && [ "$${status:-0}" = 0 ]
 
 # both levels run even when the first fails
 check-lock-design-bench:

@@ -11,10 +11,12 @@ Each prints one line for every item, starting with ``ok`` or ``MISS``, and
 exits non-zero on any miss or when it cannot run. The make targets are
 ``check-scan``, ``check-xprop``, ``check-flat``, ``check-targets``,
 ``check-antenna`` and ``own-checks``, which runs all five whatever each
-gives. They read what the
-layout flow left in ``build/`` and never start the flow themselves. By
-default they take each level's latest layout (final, then routed, then
-placed), and make variables name other inputs. The tools notes give the
+gives. Two more checks, ``check-outline`` and ``check-ir-edges``, hold the
+shapes of both levels inside their outlines and the top's static drop with
+the chip's supply entry, and ``own-checks`` does not run them yet. They read
+what the layout flow left in ``build/`` and never start the flow
+themselves. By default they take each level's latest layout (final, then
+routed, then placed), and make variables name other inputs. The tools notes give the
 commands.
 
 Scan shift
@@ -261,9 +263,11 @@ flow's settings.
 
 The partition's cell area over the die less SRAMs and keep-outs must be at
 most 62%, the specification's partition utilisation. The top has no
-utilisation limit of its own, so its item only holds the placed top within
-5 points of the flow's setting (0.48). Fill and decap cells are counted,
-which is why the item is read on placed DEFs only.
+utilisation limit in the specification, so its item holds the placed top at
+or below the ceiling of 55% derived in the Birch-SAU implementation plan,
+section Floorplan. Fill and decap cells are counted, which is why the item
+is read on placed DEFs only. The Metal3 pitch that the partition's pins are
+held to is read from the technology LEF.
 
 The top's signal pins are compared with the Birch-SAU interface, section
 South-edge pin order, which ``floorplan/pin_order.py`` reads. The pin file
@@ -308,6 +312,37 @@ counts the items of every antenna rule in the report. Every item is a miss,
 as are a deck that ends with an error, a report that is missing or cannot
 be read, and a report that names no antenna rule. A run on the merged top
 takes about 23 minutes and 4.2 GB.
+
+Shapes at the outline
+---------------------
+
+``checks/outline_shapes.py`` reads the merged GDS of each level
+(``OUTLINE_GDS``, by default both levels' files in ``final/``), takes the
+outline from the die area layer (189/4) of its top cell, and prints for
+every layer whose nearest shape comes within 1 um of an edge the distance
+from each of the four edges, negative outside. Layers are named from the
+kit's layer properties. Every layer that reaches past an edge is a miss,
+named with one cell that draws the shape. A missing file, a file with more
+than one top cell or no outline, and a file with no shapes are misses.
+``make check-outline`` runs it and keeps the report in
+``build/checks/outline``.
+
+Supply entry
+------------
+
+The chip joins the slot's TopMetal2 straps at the west and east edges only,
+while sign-off feeds every strap over its whole length. ``flow/ir_edges.tcl``
+(``make check-ir-edges``) solves the top's grid on the final database with
+one source of the strap's width at each end of every VDD and VSS strap, the
+router's power-grid analysis and the layer resistances of its technology.
+The cells take their powers from the workload's power run of the top's last
+whole sign-off (``IR_POWERS``), and each partition draws the total of its
+own level's run (``IR_PART_REPORT``) at its TopMetal1 pins, as sign-off's
+top run takes it. The item is the worst drop of VDD and VSS against
+``IR_LIMIT``, the specification's 2% unless given. ``IR_SIDES=west`` feeds
+the west ends only. A net without a strap that reaches the named edges, a
+database or report that cannot be read, and a run that prints no result are
+misses.
 
 Seen to fail
 ------------
@@ -394,6 +429,22 @@ outline, but has not been made a fault yet. The antenna check would take
      - the placed partition DEF
      - utilisation 64.4% missed against at most 62% (the routed partition
        gives 67.0% in the targets check)
+   * - floorplan check, top utilisation
+     - a copy of the placed top DEF with one more keep-out of 100 x 500 um
+       in the spine (``build/checks/bad/birch_sau_placed_blocked.def``)
+     - utilisation 55.7% missed against at most 55%, and 2,164 cells in
+       keep-outs
+   * - shapes at the outline
+     - the release 1.0 GDS of both levels
+     - 8 misses: NWell 0.240 um and pSD 0.080 um (partition, west) or
+       0.070 um outside the west and east edges of each level, drawn by the
+       cells at the ends of the rows (fill cells, and an ``sg13g2_xnor2_1``
+       for the partition's pSD at the west edge)
+   * - supply entry
+     - the release 1.0 top database with ``IR_LIMIT=1``, and a database
+       path that does not exist
+     - drop 1.162% missed against 1.00%, and the run stopped on the
+       missing database
    * - floorplan check, south-edge pins
      - a copy of the routed top DEF in which
        ``tests/faults/swap_south_pins.py`` swaps the places of

@@ -409,12 +409,25 @@ every routing layer, Metal1 to TopMetal2, over the whole outline, so no wire
 of the chip crosses the slot. The signal pins are on Metal4 at the south
 edge, all of them under the spine between the two pairs of partitions.
 
-The slot's layout reaches its outline, so the chip keeps the kit's spacing
-of each layer from the slot's shapes rather than a fixed halo. On the west
-and east edges the cell rows run to the outline, and the wells of their
-edge cells reach past it. The table gives the nearest shape of each drawn
-layer that comes within 1 um of the outline, from the merged GDS. A negative
-distance lies outside the outline.
+No drawn shape of the slot lies outside its outline. The cell rows stop
+0.96 um short of the west and east edges and one row (3.78 um) short of the
+south and north edges, in the slot and in each partition, so the wells of
+the rows' end cells stay 0.72 um inside. Signal wires keep clear of every
+edge without signal pins, by 0.84 um on Metal1, Metal3 and Metal5, 0.96 um
+on Metal2 and Metal4, and 2.28 um on TopMetal1. What still reaches the west
+and east edges is the SRAM column of each partition, which stands on the
+edge and whose own layout carries NWell and Metal3 pins to its boundary,
+the partition's Metal5 straps across the SRAMs, which end on it, and the
+TopMetal2 straps, which the chip joins there. On the
+south edge the signal pins reach the outline on Metal4.
+
+The chip must therefore keep the kit's spacing of each layer from the
+distances below. Beside the SRAM spans of the west and east edges that is
+the full spacing of NWell (1.8 um to a well of another potential, NW.b1),
+Metal3 and Metal5. The table gives the nearest shape of each drawn layer
+that comes within 1 um of the outline, from the merged GDS
+(``make check-outline``). The abstract does not carry these distances,
+because its obstructions cover the whole outline.
 
 .. list-table:: Shapes at the outline, um
    :header-rows: 1
@@ -425,33 +438,28 @@ distance lies outside the outline.
      - south
      - north
    * - NWell
-     - -0.240
-     - -0.240
+     - 0.000
+     - 0.000
      - 5.520
      - 5.530
    * - pSD
-     - -0.070
-     - -0.070
+     - 0.890
+     - 0.890
      - 3.600
      - 3.600
    * - Activ
-     - 0.000
-     - 0.000
+     - 0.310
+     - 0.310
      - 3.630
      - 3.630
-   * - GatPoly
-     - 0.160
-     - 0.160
-     - 4.075
-     - 5.010
    * - Cont
-     - 0.160
-     - 0.160
+     - 0.330
+     - 0.330
      - 3.700
      - 3.700
    * - Metal1
-     - 0.000
-     - 0.000
+     - 0.205
+     - 0.205
      - 3.560
      - 3.560
    * - Via1
@@ -499,6 +507,69 @@ distance lies outside the outline.
      - 0.000
      - 18.780
      - 3.860
+
+Decap and supply entry
+----------------------
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill half of the
+free row space of each level. They go in before detailed routing, guided by
+the drop on VDD, and are fixed there, and plain fill takes the rest after
+routing. Their capacitance was simulated between VDD and VSS at 1.2 V with
+the kit's device models at the typical corner (``flow/decap_capacitance.py``):
+35.46 fF for ``sg13g2_decap_8`` and 17.92 fF for ``sg13g2_decap_4``. Each
+cell joins VDD and VSS, so the capacitance below lies between the two rails
+and serves both.
+
+.. list-table:: Decap between VDD and VSS
+   :header-rows: 1
+
+   * - level
+     - cells
+     - capacitance
+   * - ``sau_part``, each
+     - 14,382
+     - 447.8 pF
+   * - ``birch_sau``, own rows
+     - 24,570
+     - 782.9 pF
+   * - slot, four partitions included
+     - 82,098
+     - 2,574 pF
+
+The chip feeds the straps only at their west and east ends, while sign-off
+takes every strap over its whole length as an ideal source. With one source
+of the strap's width at each end of every strap (74 a net), the slot's
+powers from the workload and each partition drawing its own total at its
+pins, the top's grid drops as below (``make check-ir-edges``). That is
+within the specification's 2% for the slot, and within the top's 1% share.
+
+.. list-table:: Static IR drop, fed at the strap ends
+   :header-rows: 1
+
+   * - layout
+     - VDD
+     - VSS
+   * - current
+     - 0.322% (3.867 mV)
+     - 0.350% (4.195 mV)
+   * - release 1.0
+     - 1.162% (13.943 mV)
+     - 1.086% (13.028 mV)
+   * - current, fed at the west ends only
+     - 0.604% (7.248 mV)
+     - 0.645% (7.745 mV)
+
+The two layouts differ mainly in the partition's abstract. In release 1.0 it
+listed the Metal1 rail ends at the partition's edges as supply pins, which
+no wire of the top joins, and the worst nodes of that run are the
+partitions' own pins (1.186 V on VDD). The rails now stop inside the
+partition, and the worst nodes are top cells in the spine. Since the
+analysis hangs each partition's current on metal of its pins, its figure
+follows that abstract, and the cause was not isolated further. The analysis
+takes each partition as a block with its total power, as sign-off's top run
+does. It does not solve the partitions' own grids from the strap ends, so a
+partition's own drop (0.067% in sign-off, with ideal sources at its
+TopMetal1 pins) adds to these figures.
 
 Hand-off views
 --------------

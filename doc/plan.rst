@@ -324,6 +324,30 @@ The die is then two partitions and their channels beside a spine of
 a spare row at each edge, 2,222.64 um tall: 6.993 mm2 at 1.42 to 1. The
 spine width is what the 7.0 mm2 left when the partitions were first sized.
 
+The top has no utilisation target in the specification. Its placed cells
+must stay at or below 55% of the die less the partitions and keep-outs.
+That ceiling is the share that the top's routed cells (703,600 um2) take of
+the 1.27 mm2 that 7.0 mm2 leaves beside four partitions at 62% (55.4%,
+rounded down). The fullest top that routed placed at 53.5%, with 58 tracks
+of global-route overflow and no violation after routing, while the same
+cells with a south strip and a spine of 411.84 um overflowed by 17,028
+tracks (the Birch-SAU outline run record), so the ceiling leaves little
+room for growth.
+
+Edges
+~~~~~
+
+No drawn shape of either level lies outside its outline. The rows of both
+levels stop two sites (0.96 um) short of the west and east edges: the
+wells of a row's end cells reach 0.24 um past it, and half of the well
+spacing NW.b (0.31 um) is kept beyond that, rounded up to whole sites. The
+spare row at the south and north edges does the same there. The core keeps
+the die's width, because the SRAM column and the partitions stand on the
+west and east edges, and the rows are cut back after the macros are
+placed. Signal wires keep the widest-line space of their layer (M1.f and
+Mn.f 0.6 um, TM1.b 1.64 um), rounded up to the layer's pitch, from every
+edge without signal pins, through routing blockages along those edges.
+
 Layers and power
 ~~~~~~~~~~~~~~~~
 

@@ -16,6 +16,7 @@ args = parser.parse_args()
 
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 PART_UTILISATION = 0.62
+TOP_UTILISATION = 0.55
 TURNS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
          "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
 misses = []
@@ -99,6 +100,20 @@ def pin_shapes(path):
     return shapes
 
 
+def layer_pitches(path):
+    pitches = {}
+    layer = None
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            layer = words[1]
+        elif words[:1] == ["PITCH"] and layer:
+            pitches[layer] = float(words[1])
+        elif words[:1] == ["END"] and words[1:2] == [layer]:
+            layer = None
+    return pitches
+
+
 def box(component, sizes):
     name, master, x, y, orient = component
     width, height = sizes[master]
@@ -120,6 +135,7 @@ lefs = [os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", 
 block_lefs = config.get("block_lefs") or []
 lefs += block_lefs if isinstance(block_lefs, list) else [block_lefs]
 sizes = lef_sizes(lefs)
+pitches = layer_pitches(os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"))
 die, components, pins, blockages = read_def(def_file)
 limits = tomllib.load(open(f"signoff/{level}.limits.toml", "rb"))
 die_width, die_height = die[2] - die[0], die[3] - die[1]
@@ -143,13 +159,12 @@ macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in macro_boxes)
 blocked_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in blockages)
 free_area = die_width * die_height - macro_area - blocked_area
 utilisation = cell_area / free_area
-target = float(config["utilisation_target"])
 if level == "sau_part":
     check(round(utilisation * 100, 1) <= PART_UTILISATION * 100,
           f"utilisation {utilisation:.1%} ({cell_area:.0f} um2 of cells over {free_area:.0f} um2), at most {PART_UTILISATION:.0%}")
 else:
-    check(abs(utilisation - target) <= 0.05,
-          f"utilisation {utilisation:.1%} ({cell_area:.0f} um2 of cells over {free_area:.0f} um2), target {target:.0%} within 5 points")
+    check(round(utilisation * 100, 1) <= TOP_UTILISATION * 100,
+          f"utilisation {utilisation:.1%} ({cell_area:.0f} um2 of cells over {free_area:.0f} um2), at most {TOP_UTILISATION:.0%}")
 
 # keep-outs
 in_keep_out = [c[0] for c in cells if any(overlap(box(c, sizes), b) for b in blockages + macro_boxes)]
@@ -183,7 +198,8 @@ if level == "sau_part":
     # pins: west edge, north half
     wrong_side = [n for n, p in signal_pins.items() if p[2] is not None and (p[2] > 1.0 or p[3] < die_height / 2)]
     check(not wrong_side, f"signal pins on the west edge in the north half ({len(wrong_side)} elsewhere)")
-    off_track = [n for n, p in signal_pins.items() if p[3] is not None and abs(p[3] / 0.42 - round(p[3] / 0.42)) > 1e-3]
+    pitch = pitches["Metal3"]
+    off_track = [n for n, p in signal_pins.items() if p[3] is not None and abs(p[3] / pitch - round(p[3] / pitch)) > 1e-3]
     check(not off_track, f"signal pins on Metal3 tracks ({len(off_track)} off)")
 else:
     # partitions: each presents its pin edge to the spine and its pins to the die centre

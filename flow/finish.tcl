@@ -8,7 +8,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 file mkdir $out/reports
 
-# plain fill only: decap cells break M1.b
+# plain fill only, since the decap went in before detailed routing
 filler_placement $fill_cells
 global_connect
 check_placement

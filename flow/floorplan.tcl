@@ -35,6 +35,33 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch [layer_pitch TopMetal2] -y_offset 2
 set_routing_layers -signal $signal_layers
 
 source $macro_script
+
+# the wells of a row's end cells reach 0.24 um past it, so the rows stop whole sites short of the west and east edges,
+# with half of NW.b (0.62 um) to spare. The core keeps the die's width, since the macros stand on those edges
+set well_overhang 0.24
+set well_space 0.62
+set edge_inset [expr {ceil(($well_overhang + $well_space / 2) / $site_width) * $site_width}]
+set block [ord::get_db_block]
+set row_low [expr {round($edge_inset * $dbu)}]
+set row_high [expr {round(($die_width - $edge_inset) * $dbu)}]
+set trimmed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $row_low && [$box xMax] <= $row_high} continue
+  set start [expr {max([$box xMin], $row_low)}]
+  set end [expr {min([$box xMax], $row_high)}]
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set row_name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$end - $start >= $spacing} {
+    odb::dbRow_create $block $row_name $site $start [$box yMin] $orient HORIZONTAL [expr {($end - $start) / $spacing}] $spacing
+  }
+  incr trimmed_rows
+}
+puts [format "rows %.2f um from the west and east edges, %d trimmed" $edge_inset $trimmed_rows]
+
 source $pin_script
 
 # the swap must come before the grid, which it cannot survive on this kit
@@ -46,6 +73,7 @@ if {[info exists fence_script]} {
 }
 
 source $pdn_script
+source flow/edge_clearance.tcl
 
 file mkdir $out
 write_db $out/floorplan.odb

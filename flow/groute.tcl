@@ -38,6 +38,43 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas -report_file $out/reports/groute_antennas.rpt
 check_placement
 
+# decap goes into the free rows here, where the router still sees its Metal1, and the drop on VDD guides it.
+# Capacitance in pF, between VDD and VSS at 1.2 V and the typical corner (flow/decap_capacitance.py)
+set decap_cells {sg13g2_decap_8 0.03546 sg13g2_decap_4 0.01792}
+set decap_share 0.5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set free_area 0.0
+foreach row [$block getRows] {
+  set free_area [expr {$free_area + [[$row getBBox] getDX] * double([[$row getBBox] getDY]) / $dbu / $dbu}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set free_area [expr {$free_area - [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+
+# half the free rows at most, since the repair after routing needs room beside its paths, and the decap is fixed
+# so that the placement after that repair cannot push it across the die
+set decap_master [[ord::get_db] findMaster sg13g2_decap_8]
+set decap_area [expr {[$decap_master getWidth] * double([$decap_master getHeight]) / $dbu / $dbu}]
+set decap_target [expr {$decap_share * $free_area / $decap_area * [dict get $decap_cells sg13g2_decap_8]}]
+analyze_power_grid -net VDD
+insert_decap -target_cap $decap_target -cells $decap_cells
+global_connect
+set decap_count 0
+set decap_cap 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $decap_cells $master]} {
+    $inst setPlacementStatus FIRM
+    incr decap_count
+    set decap_cap [expr {$decap_cap + [dict get $decap_cells $master]}]
+  }
+}
+check_placement
+puts [format "decap %d cells, %.1f pF between VDD and VSS, in %.0f um2 of free rows" $decap_count $decap_cap $free_area]
+
 estimate_parasitics -global_routing
 stage_report groute
 

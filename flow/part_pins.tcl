@@ -42,9 +42,10 @@ set y [expr {$die_height - $pin_corner_margin - $span}]
 if {$y < $die_height / 2} {
   error "pins need [format %.1f $span] um, more than the north half"
 }
+set track_pitch [layer_pitch Metal3]
 foreach bits $order {
   foreach bit $bits {
-    set track [expr {round($y / 0.42) * 0.42}]
+    set track [expr {round($y / $track_pitch) * $track_pitch}]
     place_pin -pin_name $bit -layer Metal3 -location [list [expr {$pin_length / 2}] $track] \
       -pin_size [list $pin_length 0.2]
     set y [expr {$y + $pin_pitch}]

@@ -46,13 +46,14 @@ if {$strip_height == 0 && ($west_low < $spine_low || $east_high > $spine_high)} 
   error [format "south pins from %.2f to %.2f um reach beyond the spine" $west_low $east_high]
 }
 
+set track_pitch [layer_pitch Metal4]
 set placed {}
 foreach {bits low high} $spans {
   set pitch [expr {($high - $low) / [llength $bits]}]
   set x [expr {$low + $pitch / 2}]
   foreach bit $bits {
     # a slot halfway between two tracks takes the eastern one, whatever the rounding of its position
-    set track [expr {round($x / 0.48 + 1e-6) * 0.48}]
+    set track [expr {round($x / $track_pitch + 1e-6) * $track_pitch}]
     if {$track in $placed} {
       error "$bit shares the Metal4 track at $track um"
     }
