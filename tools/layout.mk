@@ -1,4 +1,6 @@
 LAYPNR := TREE_HOOK=tools/tree_hook.tcl laypnr -threads 4 -exit
+# the router's shell for the own checks' scripts
+ROUTER := $(LAYPNR)
 PART_LAYOUT := build/sau_part/layout
 TOP_LAYOUT := build/birch_sau/layout
 PART_VIEWS := build/sau_part/views
@@ -27,7 +29,7 @@ gds-top: $(TOP_FINAL)/birch_sau.gds
 
 # partition
 $(PART_LAYOUT)/floorplan.odb: build/sau_part/syn/sau_part.v constraints/sau_part_func.sdc $(PART_FLOW) \
-    flow/floorplan.tcl flow/part_macros.tcl flow/part_pins.tcl flow/scan_swap.tcl flow/part_pdn.tcl
+    flow/floorplan.tcl flow/part_macros.tcl flow/part_pins.tcl flow/scan_swap.tcl flow/part_pdn.tcl flow/edge_clearance.tcl
 	mkdir -p $(@D)
 	LEVEL=sau_part $(LAYPNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 
@@ -109,7 +111,7 @@ port-environment:
 $(TOP_LAYOUT)/floorplan.odb: build/birch_sau/syn/birch_sau.v constraints/birch_sau_func.sdc $(TOP_FLOW) \
     $(PART_VIEWS)/sau_part.lef $(PART_VIEWS)/sau_part_slow.lib $(PART_VIEWS)/sau_part_fast.lib \
     $(PART_VIEWS)/sau_part_typ.lib floorplan/south_edge_pins.txt \
-    flow/floorplan.tcl flow/top_macros.tcl flow/top_pins.tcl flow/scan_swap.tcl flow/top_pdn.tcl
+    flow/floorplan.tcl flow/top_macros.tcl flow/top_pins.tcl flow/scan_swap.tcl flow/top_pdn.tcl flow/edge_clearance.tcl
 	mkdir -p $(@D)
 	LEVEL=birch_sau $(LAYPNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 
