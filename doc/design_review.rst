@@ -285,3 +285,17 @@ Later findings
        between transfers. Its timing on a layout is not measured yet.
      - ``latency_cycles`` figure of ``+test=workload`` (38), ``make
        check-boundary``
+   * - L4
+     - The bank read an SRAM address on the edge where it wrote the same
+       address whenever two updates or clears of that address came exactly
+       three edges apart (read at P1, write at P4). The SRAM defines no
+       outcome for a read and a write of one address on one edge. The read
+       data was never used, since the earlier sum is forwarded from P6, but
+       the write is then left to an undefined case of the macro. The SRAM
+       collision monitor found it in seven bench runs at both levels.
+     - major
+     - The bank drops the SRAM read whenever the read address is the one
+       being written on that edge, so the sum comes from P6 alone as
+       before. The bank forwarding proof now also asserts that no read meets
+       a write of its own address, and passes by k-induction at depth 4.
+     - SRAM collision monitor in every bench run, bank forwarding proof

@@ -30,6 +30,7 @@ module sram_2p_256x32 (
     if (wr_en) begin
       assert (wr_addr == tag_a || wr_addr == tag_b);
     end
+    assert (!(rd_en && wr_en && rd_addr == wr_addr));
   end
 
   always_ff @(posedge clk) begin

@@ -122,12 +122,17 @@ module sau_bank import birch_sau_pkg::*; (
     p1_q <= p0_q;
   end
 
+  // an address that is being written is not read on the same edge, since the sram defines no outcome for that;
+  // its sum reaches the adder from p6 instead
+  logic read_en;
+  assign read_en = p1_valid && !(p4_valid && p4_addr == p1_addr);
+
   sram_2p_256x32 u_sram_i (
     .clk(clk),
     .wr_en(p4_valid),
     .wr_addr(p4_addr),
     .wr_data(p4_sum[ACC_BITS-1:0]),
-    .rd_en(p1_valid),
+    .rd_en(read_en),
     .rd_addr(p1_addr),
     .rd_data(sram_read[ACC_BITS-1:0])
   );
@@ -137,7 +142,7 @@ module sau_bank import birch_sau_pkg::*; (
     .wr_en(p4_valid),
     .wr_addr(p4_addr),
     .wr_data(p4_sum[2*ACC_BITS-1:ACC_BITS]),
-    .rd_en(p1_valid),
+    .rd_en(read_en),
     .rd_addr(p1_addr),
     .rd_data(sram_read[2*ACC_BITS-1:ACC_BITS])
   );
