@@ -31,47 +31,24 @@
     "sync": false
   },
   "bench": {
-    "top": "birch_sau_tb",
+    "top": "sau_part_tb",
     "files": [
-      "rtl/birch_sau.sv",
-      "rtl/reset_sync.sv",
-      "rtl/sau_admit.sv",
-      "rtl/sau_axi_regs.sv",
-      "rtl/sau_bank_queue.sv",
-      "rtl/sau_merge.sv",
-      "rtl/sau_pulse_decoder.sv",
-      "rtl/sau_reset.sv",
-      "rtl/sau_skid.sv",
-      "rtl/sau_sweep.sv",
-      "rtl/sau_tile_port.sv",
-      "rtl/sau_transport.sv",
-      "rtl/sau_windows.sv",
-      "rtl/sync_2ff.sv",
-      "tb/axi_checker.sv",
-      "tb/latency_checker.sv",
-      "tb/stream_checker.sv",
-      "tb/tile_checker.sv",
-      "tb/birch_sau_tb.sv"
+      "tb/sau_part_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/part_cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_part0",
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=spread",
-      "+test=random",
-      "+test=unload",
-      "+test=window",
-      "+test=axi",
-      "+test=pulse_errors",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_access +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_window +verilator+rand+reset+2 +verilator+seed+13"
+      "+case=workload",
+      "+case=lanes",
+      "+case=edges",
+      "+case=reuse",
+      "+case=bank",
+      "+case=forward",
+      "+case=reset +verilator+rand+reset+2 +verilator+seed+3",
+      "+case=reset_late +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/interface.rst",

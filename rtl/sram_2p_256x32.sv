@@ -48,4 +48,9 @@ module sram_2p_256x32 (
     .B_BIST_BM(32'd0)
   );
 
+  // The macro has no collision handling, so its read data is undefined here. Enables that are
+  // unknown before the first reset are left to the reset checks.
+  no_collision: assert property (@(posedge clk) !(wr_en === 1'b1 && rd_en === 1'b1 && wr_addr == rd_addr))
+    else $error("read and write of address %0d at the same edge", $sampled(rd_addr));
+
 endmodule

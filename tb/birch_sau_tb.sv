@@ -11,6 +11,10 @@ module birch_sau_tb;
   localparam int MAX_GENERATIONS = 64;
   localparam int CLEAR_SLACK = 16;
 
+  // a bundle is admitted 2 edges after it is accepted at the earliest, and its lanes read the window
+  // ADMIT_TO_LANE_INPUT + LANE_SRAM_READ_STAGE edges after admission
+  localparam int RELEASE_READ_EDGES = 2 + ADMIT_TO_LANE_INPUT + LANE_SRAM_READ_STAGE;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CMD = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -384,7 +388,7 @@ module birch_sau_tb;
     return 1'b1;
   endfunction
 
-  // a record header may pass only after the bundle that released its window
+  // a record header may pass only after the read of the bundle that released its window
   function automatic void check_header(input int beat, input logic [31:0] at);
     int record;
     int release_bundle;
@@ -394,9 +398,9 @@ module birch_sau_tb;
     release_bundle = record_release[record];
     if (release_bundle < 0)
       return;
-    if (release_bundle >= bundle_next || $signed(at - accept_stamp[release_bundle]) <= 0)
-      fail($sformatf("header of record %0d (beat %0d) taken at PERF_CYCLE %0d, before bundle %0d that releases its window was accepted",
-                     record, beat, at, release_bundle));
+    if (release_bundle >= bundle_next || $signed(at - accept_stamp[release_bundle]) <= RELEASE_READ_EDGES)
+      fail($sformatf("header of record %0d (beat %0d) taken at PERF_CYCLE %0d, before the read of bundle %0d (accepted at %0d) that releases its window",
+                     record, beat, at, release_bundle, release_bundle < bundle_next ? accept_stamp[release_bundle] : 0));
   endfunction
 
   // every negedge: bundles, then pulse beats, then tile_ready
@@ -1434,6 +1438,7 @@ module birch_sau_tb;
   task automatic test_window();
     int holds;
     int waits_seen;
+    logic [2*LANES-1:0] held;
     power_up();
     load_case("window_edges");
     configure();
@@ -1453,29 +1458,36 @@ module birch_sau_tb;
     wait_settled(5000);
     expect_updates(settled_updates(beat_limit, bundle_limit), "window LOADING");
 
-    // records wait while their window is FULL or RELEASED
+    // records wait while their window is FULL or RELEASED, until every lane and window has had a header
+    // waiting, which then passes at the first edge that the release of its window allows
     holds = 0;
     waits_seen = 0;
+    held = '0;
     beat_limit = beat_total;
-    for (int r = 0; r < record_total && holds < 4; r++) begin
+    for (int r = 0; r < record_total && held != '1; r++) begin
       if (record_release[r] < bundle_next || record_release[r] >= bundle_total)
         continue;
-      if (int'(beat_words[record_first_beat[r]][2:0]) % 4 != 0)
+      if (held[beat_words[record_first_beat[r]][3:0]])
         continue;
       holds++;
       bundle_limit = record_release[r];
       wait_settled(8000);
+      for (int wait_cycles = 0; wait_cycles < 2000 && !(beat_next == record_first_beat[r] && pulse_valid); wait_cycles++)
+        step();
       if (beat_next == record_first_beat[r] && pulse_valid) begin
         waits_seen++;
+        held[beat_words[record_first_beat[r]][3:0]] = 1'b1;
         if (pulse_ready !== 1'b0)
           fail($sformatf("pulse_ready is high for record %0d while its window is still read", r));
       end
       expect_updates(settled_updates(beat_limit, bundle_limit), "window FULL");
       bundle_limit = bundle_total;
+      for (int wait_cycles = 0; wait_cycles < 2000 && bundle_next <= record_release[r]; wait_cycles++)
+        step();
     end
     if (waits_seen == 0)
       fail("no record was seen waiting for a FULL window");
-    note($sformatf("%0d of %0d held records waited at their header", waits_seen, holds));
+    note($sformatf("%0d of %0d held records waited at their header, lanes and windows %b", waits_seen, holds, held));
 
     wait_streams_done(20000, case_name);
     bundle_run = 1'b0;
