@@ -29,12 +29,8 @@ set_input_delay {*}$outside -max 4.0 [get_ports {op_* load_* upd_* cfg_* rst_n}]
 set_input_delay {*}$outside -min 0.0 [get_ports {op_* load_* upd_* cfg_* rst_n}]
 
 # lane results and bank reads
-set_output_delay {*}$outside -max 4.0 [get_ports {res_valid* res_i* res_q* rd_data* wr_done}]
-set_output_delay {*}$outside -min 0.0 [get_ports {res_valid* res_i* res_q* rd_data* wr_done}]
-
-# the merge compares the result pixels before its first register, so they leave the partition earlier
-set_output_delay {*}$outside -max 4.8 [get_ports res_pixel*]
-set_output_delay {*}$outside -min 0.0 [get_ports res_pixel*]
+set_output_delay {*}$outside -max 4.0 [get_ports {res_valid* res_pixel* res_i* res_q* rd_data* wr_done}]
+set_output_delay {*}$outside -min 0.0 [get_ports {res_valid* res_pixel* res_i* res_q* rd_data* wr_done}]
 
 # rd_valid enables the tile stage's clock gate, whose clock arrives about 0.6 ns early
 set_output_delay {*}$outside -max 4.2 [get_ports rd_valid]

@@ -30,16 +30,12 @@ own hold.
      - 4.0
      - 2.466
      - 4.0
-   * - ``res_valid*``, ``res_i*``, ``res_q*``, ``rd_data*``, ``wr_done``
+   * - ``res_valid*``, ``res_pixel*``, ``res_i*``, ``res_q*``,
+       ``rd_data*``, ``wr_done``
      - output
      - 4.0
      - 2.466
      - 4.0
-   * - ``res_pixel*``
-     - output
-     - 4.8
-     - 1.666
-     - 4.8
    * - ``rd_valid``
      - output
      - 4.2
@@ -56,11 +52,9 @@ own hold.
      - 1.966
      - 4.5
 
-Three groups have budgets of their own, which give the top more of the
+Two groups have budgets of their own, which give the top more of the
 period than the data ports' 4.0 ns:
 
-* ``res_pixel`` has 4.8 ns outside, because the merge compares the result
-  pixels before its first register.
 * ``rd_valid`` has 4.2 ns outside. It enables the tile stage's clock gate,
   whose clock arrives about 0.6 ns early, and the top's side holds that
   skew.

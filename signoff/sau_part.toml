@@ -29,14 +29,9 @@ modes = ["func"]
 input_ns = [0.0, 4.5]
 
 [[timing.port]]
-name = ["res_valid*", "res_i*", "res_q*", "rd_data*", "wr_done"]
+name = ["res_valid*", "res_pixel*", "res_i*", "res_q*", "rd_data*", "wr_done"]
 modes = ["func"]
 output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["res_pixel*"]
-modes = ["func"]
-output_ns = [0.0, 4.8]
 
 [[timing.port]]
 name = ["rd_valid"]
@@ -102,3 +97,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode rst_n comes straight from the slot's reset port through reset_test_mux and drives every reset pin, so shift data never reaches a reset"
+
+# the sram collision assertion, planted with a read of the address being written
+[[fault]]
+name = "sram_collision"
+patch = "tests/faults/sram_collision.patch"
+fails = "bench"
