@@ -87,7 +87,7 @@ CI_FUNCTION = --only lock,design,bench,coverage,mutants
 CI_LAYOUT = --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack,electrical
 CI_STEPS = lint model-test ci-function-part ci-function-top \
     route-part check-part early-part gds-part views-part ci-layout-part equiv-final-part \
-    route-top check-top early-top gds-top ci-layout-top equiv-final-top check-scan check-xprop check-boundary check-flat
+    route-top check-top early-top gds-top check-outline ci-layout-top equiv-final-top check-scan check-xprop check-boundary check-flat
 
 ci:
 	@passed=0; failed=0; \
