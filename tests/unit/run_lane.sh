@@ -3,7 +3,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-work=$root/build/lane/bench
+work=${LANE_BUILD:-$root/build/lane/bench}
 mkdir -p "$work"
 
 sources="$root/rtl/birch_sau_pkg.sv

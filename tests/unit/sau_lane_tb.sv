@@ -2,6 +2,7 @@ module sau_lane_tb;
   import birch_sau_pkg::*;
 
   localparam int LANE_LATENCY = LANE_STAGES - 2;
+  localparam int PIXEL_LATENCY = LANE_LATENCY - 1;
   localparam int RANGE_LIMIT = 1 << 20;
   localparam int ROUNDS = 40;
 
@@ -496,23 +497,38 @@ module sau_lane_tb;
   endtask
 
   // results, one edge at a time
+  expect_t contribution_due;
+
   always @(posedge clk) begin
     #1;
-    if (rst_n && expected.size() >= LANE_LATENCY) begin
+    if (rst_n && contribution_due.valid) begin
+      if (res_i !== contribution_due.i || res_q !== contribution_due.q) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("MISMATCH at edge %0d: pixel %0d got i %0d q %0d, expected i %0d q %0d",
+                   edge_count, contribution_due.pixel, $signed(res_i), $signed(res_q),
+                   $signed(contribution_due.i), $signed(contribution_due.q));
+        end
+      end
+      if (contribution_due.i != 0 || contribution_due.q != 0) begin
+        valid_results++;
+      end
+    end
+
+    // the valid and the pixel leave one edge ahead of the contribution
+    contribution_due.valid = 1'b0;
+    if (rst_n && expected.size() >= PIXEL_LATENCY) begin
       expect_t entry;
       entry = expected.pop_front();
       checked++;
-      if (res_valid !== entry.valid || (entry.valid && (res_pixel !== entry.pixel || res_i !== entry.i || res_q !== entry.q))) begin
+      if (res_valid !== entry.valid || (entry.valid && res_pixel !== entry.pixel)) begin
         errors++;
         if (errors <= 10) begin
-          $display("MISMATCH at edge %0d: got valid %b pixel %0d i %0d q %0d, expected valid %b pixel %0d i %0d q %0d",
-                   edge_count, res_valid, res_pixel, $signed(res_i), $signed(res_q),
-                   entry.valid, entry.pixel, $signed(entry.i), $signed(entry.q));
+          $display("MISMATCH at edge %0d: got valid %b pixel %0d, expected valid %b pixel %0d",
+                   edge_count, res_valid, res_pixel, entry.valid, entry.pixel);
         end
       end
-      if (entry.valid && (entry.i != 0 || entry.q != 0)) begin
-        valid_results++;
-      end
+      contribution_due = entry;
     end
   end
 
@@ -544,6 +560,7 @@ module sau_lane_tb;
     errors = 0;
     checked = 0;
     valid_results = 0;
+    contribution_due.valid = 1'b0;
     read_open = 1'b0;
     load_start = 0;
     last_op[0] = -100;

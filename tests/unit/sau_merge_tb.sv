@@ -1,7 +1,7 @@
 module sau_merge_tb;
   import birch_sau_pkg::*;
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
   localparam int BUNDLES = 20000;
 
   logic clk = 1'b0;
@@ -15,6 +15,10 @@ module sau_merge_tb;
   logic [LANES*20-1:0] grp_i;
   logic [LANES*20-1:0] grp_q;
   logic [LANES*4-1:0]  grp_count;
+
+  // contributions follow their valid and pixel by one edge
+  logic [LANES*17-1:0] next_i = '0;
+  logic [LANES*17-1:0] next_q = '0;
 
   sau_merge dut (
     .clk(clk),
@@ -117,8 +121,8 @@ module sau_merge_tb;
           res_pixel[j*10 +: 10] = {($urandom_range(0, 1) != 0) ? pool[0][9:2] : pool[1][9:2], 2'(j)};
         end
       endcase
-      res_i[j*17 +: 17] = contribution(extreme);
-      res_q[j*17 +: 17] = contribution(extreme ^ 1);
+      next_i[j*17 +: 17] = contribution(extreme);
+      next_q[j*17 +: 17] = contribution(extreme ^ 1);
     end
   endtask
 
@@ -170,15 +174,17 @@ module sau_merge_tb;
       end
       check_output(DEPTH);
 
+      res_i = next_i;
+      res_q = next_q;
       if (n < BUNDLES && $urandom_range(0, 7) != 0) begin
         present(n < 64 ? n % 5 : $urandom_range(0, 4));
       end else begin
         res_valid = '0;
         res_pixel = {$urandom, $urandom, $urandom}[LANES*10-1:0];
-        res_i = '1;
-        res_q = '1;
+        next_i = '1;
+        next_q = '1;
       end
-      reference(res_valid, res_pixel, res_i, res_q, want_valid[0], want_i[0], want_q[0], want_count[0]);
+      reference(res_valid, res_pixel, next_i, next_q, want_valid[0], want_i[0], want_q[0], want_count[0]);
       want_pixel[0] = res_pixel;
     end
 
