@@ -180,8 +180,9 @@ if level == "sau_part":
     halo_pins = float(config["halo_pins"])
     srams = sorted((m for m in macros if m[1].startswith("RM_IHPSG13")), key=lambda m: -m[3])
     check(len(srams) == 6, f"{len(srams)} SRAMs")
-    flush = all(abs(box(m, sizes)[2] - die[2]) < 0.01 for m in srams)
-    check(flush, "SRAMs flush with the east edge")
+    margin = float(config["sram_edge_margin"])
+    flush = all(abs(box(m, sizes)[2] - (die[2] - margin)) < 0.01 for m in srams)
+    check(flush, f"SRAMs {margin} um inside the east edge")
     orients = [ORIENTATIONS.get(m[4], m[4]) for m in srams]
     check(orients == ["R0", "MX"] * 3, f"SRAM orientations north to south {orients}")
     for upper, lower in zip(srams[0::2], srams[1::2]):

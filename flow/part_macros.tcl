@@ -14,7 +14,7 @@ proc find_sram {pattern} {
   return [lindex $found 0]
 }
 
-# sram column on the east edge, three facing pairs from north to south
+# sram column along the east edge, three facing pairs from north to south
 set sram_master [[ord::get_db] findMaster $sram]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
@@ -28,7 +28,7 @@ set core_low [expr {[$core yMin] / double($dbu)}]
 set core_high [expr {[$core yMax] / double($dbu)}]
 set band_height [expr {($core_high - $core_low) / 3 - 2 * $sram_height}]
 set pair_height [expr {2 * $sram_height + $band_height}]
-set column_x [expr {$die_width - $sram_width}]
+set column_x [expr {$die_width - $sram_width - $sram_edge_margin}]
 puts [format "sram bands %.2f um" $band_height]
 
 set pair_top $core_high

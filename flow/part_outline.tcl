@@ -22,6 +22,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set routed_area [expr {$cell_area * $cell_growth}]
 set keep_out_area [expr {$halo_west * $die_height + 6 * $halo_pins * $sram_width}]
 set needed [expr {$routed_area / $utilisation_target + 6 * $sram_width * $sram_height + $keep_out_area}]
-set die_width [expr {ceil($needed / $die_height / $site_width) * $site_width}]
+set die_width [expr {ceil($needed / $die_height / $site_width) * $site_width + $sram_edge_margin}]
 puts [format "partition outline %.2f x %.2f um, %.0f um2: cells %.0f um2 with scan, %.0f um2 routed, keep-outs %.0f um2" \
   $die_width $die_height [expr {$die_width * $die_height}] $cell_area $routed_area $keep_out_area]

@@ -18,6 +18,8 @@ set band_height 91.1
 set cell_growth 1.11
 set halo_west 10
 set halo_pins 3
+# the sram column stands this far inside the outer edge, since its own layout carries NWell and Metal3 to its boundary
+set sram_edge_margin 0.96
 set macro_script flow/part_macros.tcl
 set pin_script flow/part_pins.tcl
 # every second Metal3 track, and close to the die centre, to shorten the top's vertical runs along the spine

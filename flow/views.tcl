@@ -70,11 +70,59 @@ if {$corner eq "slow" && $mode eq "func"} {
     }
   }
 
+  # the edge clearances that the floorplan keeps, as comments under the macro's name, since the obstructions cover the
+  # whole outline and say nothing of them
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach edge {west east south north} {
+    set clearance($edge) {}
+    set rows($edge) {}
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {[$box dy] == [$die dy] && [$box xMin] == [$die xMin]} {
+      lappend clearance(west) [format "%s %.2f" $layer [expr {[$box dx] / double($dbu)}]]
+    } elseif {[$box dy] == [$die dy] && [$box xMax] == [$die xMax]} {
+      lappend clearance(east) [format "%s %.2f" $layer [expr {[$box dx] / double($dbu)}]]
+    } elseif {[$box dx] == [$die dx] && [$box yMin] == [$die yMin]} {
+      lappend clearance(south) [format "%s %.2f" $layer [expr {[$box dy] / double($dbu)}]]
+    } elseif {[$box dx] == [$die dx] && [$box yMax] == [$die yMax]} {
+      lappend clearance(north) [format "%s %.2f" $layer [expr {[$box dy] / double($dbu)}]]
+    }
+  }
+  set row_gap(west) 1e9
+  set row_gap(east) 1e9
+  set row_gap(south) 1e9
+  set row_gap(north) 1e9
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_gap(west) [expr {min($row_gap(west), [$box xMin] - [$die xMin])}]
+    set row_gap(east) [expr {min($row_gap(east), [$die xMax] - [$box xMax])}]
+    set row_gap(south) [expr {min($row_gap(south), [$box yMin] - [$die yMin])}]
+    set row_gap(north) [expr {min($row_gap(north), [$die yMax] - [$box yMax])}]
+  }
+  set edge_notes {}
+  foreach edge {west east south north} {
+    set note [format "  # %s edge: cell rows %.2f um inside" $edge [expr {$row_gap($edge) / double($dbu)}]]
+    if {$clearance($edge) eq {}} {
+      append note ", signal pins on the edge"
+    } else {
+      append note ", signal wires kept inside by [join $clearance($edge) {, }] um"
+    }
+    lappend edge_notes $note
+  }
+
   set raw [open $views/$design.lef.raw]
   set lef [open $views/$design.lef w]
   set pin ""
   set added 0
   foreach line [split [string trimright [read $raw] \n] \n] {
+    if {[regexp {^MACRO\s} $line]} {
+      puts $lef $line
+      puts $lef [join $edge_notes \n]
+      continue
+    }
     if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
       set pin [string map {\\ {}} $pin_name]
       set held {}
