@@ -15,6 +15,7 @@ parser.add_argument("measured")
 parser.add_argument("--run", required=True)
 parser.add_argument("--def", dest="layout", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--previous", help="an include from an earlier top, whose loads are kept where they are worse")
 args = parser.parse_args()
 
 # the parasitics must be those of the layout measured, or the nets would carry another layout's wires
@@ -42,19 +43,36 @@ for line in open(args.measured):
         slews[group].append(float(words[5]))
 if not loads:
     raise SystemExit(f"no partition pin in {args.measured}")
+# each partition layout moves the top's wires, so the include keeps the worse of this measurement and the earlier one
+previous = {}
+previous_layout = None
+if args.previous and os.path.exists(args.previous):
+    for line in open(args.previous):
+        found = re.match(r"set_load -(max|min) ([0-9.]+) \[get_ports \{?(\w+)\*?\}?\]", line)
+        if found:
+            previous[(found.group(3), found.group(1))] = float(found.group(2))
+        found = re.search(r"final\.def sha256 (\w+)", line)
+        if found and previous_layout is None:
+            previous_layout = found.group(1)
+
 names = {group for group, _ in loads}
 for bus in buses & names:
     if any(other != bus and other.startswith(bus) for other in names):
         raise SystemExit(f"{bus}* would match more than the bus {bus}")
 
 lines = [f"# written by flow/port_environment.py from the routed top (final.def sha256 {layout[:12]}) and its sign-off",
-         "# parasitics. Regenerate it with make port-environment.",
+         "# parasitics. Regenerate it with make port-environment."]
+if previous:
+    lines.append(f"# Each load is the worse of that measurement and the include it replaced (final.def sha256 {previous_layout}).")
+lines += [
          "", "# outputs: the top's wire and pins, the worst instance at slow with max RC and the least at fast with min RC"]
 for (group, direction), corners in sorted(loads.items()):
     if direction == "output":
         ports = f"[get_ports {{{group}*}}]" if group in buses else f"[get_ports {group}]"
-        lines.append(f"set_load -max {max(corners['slow']):.4f} {ports}")
-        lines.append(f"set_load -min {min(corners['fast']):.4f} {ports}")
+        worst = max([max(corners["slow"])] + [previous[(group, "max")]] * ((group, "max") in previous))
+        least = min([min(corners["fast"])] + [previous[(group, "min")]] * ((group, "min") in previous))
+        lines.append(f"set_load -max {worst:.4f} {ports}")
+        lines.append(f"set_load -min {least:.4f} {ports}")
 
 # a transition on an input needs set_input_transition, which the timer ignores while the driving cell that sign-off asks
 # for holds the port. A load that makes the driving cell reach the transition adds the cell's delay as well, about 1 ns

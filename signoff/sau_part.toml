@@ -52,11 +52,11 @@ output_ns = [0.0, 8.0]
 # the top's load on each output group, worst instance at the slow corner, as constraints/sau_part_ports.sdc sets it
 [[timing.port]]
 name = ["rd_data*"]
-load_ff = 95.8
+load_ff = 111.4
 
 [[timing.port]]
 name = ["rd_valid"]
-load_ff = 60.1
+load_ff = 83.8
 
 [[timing.port]]
 name = ["res_i*"]
@@ -68,7 +68,7 @@ load_ff = 175.5
 
 [[timing.port]]
 name = ["res_q*"]
-load_ff = 174.7
+load_ff = 198.2
 
 [[timing.port]]
 name = ["res_valid*"]
@@ -76,11 +76,11 @@ load_ff = 165.6
 
 [[timing.port]]
 name = ["scan_out*"]
-load_ff = 25.6
+load_ff = 269.4
 
 [[timing.port]]
 name = ["wr_done"]
-load_ff = 77.0
+load_ff = 106.2
 
 [[timing.port]]
 driver = "sg13g2_buf_4"
