@@ -41,7 +41,6 @@ check_placement
 # decap goes into the free rows here, where the router still sees its Metal1, and the drop on VDD guides it.
 # Capacitance in pF, between VDD and VSS at 1.2 V and the typical corner (flow/decap_capacitance.py)
 set decap_cells {sg13g2_decap_8 0.03546 sg13g2_decap_4 0.01792}
-set decap_share 0.5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set free_area 0.0
@@ -54,7 +53,7 @@ foreach inst [$block getInsts] {
   set free_area [expr {$free_area - [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
 
-# half the free rows at most, since the repair after routing needs room beside its paths, and the decap is fixed
+# a share of the free rows, since the repair after routing needs room beside its paths, and the decap is fixed
 # so that the placement after that repair cannot push it across the die
 set decap_master [[ord::get_db] findMaster sg13g2_decap_8]
 set decap_area [expr {[$decap_master getWidth] * double([$decap_master getHeight]) / $dbu / $dbu}]

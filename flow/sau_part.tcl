@@ -64,6 +64,8 @@ set hold_margin 0.1
 
 # global route
 set antenna_diode sg13g2_antennanp
+# share of the free rows that takes decap
+set decap_share 0.5
 set antenna_margin 10
 set route_min_setup -0.05
 set route_min_hold -0.02
