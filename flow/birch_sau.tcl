@@ -91,6 +91,7 @@ set route_min_hold -0.02
 
 # detailed route
 set route_iterations 64
-# sign-off's extraction read the merge's wide fan-out to the queues 0.3 ns slower than the router's, so repair after routing aims that much higher
-set route_setup_margin 0.5
+# sign-off's extraction reads the merge's wide fan-out to the queues up to 0.55 ns slower than the router's, so repair
+# after routing aims that much higher
+set route_setup_margin 1.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
