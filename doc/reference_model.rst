@@ -13,16 +13,17 @@ with the standard library only.
 Usage
 -----
 
-The cases of the top testbench, the error figures below and the model's
-own tests are produced from the project root by::
+The cases of the top and partition testbenches, the error figures below
+and the model's own tests are produced from the project root by::
 
    python3 model/gen_cases.py --out tests/cases
+   python3 model/gen_part_cases.py --out tests/part_cases
    python3 model/error_study.py --seed 1
    python3 -m pytest tests/model
 
-The generator uses fixed seeds, so the case files are the same on every run,
-and one of the tests regenerates them and compares them byte for byte with
-the committed ones.
+The generators use fixed seeds, so the case files are the same on every
+run, and two of the tests regenerate them and compare them byte for byte
+with the committed ones.
 
 Library
 -------

@@ -8,6 +8,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import birch_sau_model as model  # noqa: E402
 import gen_cases  # noqa: E402
+import gen_part_cases  # noqa: E402
 
 
 def full_window(**geometry):
@@ -258,3 +259,13 @@ def test_cases_are_reproducible(tmp_path):
     assert generated == committed
     for name in generated:
         assert (tmp_path / name).read_bytes() == (ROOT / "tests" / "cases" / name).read_bytes(), name
+
+
+def test_partition_cases_are_reproducible(tmp_path):
+    for name, build in gen_part_cases.CASES.items():
+        build().write(tmp_path)
+    committed = sorted(path.name for path in (ROOT / "tests" / "part_cases").glob("*.hex"))
+    generated = sorted(path.name for path in tmp_path.glob("*.hex"))
+    assert generated == committed
+    for name in generated:
+        assert (tmp_path / name).read_bytes() == (ROOT / "tests" / "part_cases" / name).read_bytes(), name
