@@ -172,3 +172,16 @@ Unchecked
   kit's tables only.
 - The SRAM abutment's NW.b markers were not compared with the kit's notes
   on abutting its SRAMs.
+SRAM pairs apart
+----------------
+
+A gap between the SRAM pairs was tried against the NW.b markers, with the
+column's height unchanged so that the bands gave up the room. With 1.26 um
+(three Metal3 tracks) the router found no access point for four SRAM pins
+(DRT-0073 on ``A_BIST_DIN[28]`` among them), so the pairs' pins must keep
+their position on the row grid. With 11.34 um, which moves each pair by
+whole rows, the partition routed, but each band lost 7.6 um (91.46 to
+83.90 um), detailed routing took 4 minutes instead of under 1, and setup at
+the flow's final stage fell from +0.361 to +0.165 ns. The column was left
+abutted and the markers are listed as open. The NWell table was not run on
+the gapped layout.
