@@ -103,7 +103,26 @@ A run misses when the bench fails or the checker reports.
 
 It was seen to fail on a copy of the RTL (``BOUNDARY_RTL``) in which the
 bank's ``rd_data`` register takes the free-running clock: every run missed
-with ``rd_data changed without rd_valid``.
+with ``rd_data changed without rd_valid``. With the result ports' timing of
+release 1.1 it was seen to fail twice more: with the contribution registers
+clocked by the pixel's gate every run missed (``contribution changed one
+edge after no res_valid``), and with the pixel taken one lane stage early 11
+of 12 runs missed on a pixel that did not match its operation.
+
+The partition's own testbench (``tb/sau_part_tb.sv``), which sign-off runs
+for the partition, asserts the same rules at the partition's ports, so its
+mutant check sees them there.
+
+SRAM collisions
+---------------
+
+``sram_2p_256x32`` asserts at every rising edge that its write port and its
+read port are not both enabled on one address, since the macro defines no
+outcome for that. The assertion runs in every run of both testbenches, in
+sign-off's benches and in the simulator. The partition's sign-off plants
+``tests/faults/sram_collision.patch``, which makes the bank's I SRAM read
+the address that its write port takes, and its bench check must fail on
+it. The bank forwarding proof asserts the same rule in its SRAM model.
 
 Flat timing
 -----------
@@ -445,6 +464,16 @@ outline, but has not been made a fault yet. The antenna check would take
        path that does not exist
      - drop 1.162% missed against 1.00%, and the run stopped on the
        missing database
+   * - SRAM collisions
+     - ``tests/faults/sram_collision.patch`` applied to a copy, ``tb/run.sh
+       sau_part``
+     - every run failed at the first write of its opening clear:
+       ``Assertion failed in sau_part_tb.dut.u_bank.u_sram_i.no_collision:
+       read and write of address 0 at the same edge``; the RTL of release
+       1.0 failed seven runs of the two levels on its own
+   * - partition cases
+     - one changed line in ``tests/part_cases/bank.reads.hex``
+     - ``test_partition_cases_are_reproducible`` failed on that file
    * - floorplan check, south-edge pins
      - a copy of the routed top DEF in which
        ``tests/faults/swap_south_pins.py`` swaps the places of
