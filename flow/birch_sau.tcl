@@ -81,8 +81,7 @@ set hold_margin 0.1
 
 # global route
 set pre_route_script flow/top_diodes.tcl
-# decap under the spine's dense Metal2 read about 13% more wire capacitance in sign-off's extraction than in the
-# router's, which cost 0.5 ns on the merge's outputs at half the free rows, so the top takes less
+# a fifth of the spine's free rows, which leaves the repair after routing room beside the merge and the bank queues
 set decap_share 0.2
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
