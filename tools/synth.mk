@@ -9,7 +9,7 @@ synth-top: build/birch_sau/syn/birch_sau.v
 build/sau_part/syn/sau_part.v: LEVEL := sau_part
 build/birch_sau/syn/birch_sau.v: LEVEL := birch_sau
 
-build/sau_part/syn/sau_part.v: constraints/sau_part_func.sdc
+build/sau_part/syn/sau_part.v: constraints/sau_part_func.sdc constraints/sau_part_ports.sdc
 build/birch_sau/syn/birch_sau.v: constraints/birch_sau_func.sdc
 
 build/sau_part/syn/sau_part.v build/birch_sau/syn/birch_sau.v: tools/synth.tcl $(RTL)
