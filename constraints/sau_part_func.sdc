@@ -30,10 +30,12 @@ set_input_delay {*}$outside -min 0.0 [get_ports {op_* load_* upd_* cfg_* rst_n}]
 
 # lane results and bank reads
 set_output_delay {*}$outside -max 4.0 [get_ports {res_valid* res_pixel* res_i* res_q* rd_data* wr_done}]
-set_output_delay {*}$outside -min 0.0 [get_ports {res_valid* res_pixel* res_i* res_q* rd_data* wr_done}]
+# the top registers these outputs beside its pins with nothing but wire between, so the partition holds them 0.1 ns
+# longer and leaves the top's side that much of the hold check
+set_output_delay {*}$outside -min -0.1 [get_ports {res_valid* res_pixel* res_i* res_q* rd_data* wr_done}]
 
 # rd_valid enables the tile stage's clock gate, whose clock arrives about 0.6 ns early
-set_output_delay {*}$outside -max 4.2 [get_ports rd_valid]
+set_output_delay {*}$outside -max 4.8 [get_ports rd_valid]
 set_output_delay {*}$outside -min 0.0 [get_ports rd_valid]
 
 # scan ports carry no traffic here, and their top side reaches the slot's scan ports, which keep 3.0 ns outside

@@ -84,7 +84,8 @@ set pre_route_script flow/top_diodes.tcl
 # a fifth of the spine's free rows, which leaves the repair after routing room beside the merge and the bank queues
 set decap_share 0.2
 set antenna_diode sg13g2_antennanp
-set antenna_margin 10
+# nets into a partition read up to 22% over the router's ratio in sign-off's check, so the top repairs with more margin
+set antenna_margin 30
 set route_min_setup -0.15
 set route_min_hold -0.02
 

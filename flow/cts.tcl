@@ -55,8 +55,8 @@ if {[info exists post_tree_script]} {
   source $post_tree_script
 }
 
-# a clock gate has a weak output, so the first buffer of its branch is placed beside it, inside the gate's fence if it has
-# one, and the long wire starts at the buffer
+# a clock gate has a weak output, so the buffers of its branch are placed beside it, inside the gate's fence if it has
+# one, and the long wires start at the buffers
 foreach gate [$block getInsts] {
   if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
   set loads {}
@@ -65,11 +65,19 @@ foreach gate [$block getInsts] {
       lappend loads [$iterm getInst]
     }
   }
-  set buffer [lindex $loads 0]
-  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
-  $buffer setLocation {*}[$gate getLocation]
-  if {[$gate getGroup] ne "NULL"} {
-    [$gate getGroup] addInst $buffer
+  if {![llength $loads]} continue
+  set buffers 1
+  foreach load $loads {
+    if {![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      set buffers 0
+    }
+  }
+  if {!$buffers} continue
+  foreach buffer $loads {
+    $buffer setLocation {*}[$gate getLocation]
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $buffer
+    }
   }
 }
 

@@ -36,7 +36,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["rd_valid"]
 modes = ["func"]
-output_ns = [0.0, 4.2]
+output_ns = [0.0, 4.8]
 
 [[timing.port]]
 name = ["scan_out*"]
