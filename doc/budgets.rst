@@ -38,9 +38,9 @@ own hold.
      - 4.0
    * - ``rd_valid``
      - output
-     - 4.2
-     - 2.266
-     - 4.2
+     - 4.8
+     - 1.666
+     - 4.8
    * - ``scan_in*``
      - input
      - 4.5
@@ -55,9 +55,14 @@ own hold.
 Two groups have budgets of their own, which give the top more of the
 period than the data ports' 4.0 ns:
 
-* ``rd_valid`` has 4.2 ns outside. It enables the tile stage's clock gate,
+* ``rd_valid`` has 4.8 ns outside. It enables the tile stage's clock gate,
   whose clock arrives about 0.6 ns early, and the top's side holds that
   skew.
+
+The data outputs (``res_*``, ``rd_data``, ``wr_done``) have a minimum of
+-0.1 ns outside, so the partition holds them 0.1 ns beyond its clock edge.
+The top registers them beside its pins with only wire between, and without
+this its side of the hold check has no margin.
 * The scan ports have 4.5 ns outside in functional mode. They carry no
   traffic there, but the top's side of them reaches the slot's scan ports,
   which keep 3.0 ns outside the slot.
