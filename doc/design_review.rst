@@ -299,3 +299,15 @@ Later findings
        before. The bank forwarding proof now also asserts that no read meets
        a write of its own address, and passes by k-induction at depth 4.
      - SRAM collision monitor in every bench run, bank forwarding proof
+   * - L5
+     - Flat timing of the first release 1.1 layouts, on the layout flow's
+       extraction, found the top's side of the data outputs' hold check at
+       -0.001 ns (``u_part3``, ``res_pixel`` into the merge's pin
+       registers, with wire alone between), and the top's side of
+       ``rd_valid`` at 4.595 ns against its 4.2 ns, while the partition's
+       side used 0.950 of its 2.266 ns.
+     - minor
+     - The data outputs have a minimum of -0.1 ns outside, so the partition
+       holds them 0.1 ns longer, and ``rd_valid`` has 4.8 ns outside
+       (Birch-SAU partition budgets).
+     - Flat timing's share items
