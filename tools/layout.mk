@@ -187,7 +187,8 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SOURCES := constraints doc/budgets.rst floorplan/south_edge_pins.txt tools/layout.mk flow/libraries.tcl \
     flow/sau_part.tcl flow/birch_sau.tcl flow/views.tcl flow/handoff_sdc.tcl flow/sdc_readback.tcl flow/clock_report.tcl \
     flow/handoff.py flow/budgets.py flow/port_buffers.tcl flow/port_environment.tcl flow/port_environment.py
-HANDOFF_KEEP := $(TOP_LAYOUT)/final.odb $(foreach view,$(VIEW_NAMES),$(PART_VIEWS)/sau_part_$(view).lib)
+# the layouts stay as signed off; the partition's shift views, which the top's layout does not wait for, are made here
+HANDOFF_KEEP := $(TOP_LAYOUT)/final.odb $(PART_LAYOUT)/final.odb
 handoff_check = python3 flow/handoff.py $(1) --set $(HANDOFF) --work $(HANDOFF_WORK) --signoff build/signoff \
     --views $(TOP_VIEWS),$(PART_VIEWS)
 
@@ -198,8 +199,10 @@ handoff:
 	  echo "not committed: $$changed(HANDOFF_LOCAL=1 hands off with them, and the set says so)"; exit 1; \
 	fi; \
 	echo "commit $$(git rev-parse HEAD)$${changed:+ with local changes to $$changed}" | sed 's/ $$//' > $(HANDOFF_WORK)/commit.txt
+	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_KEEP)) views-part
 # the top's views from the whole run's parasitics, so that the set starts no extraction
-	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_KEEP)) views-top TOP_VIEW_SPEF=build/signoff/birch_sau/parasitics/CORNER.spef
+	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_KEEP)) $(addprefix -o ,$(PART_VIEWS)/sau_part.lef $(foreach view,$(VIEW_NAMES),$(PART_VIEWS)/sau_part_$(view).lib)) \
+	    views-top TOP_VIEW_SPEF=build/signoff/birch_sau/parasitics/CORNER.spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for level in sau_part birch_sau; do \
 	  for mode in func shift; do \
