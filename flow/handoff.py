@@ -75,13 +75,15 @@ def inputs(args):
 
 
 # a structural netlist as a set of statements, each instance with its pins sorted, since the two writers order them
-# differently
+# differently. Decap cells have no logic, and sign-off's netlist leaves them out.
 def connections(path):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", read(path), flags=re.S)
     found = set()
     for statement in text.split(";"):
         words = " ".join(statement.split())
         instance = re.match(r"(\S+) (\S+) \((.*)\)$", words)
+        if instance and instance.group(1).startswith("sg13g2_decap_"):
+            continue
         if instance and instance.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
             pins = tuple(sorted(re.findall(r"\.(\w+) ?\(([^()]*)\)", instance.group(3))))
             found.add((instance.group(1), instance.group(2), pins))
