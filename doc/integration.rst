@@ -9,9 +9,10 @@ abutment. The pin order and positions are given in the Birch-SAU interface
 placement reads is generated from it. The ports and registers are specified
 in the Birch-SAU interface.
 
-The figures below were measured on the layouts that the release sign-off of
-both levels passed (``make signoff SIGNOFF_ARGS=--release`` at commit
-60dffde, run record ``signoff_3``), and in the hand-off set made from them.
+The figures below were measured on the release 1.1 layouts that the release
+sign-off of both levels passed (``make signoff SIGNOFF_ARGS=--release`` at
+commit a2f6d91, run record ``signoff_4``), and in the hand-off set made from
+them at commit 3112598, which changes only the hand-off rules and checks.
 Each hand-off set carries them for its own layout in
 ``integration_figures.rst``, and the tables here are copied from that file,
 so they are refreshed from it when the layout changes.
@@ -30,16 +31,16 @@ Clocks
      - core clock
    * - ``axi_clk``
      - 75 MHz
-     - ``clk`` divided by 2 outside the slot, rising edges aligned with
-       ``clk`` at the pins
+     - ``clk`` divided by 2 outside the slot, within the phase window of
+       the section Clock phase window
 
 The crossing between the two clocks inside the slot is timed, with no
-synchroniser, so ``axi_clk`` must come from the same source as ``clk``. The
-slot's paths between the clocks are timed with the rising edges aligned at
-the pins. Their slack, beyond the clock uncertainty of the constraints,
-allows ``axi_clk`` to reach its pin at most 0.197 ns before and 0.196 ns
-after the coincident rising edge of ``clk``, and the chip's tree must hold
-the phase within that window at every corner.
+synchroniser, so ``axi_clk`` must come from the same source as ``clk``, and
+the chip's tree must hold the phase of the two pins within the window at
+every corner. The top's constraints model the window as uncertainty between
+the two clocks. The slack of the slot's paths between the clocks is what the
+phase may still move beyond the window, 0.124 ns for an earlier ``axi_clk``
+and 0.264 ns for a later one, both at the fast corner's hold.
 
 .. list-table:: Worst slack between the clocks, ns
    :header-rows: 1
@@ -52,19 +53,19 @@ the phase within that window at every corner.
      - fast setup
      - fast hold
    * - ``clk`` to ``axi_clk``
-     - 1.512
-     - 0.622
-     - 2.490
-     - 0.360
-     - 2.846
-     - 0.196
+     - 0.809
+     - 0.751
+     - 2.350
+     - 0.446
+     - 2.712
+     - 0.264
    * - ``axi_clk`` to ``clk``
-     - 1.318
-     - 0.555
-     - 2.603
-     - 0.314
-     - 2.916
-     - 0.197
+     - 1.525
+     - 0.622
+     - 2.523
+     - 0.294
+     - 2.861
+     - 0.124
 
 The port delays of the constraints count from the mean clock arrival at the
 top's own registers, with the partitions timed by their views. The chip's
@@ -79,13 +80,13 @@ insertion delay, and ``axi_clk`` to the AXI master's at its own.
      - typ
      - fast
    * - ``clk``
-     - 2.131
-     - 1.341
-     - 0.896
+     - 2.314
+     - 1.480
+     - 1.008
    * - ``axi_clk``
-     - 2.165
-     - 1.345
-     - 0.909
+     - 2.333
+     - 1.467
+     - 0.995
 
 The insertion delay and skew below come from flat timing of the routed
 levels with sign-off's parasitics, one corner a session. Min is the earliest
@@ -109,44 +110,44 @@ in each partition.
      - earliest SRAM clock pin
    * - ``clk``
      - slow
-     - 1.973 / 2.132 / 2.307
-     - 0.120
-     - 1.921 / 2.364
-     - 0.230
-     - 1.137
+     - 2.090 / 2.290 / 2.466
+     - 0.149
+     - 2.073 / 2.562
+     - 0.259
+     - 1.326
    * - ``clk``
      - typ
-     - 1.229 / 1.338 / 1.451
-     - 0.088
-     - 1.214 / 1.522
-     - 0.172
-     - 0.776
+     - 1.331 / 1.468 / 1.577
+     - 0.100
+     - 1.329 / 1.641
+     - 0.164
+     - 0.890
    * - ``clk``
      - fast
-     - 0.813 / 0.892 / 0.968
-     - 0.066
-     - 0.803 / 1.048
-     - 0.153
-     - 0.568
+     - 0.910 / 1.005 / 1.079
+     - 0.069
+     - 0.910 / 1.116
+     - 0.105
+     - 0.628
    * - ``axi_clk``
      - slow
-     - 2.042 / 2.166 / 2.286
-     - 0.028
-     - 2.042 / 2.286
-     - 0.028
+     - 2.206 / 2.333 / 2.464
+     - 0.025
+     - 2.206 / 2.464
+     - 0.025
      -
    * - ``axi_clk``
      - typ
-     - 1.265 / 1.346 / 1.423
-     - 0.024
-     - 1.265 / 1.423
-     - 0.024
+     - 1.381 / 1.468 / 1.552
+     - 0.025
+     - 1.381 / 1.552
+     - 0.025
      -
    * - ``axi_clk``
      - fast
-     - 0.852 / 0.909 / 0.963
+     - 0.934 / 0.996 / 1.053
      - 0.020
-     - 0.852 / 0.963
+     - 0.934 / 1.053
      - 0.020
      -
 
@@ -172,12 +173,15 @@ the tree, ``sg13g2_dlygate4sd3_1`` delay cells for the bulk of the delay
 and ``sg13g2_buf_4`` cells for the rest, counted from the delay of one
 cell of each kind measured in place, to within 0.06 ns. Timing repair
 leaves these cells as they are. Every pin of the clock network inside the
-slot is held to 0.15 ns of transition at every corner (the Birch-SAU own
-checks, section Targets).
+slot must stay within 0.15 ns of transition at every corner (the Birch-SAU
+own checks, section Targets).
 
-The tables above were measured on the release 1.0 layout. The planned
-trees have not yet passed a whole sign-off run, and their figures from the
-layout flow's extraction are in the run record ``clock_1``.
+The tables above were measured on the release 1.1 layout, whose planned
+trees passed the release sign-off of both levels. In flat timing the
+release layout misses the transition target at the slow corner on 4 of its
+26,067 clock pins, which are the inputs of the early SRAM clock buffer
+behind each partition's clock pin (``u_partN/early_clock6498/A``), at up to
+0.182 ns. The fast corner's worst is 0.128 ns. This miss stays open.
 
 Clock phase window
 ------------------
@@ -261,40 +265,14 @@ these figures.
 
 With the window, the paths between the registers of the two clocks pass
 at every corner on the routed top, timed with the partition's views and
-sign-off's parasitics. Their slack is what the phase may still move beyond
-the window, and hold binds at the fast corner.
+sign-off's parasitics. Their slack is given in the section Clocks, and hold
+binds at the fast corner.
 
-.. list-table:: Worst slack between the clocks' registers with the window, ns
-   :header-rows: 1
-
-   * - paths
-     - slow setup
-     - slow hold
-     - typ setup
-     - typ hold
-     - fast setup
-     - fast hold
-   * - ``clk`` to ``axi_clk``
-     - 1.840
-     - 0.609
-     - 3.575
-     - 0.345
-     - 4.531
-     - 0.186
-   * - ``axi_clk`` to ``clk``
-     - 1.067
-     - 0.632
-     - 2.557
-     - 0.324
-     - 2.883
-     - 0.162
-
-The top's ``axi_clk`` tree serves the crossing best where both fast-corner
-hold margins are equal. Its mean arrival at the ``axi_clk`` port registers
-is then 0.043 ns after the mean arrival of ``clk`` at the ``clk`` port
-registers at the fast corner (0.048 ns at typical, 0.067 ns at slow), and
-it may lie from 0.131 ns before to 0.217 ns after that mean at the fast
-corner.
+At the fast corner the mean arrival of ``axi_clk`` at its port registers is
+0.009 ns before the mean arrival of ``clk`` at the ``clk`` port registers
+(0.000 ns at typical, 0.043 ns after at slow). The top's ``axi_clk`` tree
+would serve the crossing best 0.070 ns later at the fast corner, where both
+fast-corner hold margins are equal.
 
 Resets
 ------
@@ -386,7 +364,8 @@ west and east edges and cannot drop vias onto them from above.
 The static IR drop inside the slot is at most 2% of the supply, of which 1%
 is the top grid's and 1% each partition's. Sign-off measured it with ideal
 supplies at the top's TopMetal2 pins and at the partition's TopMetal1 pins.
-Its power figure for the slot at the testbench's workload is 123.5 mW.
+Its power figure for the slot at the testbench's workload is 231.3 mW, of
+which each partition draws 52.4 mW.
 
 .. list-table:: Static IR drop, sign-off
    :header-rows: 1
@@ -395,18 +374,18 @@ Its power figure for the slot at the testbench's workload is 123.5 mW.
      - VDD
      - VSS
    * - ``birch_sau``
-     - 0.051% (0.612 mV)
-     - 0.048% (0.579 mV)
+     - 0.229% (2.74 mV)
+     - 0.051% (0.614 mV)
    * - ``sau_part``
-     - 0.067% (0.804 mV)
-     - 0.043% (0.520 mV)
+     - 0.109% (1.30 mV)
+     - 0.046% (0.552 mV)
 
 Outline and layers
 ------------------
 
-The slot is one rectangle of 3,146.40 x 2,222.64 um. Its abstract blocks
-every routing layer, Metal1 to TopMetal2, over the whole outline, so no wire
-of the chip crosses the slot. The signal pins are on Metal4 at the south
+The slot is one rectangle of 3,142.56 x 2,222.64 um (6.985 mm2). Its
+abstract blocks every routing layer, Metal1 to TopMetal2, over the whole
+outline, so no wire of the chip crosses the slot. The signal pins are on Metal4 at the south
 edge, all of them under the spine between the two pairs of partitions.
 
 No drawn shape of the slot lies outside its outline. The cell rows stop
@@ -415,16 +394,16 @@ south and north edges, in the slot and in each partition, so the wells of
 the rows' end cells stay 0.72 um inside. Signal wires keep clear of every
 edge without signal pins, by 0.84 um on Metal1, Metal3 and Metal5, 0.96 um
 on Metal2 and Metal4, and 2.28 um on TopMetal1. What still reaches the west
-and east edges is the SRAM column of each partition, which stands on the
-edge and whose own layout carries NWell and Metal3 pins to its boundary,
-the partition's Metal5 straps across the SRAMs, which end on it, and the
-TopMetal2 straps, which the chip joins there. On the
-south edge the signal pins reach the outline on Metal4.
+and east edges is only the TopMetal2 straps, which the chip joins there.
+Each partition lies on the slot's west or east edge, and its SRAM column
+stands 0.96 um inside that edge, so no shape of the SRAMs and no Metal5
+strap of the partition reaches the outline. On the south edge the signal
+pins reach the outline on Metal4.
 
 The chip must therefore keep the kit's spacing of each layer from the
-distances below. Beside the SRAM spans of the west and east edges that is
-the full spacing of NWell (1.8 um to a well of another potential, NW.b1),
-Metal3 and Metal5. The table gives the nearest shape of each drawn layer
+distances below. Beside the west and east edges NWell lies 0.72 um inside,
+so a well of another potential must stay 1.08 um outside the slot to keep
+the 1.8 um of NW.b1. The table gives the nearest shape of each drawn layer
 that comes within 1 um of the outline, from the merged GDS
 (``make check-outline``). The abstract does not carry these distances,
 because its obstructions cover the whole outline.
@@ -438,68 +417,58 @@ because its obstructions cover the whole outline.
      - south
      - north
    * - NWell
-     - 0.000
-     - 0.000
+     - 0.720
+     - 0.720
      - 5.520
-     - 5.530
+     - 5.520
    * - pSD
      - 0.890
      - 0.890
      - 3.600
      - 3.600
    * - Activ
-     - 0.310
-     - 0.310
+     - 0.960
+     - 0.960
      - 3.630
      - 3.630
-   * - Cont
-     - 0.330
-     - 0.330
-     - 3.700
-     - 3.700
    * - Metal1
-     - 0.205
-     - 0.205
+     - 0.960
+     - 0.960
+     - 2.415
      - 3.560
-     - 3.560
-   * - Via1
-     - 0.315
-     - 0.315
-     - 3.685
-     - 3.685
    * - Metal2
-     - 0.310
-     - 0.310
-     - 0.275
+     - 1.270
+     - 1.270
+     - 0.695
      - 3.635
    * - Via2
-     - 0.315
-     - 0.315
-     - 0.325
+     - 1.275
+     - 1.275
+     - 0.745
      - 3.685
    * - Metal3
-     - 0.000
-     - 0.000
+     - 0.960
+     - 0.960
      - 0.315
      - 3.680
    * - Via3
-     - 6.210
-     - 6.210
+     - 7.170
+     - 7.170
      - 0.325
      - 3.685
    * - Metal4
-     - 6.145
-     - 6.145
+     - 7.105
+     - 7.105
      - 0.000
      - 3.635
    * - Via4
-     - 6.340
-     - 6.340
+     - 7.300
+     - 7.300
      - 0.745
      - 3.685
    * - Metal5
-     - 0.000
-     - 0.000
+     - 7.105
+     - 7.105
      - 0.740
      - 3.470
    * - TopMetal2
@@ -527,14 +496,14 @@ and serves both.
      - cells
      - capacitance
    * - ``sau_part``, each
-     - 14,382
-     - 447.8 pF
+     - 14,059
+     - 439.1 pF
    * - ``birch_sau``, own rows
-     - 24,570
-     - 782.9 pF
+     - 9,694
+     - 304.9 pF
    * - slot, four partitions included
-     - 82,098
-     - 2,574 pF
+     - 65,930
+     - 2,061 pF
 
 The chip feeds the straps only at their west and east ends, while sign-off
 takes every strap over its whole length as an ideal source. With one source
@@ -549,27 +518,15 @@ within the specification's 2% for the slot, and within the top's 1% share.
    * - layout
      - VDD
      - VSS
-   * - current
-     - 0.322% (3.867 mV)
-     - 0.350% (4.195 mV)
-   * - release 1.0
-     - 1.162% (13.943 mV)
-     - 1.086% (13.028 mV)
-   * - current, fed at the west ends only
-     - 0.604% (7.248 mV)
-     - 0.645% (7.745 mV)
+   * - release 1.1
+     - 0.933% (11.190 mV)
+     - 0.558% (6.695 mV)
 
-The two layouts differ mainly in the partition's abstract. In release 1.0 it
-listed the Metal1 rail ends at the partition's edges as supply pins, which
-no wire of the top joins, and the worst nodes of that run are the
-partitions' own pins (1.186 V on VDD). The rails now stop inside the
-partition, and the worst nodes are top cells in the spine. Since the
-analysis hangs each partition's current on metal of its pins, its figure
-follows that abstract, and the cause was not isolated further. The analysis
-takes each partition as a block with its total power, as sign-off's top run
-does. It does not solve the partitions' own grids from the strap ends, so a
-partition's own drop (0.067% in sign-off, with ideal sources at its
-TopMetal1 pins) adds to these figures.
+A feed from the west ends only was not analysed on the release 1.1 layout.
+The analysis takes each partition as a block with its total power, as
+sign-off's top run does. It does not solve the partitions' own grids from
+the strap ends, so a partition's own drop (0.109% on VDD in sign-off, with
+ideal sources at its TopMetal1 pins) adds to these figures.
 
 Hand-off views
 --------------
@@ -669,16 +626,16 @@ gives its output arcs as tables of load, so these loads set only the view's
 own checks.
 
 Of the partition's 331 pins, only ``rst_n`` has arcs that differ by more
-than 2 ps between the views of the two modes. In the functional view
-``rst_n`` is captured by a register next to its pin (setup -0.577 ns, hold
-0.783 ns at the slow corner), and in the shift view it drives every reset
-pin directly (setup 1.022 ns for the recovery of the farthest reset pin, no
+than 2 ps between the slow views of the two modes. In the functional view
+``rst_n`` is captured by a register next to its pin (setup -0.565 ns, hold
+0.792 ns at the slow corner), and in the shift view it drives every reset
+pin directly (setup 1.619 ns for the recovery of the farthest reset pin, no
 hold).
 
 The top's sign-off configuration names one view of the partition for each
 corner and has no key for a mode, so the top's sign-off reads the
 functional views in shift mode too. It then times ``rst_n`` into the
-partitions in shift mode against the register, about 1.6 ns earlier at the
+partitions in shift mode against the register, about 2.2 ns earlier at the
 slow corner than the reset pins need it, and with a hold check that shift
 mode does not have. The 15 ns bound on the reset ports in shift mode leaves
 far more than that, and the flat timing check times the path in full with
@@ -692,13 +649,13 @@ the partition's netlist. Every other port has the same arcs in both views.
      - typ min / max
      - fast min / max
    * - ``clk``
-     - 1.100 / 2.138
-     - 0.747 / 1.341
-     - 0.547 / 0.910
+     - 1.366 / 2.388
+     - 0.918 / 1.532
+     - 0.648 / 1.046
    * - ``axi_clk``
-     - 2.119 / 2.134
-     - 1.312 / 1.329
-     - 0.884 / 0.902
+     - 2.290 / 2.315
+     - 1.435 / 1.459
+     - 0.972 / 0.992
 
 Timing inside the slot with the integrating core should use the netlists,
 the parasitics and the set's constraints, as the flat timing check does.
@@ -709,7 +666,10 @@ Checks of the set
 ``make handoff`` prints one line for every item, starting with ``ok`` or
 ``MISS``, and stops at the first check with a miss. Each check missed as it
 should on the bad input in the last column, made on the earlier outline's
-set; the set of the release run passed every check (81 items). The views
+set. The set of the release 1.1 run passed every check (92 items) at commit
+3112598. The first two attempts on that run stopped in the hand-off rules,
+on a missing shift view of the partition and on decap cells, which
+sign-off's netlist leaves out, in the comparison of the routed netlists. The views
 check came after the release. It missed on its bad inputs with rebuilt
 views of both levels, checked against the release run's parasitics and
 against a log edited to name a missing file, and passed against the
@@ -727,7 +687,8 @@ extraction of their own layout.
    * - inputs
      - both sign-off runs passed; the build files that they read are
        unchanged; each final database writes the DEF that sign-off read;
-       each routed netlist has the connections of the one sign-off timed
+       each routed netlist, decap cells aside, has the connections of the
+       one sign-off timed
      - a sign-off report with one input checksum changed, one with a
        failing verdict, a DEF with one character added, a partition
        netlist with one SRAM data pin on another net
