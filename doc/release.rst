@@ -1,16 +1,184 @@
-Birch-SAU release 1.0
-=====================
+Birch-SAU releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 is the Birch-SAU slot on an outline of 3,142.56 x 2,222.64 um
+(6.985 mm2, 1.41 to 1), with the changes below. Both levels were signed off
+with the release bars by one ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone at commit a2f6d91 (run record ``signoff_4``), and ``make
+handoff`` made the hand-off set from that build at commit 3112598, which
+adds two fixes of the hand-off rules. Later commits change only documents,
+run records, pictures and the pending list.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - area
+     - change
+     - reason
+   * - result ports
+     - The partition sends ``res_valid`` and ``res_pixel`` one edge ahead
+       of ``res_i`` and ``res_q``, and the merge registers them before it
+       compares. ``res_pixel`` has the data outputs' 4.0 ns outside the
+       partition again, and the latency stays at 38 cycles.
+     - The merge compared the pixels before its first register, against
+       the plan's rule for partition ports (design review, row L3).
+   * - bank
+     - No SRAM read of an address on the edge where it is written. The sum
+       comes from the forwarding path, as before.
+     - The SRAM collision monitor found such reads in seven bench runs; the
+       SRAM defines no outcome for them (row L4).
+   * - verification
+     - A partition testbench at the partition's own ports, which sign-off
+       runs for that level, with the boundary rules asserted at the ports.
+       An SRAM collision assertion on every SRAM. A header bound after a
+       window's release in the top testbench.
+     - Four partition mutants survived the top testbench, and one top
+       mutant (an early window release) had no test.
+   * - outline
+     - Rows 0.96 um inside the west and east edges, signal wires kept from
+       every edge without pins by each layer's spacing rule, and the SRAM
+       column 0.96 um inside the partition's outer edge. The abstracts
+       state the clearances.
+     - NWell and pSD of the rows' end cells lay outside the slot's outline.
+   * - timing views
+     - Written from sign-off's parasitics at each corner, one corner and
+       mode a session, with shift views beside the functional ones.
+     - The router's extraction read about 0.15 ns kinder, and the set had
+       no shift view.
+   * - port loads
+     - The partition's output loads per port group from the routed top's
+       worst instance, and output buffers sized for them.
+     - The partition was signed off at 10 fF while its ports drive up to
+       190 fF, and one port buffer was an ``sg13g2_buf_1``.
+   * - clocks
+     - The phase window between ``clk`` and ``axi_clk`` in the top's
+       constraints, from a divider flop beside the slot. Planned trees
+       (root buffer, buffer list, a trunk of double width and spacing on
+       set layers, a planned delay for ``axi_clk``). A clock-path
+       transition limit of 0.15 ns in every mode, measured by flat timing.
+     - No phase window was modelled, ``axi_clk`` was lined up by a chain of
+       up to 40 buffers, and the clock slew check had no limit to measure.
+   * - hold
+     - Hold repaired to 0.1 ns on extracted parasitics after routing, at
+       both levels.
+     - Hold was not repaired after routing, so the earlier margin was lost.
+   * - decap and supply
+     - Decap before detailed routing, half the free rows in the partition
+       and a fifth at the top. The drop with sources at the TopMetal2
+       straps' west and east ends only is an own check.
+     - No decap was placed, and sign-off's drop takes every strap pin as
+       a source.
+   * - top repair
+     - Repair after routing aims at 1.0 ns of setup at the top.
+     - Sign-off's extraction read the merge's fan-out to the bank queues up
+       to 0.55 ns slower than the router's.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+     - record
+   * - RTL
+     - two changes since 1.0, each with its reason (design review, rows L3
+       and L4); 100% line and branch coverage at both levels
+     - run record ``verification_3``
+   * - partition ``sau_part``
+     - ``SIGNOFF PASS`` with the release bars; 1,285.92 x 1,103.76 um,
+       setup +0.235 ns at the slow corner, hold +0.100 ns at the fast
+       corner, mutants 30 of 30 and 20 of 20
+     - run record ``signoff_4``
+   * - top ``birch_sau``
+     - ``SIGNOFF PASS`` with the release bars, three planted faults caught;
+       3,142.56 x 2,222.64 um, setup +0.304 ns, hold +0.115 ns, mutants 29
+       of 30 and 19 of 20
+     - run record ``signoff_4``
+   * - flat timing across both levels
+     - func and shift, slow and fast: setup +0.235 ns, hold +0.099 ns,
+       every boundary path inside both shares; clock slew over the limit at
+       four pins
+     - run record ``signoff_4``, Birch-SAU partition budgets
+   * - own checks
+     - scan shift, four-state reset, partition boundary, shapes at the
+       outline, supply entry and the strict antenna deck pass; flat
+       timing's clock slew and the targets check's partition utilisation
+       miss
+     - run record ``signoff_4``, Birch-SAU own checks
+   * - hand-off set
+     - GDS, abstracts with their edge clearances, functional and shift
+       timing views at three corners from sign-off's parasitics, routed
+       netlists, parasitics at three corners and plain constraints for each
+       mode of both levels, the partition budgets, the south-edge pin order
+       and the integration figures, with checksums; made by ``make
+       handoff`` at commit 3112598 from the release run's build
+     - Birch-SAU integration notes, section Hand-off views
+
+Known limits
+~~~~~~~~~~~~
+
+- Release 1.1 is not fully signed off: the two own-check misses above
+  stand in ``signoff/pending``. Four clock pins, the inputs of each
+  partition's SRAM early clock buffer at its ``clk`` pin, reach 0.169 to
+  0.182 ns at the slow corner against 0.15 ns. The partition's routed cells
+  take 62.6% of its free area against 62%.
+- The south-edge pin order follows the Birch-SAU interface, section
+  South-edge pin order, which is the order the plan assumed. The core's own
+  interface definition was not available, so the order is unconfirmed.
+- The top's cell count is 48% over its estimate, mostly in the four bank
+  queues, which must take eight updates in one cycle.
+- Two of the sign-off command's mutants survive at the top (10 and 106).
+  No test at the top's ports can separate either (run record
+  ``verification_3``).
+- The kit's NWell table finds 32 NW.b markers, 0.01 um wide, where the
+  backs of two SRAM pairs meet in each partition. Sign-off takes the SRAM as
+  a black box and does not report them (run record ``outline_2``).
+- The partition's input transitions are not in its constraints, since the
+  timer ignores them where a driving cell holds the port. Flat timing times
+  them as the top drives them.
+- Sign-off's top configuration takes one view of a partition per corner, so
+  the top's sign-off reads the functional views in shift mode too. Only the
+  arcs of ``rst_n`` differ between the modes.
+- The phase window between the clocks is modelled as uncertainty between
+  them, since sign-off refuses a source latency on a generated clock.
+- The port loads include keeps the worse of its successive measurements,
+  since each partition layout moves the top's wires; it was last measured
+  on a top built before the final partition. Flat timing on the release
+  layout finds 308 fF on ``u_part1/scan_out[2]`` against the 269.4 fF that
+  the include sets for the scan outputs.
+- The worst boundary path is now an input path (``scan_in[6]`` into
+  ``u_part1``), whose input port buffer inside the partition is an
+  ``sg13g2_buf_1`` driving 150 fF. Only the output port buffers are sized
+  for their loads and kept from repair.
+- The top's repair after routing aims at 1.0 ns of setup, because sign-off's
+  extraction reads the merge's fan-out to the bank queues up to 0.55 ns
+  slower than the router's own. The cause of that gap was not found; decap
+  was ruled out by a top without it.
+
+Release 1.0
+-----------
 
 Release 1.0 is the Birch-SAU slot on its outline of 3,146.40 x 2,222.64 um
 (6.993 mm2, 1.42 to 1): the RTL frozen at commit 804879d, the partition and
 the top routed from it, and the hand-off set that ``make handoff`` makes
 from their layouts. Both levels were signed off with the release bars by
 one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone at commit
-60dffde (run record ``signoff_3``). Later commits change only documents
-and run records.
+60dffde (run record ``signoff_3``). Later commits, up to 0d957ac, change
+only documents and run records, so 0d957ac holds the release's documents
+and 60dffde its signed-off build, which ``make signoff`` rebuilds from a
+checkout of either commit.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +216,7 @@ Contents
      - Birch-SAU integration notes, section Hand-off views
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The top's cell count is 48% over its estimate, mostly in the four bank
   queues, which must take eight updates in one cycle.
@@ -68,7 +236,9 @@ Known limits
   own interface definition was not available to compare with.
 
 Open items
-----------
+~~~~~~~~~~
 
-None of the specification's targets is open. The flat timing's share items
-split the functional mode only; shift mode is judged as a whole.
+None of the specification's targets is open. The south-edge pin order is
+unconfirmed, since the core's interface definition was not available (Known
+limits). The flat timing's share items split the functional mode only;
+shift mode is judged as a whole.

@@ -25,3 +25,5 @@ sau_part_outline_3,2026-12-24,a3fabba,sau_part,detailed route,0.363,0.000,0.094,
 birch_sau_outline_3,2026-12-24,a3fabba,birch_sau,detailed route,0.788,0.000,0.069,58,0,702746,42794
 sau_part_signoff_3,2026-12-24,60dffde,sau_part,sign-off,0.312,0.000,0.037,,0,500959,34397
 birch_sau_signoff_3,2026-12-24,60dffde,birch_sau,sign-off,0.542,0.000,0.069,,0,709610,43107
+sau_part_signoff_4,2026-12-25,a2f6d91,sau_part,sign-off,0.235,0.000,0.100,,0,512423,35337
+birch_sau_signoff_4,2026-12-25,a2f6d91,birch_sau,sign-off,0.304,0.000,0.115,,0,729645,45541
