@@ -495,8 +495,12 @@ caught that at once, on every simulator tried.
 Results on the current layout
 -----------------------------
 
-The results on the signed-off layout of both levels, from the release
-run of ``make signoff``, are in the run record ``runs/signoff_3.rst``:
-every item of every own check passes. The earlier outline's results, with
+The results on the release 1.1 layout of both levels, from the release
+run of ``make signoff`` at commit a2f6d91, are in the run record
+``runs/signoff_4.rst``. Every item passes except two, which stand in
+``signoff/pending``: flat timing's clock slew at the slow corner (4 of
+26,067 pins over 0.15 ns, worst 0.182 ns) and the targets check's partition
+utilisation (62.6% against 62%). The release 1.0 layout passed every item
+(``runs/signoff_3.rst``). The earlier outline's results, with
 the partition utilisation missed (67.0% against 62%), are in
 ``runs/own_checks_1.rst``.
