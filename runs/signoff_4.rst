@@ -164,5 +164,6 @@ CI
 --
 
 ``.ci/run`` in a fresh clone with an empty ``HOME`` at a2f6d91: 22 passed,
-0 failed. At 34d682e it had failed ``ci-layout-top`` (the same antenna net
+0 failed (21 minutes beside the release run), and at 4f8dd17, with the
+hand-off fixes and the documents: 22 passed, 0 failed (15 minutes). At 34d682e it had failed ``ci-layout-top`` (the same antenna net
 as run 2) and ``check-flat`` (the misses that run 2 found).
