@@ -45,7 +45,19 @@ if {$early_pins ne {}} {
     $iterm connect $early_source
     lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
-  insert_buffer -buffer_cell $early_clock_buffer -load_pins $loads -buffer_name early_clock -net_name early_clock
+  # the buffer stands beside the clock port, so that the long wire to the SRAMs starts at its output and the tree below
+  # it is built for it; left to itself, it sits among its loads at the end of that wire, whose slew then misses the
+  # clock-path limit at its input
+  set location {}
+  foreach bterm [$early_source getBTerms] {
+    lassign [$bterm getFirstPinLocation] found port_x port_y
+    set core [$block getCoreArea]
+    set location [list -location [list \
+      [expr {min(max($port_x, [$core xMin]), [$core xMax]) / double($dbu)}] \
+      [expr {min(max($port_y, [$core yMin]), [$core yMax]) / double($dbu)}]]]
+  }
+  insert_buffer -buffer_cell $early_clock_buffer -load_pins $loads -buffer_name early_clock -net_name early_clock \
+    {*}$location
   clock_tree_synthesis -clk_nets [[[lindex $early_pins 0] getNet] getName] -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -apply_ndr none
 }

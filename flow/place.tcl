@@ -15,6 +15,10 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 repair_design
+# neighbouring tied pins of one instance share a tie cell, up to the library's default fanout limit of 8
+source flow/tie_share.tcl
+share_ties sg13g2_tielo 8 30
+share_ties sg13g2_tiehi 8 30
 detailed_placement
 check_placement
 
