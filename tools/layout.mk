@@ -49,11 +49,11 @@ $(PART_LAYOUT)/groute.odb: $(PART_LAYOUT)/cts.odb flow/groute.tcl flow/trim_rail
 	LEVEL=sau_part $(LAYPNR) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }
 	grep -h "^groute \|GRT-9016\|GRT-1288\|ANT-000" $(@D)/groute.log
 
-$(PART_LAYOUT)/routed.odb: $(PART_LAYOUT)/groute.odb flow/route.tcl $(PART_FLOW)
+$(PART_LAYOUT)/routed.odb: $(PART_LAYOUT)/groute.odb flow/route.tcl flow/extraction.tcl flow/extract_openroad.tcl $(PART_FLOW)
 	LEVEL=sau_part $(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	grep -h "Number of violations\|DRT-9910\|ANT-000" $(@D)/route.log | tail -4
 
-$(PART_LAYOUT)/final.odb: $(PART_LAYOUT)/routed.odb flow/finish.tcl flow/stage_report.tcl $(PART_FLOW)
+$(PART_LAYOUT)/final.odb: $(PART_LAYOUT)/routed.odb flow/finish.tcl flow/extraction.tcl flow/extract_openroad.tcl flow/stage_report.tcl $(PART_FLOW)
 	LEVEL=sau_part $(LAYPNR) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 	grep -h "^final \|Number of violations\|ANT-000" $(@D)/finish.log
 
@@ -131,11 +131,11 @@ $(TOP_LAYOUT)/groute.odb: $(TOP_LAYOUT)/cts.odb flow/groute.tcl flow/top_diodes.
 	LEVEL=birch_sau $(LAYPNR) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }
 	grep -h "^groute \|partition diodes\|GRT-9010\|ANT-000" $(@D)/groute.log
 
-$(TOP_LAYOUT)/routed.odb: $(TOP_LAYOUT)/groute.odb flow/route.tcl $(TOP_FLOW)
+$(TOP_LAYOUT)/routed.odb: $(TOP_LAYOUT)/groute.odb flow/route.tcl flow/extraction.tcl flow/extract_openroad.tcl $(TOP_FLOW)
 	LEVEL=birch_sau $(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	grep -h "Number of violations\|DRT-9910\|ANT-000" $(@D)/route.log | tail -4
 
-$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/routed.odb flow/finish.tcl flow/stage_report.tcl $(TOP_FLOW)
+$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/routed.odb flow/finish.tcl flow/extraction.tcl flow/extract_openroad.tcl flow/stage_report.tcl $(TOP_FLOW)
 	LEVEL=birch_sau $(LAYPNR) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 	grep -h "^final \|Number of violations\|ANT-000" $(@D)/finish.log
 
