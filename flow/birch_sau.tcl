@@ -74,6 +74,7 @@ set clock_balance {clk axi_clk}
 # delay cells for the bulk of the delay and buffers to trim it, to within about half a buffer's delay
 set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
 set clock_balance_tolerance 0.06
+set clock_balance_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
 # repair after the tree
 set setup_margin 0.1
@@ -91,7 +92,7 @@ set route_min_hold -0.02
 
 # detailed route
 set route_iterations 64
-# sign-off's extraction reads the merge's wide fan-out to the queues up to 0.55 ns slower than the router's, so repair
-# after routing aims that much higher
-set route_setup_margin 1.0
+# repair after routing times sign-off's parasitics (flow/extraction.tcl), so it aims at the partition's margin less
+# what the boundary paths leave to the partition
+set route_setup_margin 0.3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

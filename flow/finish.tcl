@@ -20,7 +20,8 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $fill_cells $out/final.v
 
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+source flow/extraction.tcl
+extract_for_corners $out/final.def $out/reports/final.spef
 source flow/stage_report.tcl
 stage_report final
 report_clock_skew > $out/reports/final_skew.rpt

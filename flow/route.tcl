@@ -17,7 +17,9 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # long wires that detoured round the crowded bands come out slower than their global routes, so setup is repaired once on extracted parasitics,
 # hold is brought back to the margin of the earlier stages, and the changed nets are routed again
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_def $out/reports/route_first.def
+source flow/extraction.tcl
+extract_for_corners $out/reports/route_first.def $out/reports/route_first.spef
 source flow/stage_report.tcl
 stage_report route_first
 global_route -start_incremental
