@@ -64,6 +64,24 @@ if {$gap > $clock_balance_tolerance} {
   set gap [clock_gap]
 }
 
+# a gap of more than the tolerance that is left, at most half a buffer's delay, gets one more cell, of the size
+# among the buffers that comes nearest the target
+if {$gap > $clock_balance_tolerance} {
+  set inst [insert_clock_delay [lindex $clock_balance_trim_cells 0]]
+  set best [list [expr {abs([clock_gap])}] [lindex $clock_balance_trim_cells 0]]
+  foreach cell [lrange $clock_balance_trim_cells 1 end] {
+    replace_cell $inst $cell
+    estimate_parasitics -placement
+    if {abs([clock_gap]) < [lindex $best 0]} {
+      set best [list [expr {abs([clock_gap])}] $cell]
+    }
+  }
+  replace_cell $inst [lindex $best 1]
+  estimate_parasitics -placement
+  set gap [clock_gap]
+  lappend plan [lindex $best 1]
+}
+
 # repairs keep the planned cells as they are
 set delay_cells [get_cells -quiet ${early_clock}_delay*]
 if {[llength $delay_cells]} {
