@@ -15,7 +15,7 @@ TOP_PLACED ?= build/birch_sau/layout/placed.def
 
 .PHONY: all lint model-test cases bench synth-part synth-top equiv-part equiv-top
 .PHONY: early-part early-top check-antenna check-lock-design-bench signoff ci ci-function-part ci-function-top
-.PHONY: ci-layout-part ci-layout-top equiv-final-part equiv-final-top check-outline check-ir-edges
+.PHONY: ci-layout-part ci-layout-top equiv-final-part equiv-final-top check-outline check-ir-edges check-port-loads
 
 all: synth-part synth-top
 
@@ -52,6 +52,19 @@ OUTLINE_GDS ?= build/sau_part/final/sau_part.gds build/birch_sau/final/birch_sau
 check-outline: checks/outline_shapes.py
 	mkdir -p build/checks/outline
 	python3 checks/outline_shapes.py $(OUTLINE_GDS) | tee build/checks/outline/outline.txt
+
+# the final top's loads on the partition pins, with the top's sign-off parasitics, held to the partition's include
+PORT_LOADS_LAYOUT ?= build/birch_sau/layout
+PORT_LOADS_RUN ?= build/signoff/birch_sau
+PORT_LOADS_INCLUDE ?= constraints/sau_part_ports.sdc
+PORT_LOADS_OUT ?= build/checks/port_loads
+check-port-loads: flow/port_environment.tcl checks/port_loads.py
+	mkdir -p $(PORT_LOADS_OUT)
+	DB=$(PORT_LOADS_LAYOUT)/final.odb SPEF=$(PORT_LOADS_RUN)/parasitics/CORNER.spef OUT=$(PORT_LOADS_OUT)/measured.txt \
+	  $(ROUTER) flow/port_environment.tcl > $(PORT_LOADS_OUT)/measured.log 2>&1 \
+	  || { tail -5 $(PORT_LOADS_OUT)/measured.log; echo "MISS  port loads: the measurement failed"; exit 1; }
+	python3 checks/port_loads.py $(PORT_LOADS_OUT)/measured.txt $(PORT_LOADS_INCLUDE) --run $(PORT_LOADS_RUN) \
+	  --def $(PORT_LOADS_LAYOUT)/final.def | tee $(PORT_LOADS_OUT)/port_loads.txt
 
 # the top's static drop fed at the west and east ends of its TopMetal2 straps alone, with the workload's powers of
 # the last whole sign-off runs, each partition at its own total

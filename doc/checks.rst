@@ -2,22 +2,23 @@ Birch-SAU own checks
 ====================
 
 Sign-off judges timing, layout, power and the benches of each level on its
-own. Five checks of the project cover what it does not: the scan chains
+own. Eight checks of the project cover what it does not: the scan chains
 shifted end to end, the control outputs after reset from an unknown start,
-timing of both levels flat with the partition budgets unchanged, the
-specification's floorplan and power targets that sign-off does not measure,
-and antennas on nets across the partitions' edges in the merged GDS.
-Each prints one line for every item, starting with ``ok`` or ``MISS``, and
-exits non-zero on any miss or when it cannot run. The make targets are
-``check-scan``, ``check-xprop``, ``check-flat``, ``check-targets``,
-``check-antenna`` and ``own-checks``, which runs all five whatever each
-gives. Two more checks, ``check-outline`` and ``check-ir-edges``, hold the
-shapes of both levels inside their outlines and the top's static drop with
-the chip's supply entry, and ``own-checks`` does not run them yet. They read
-what the layout flow left in ``build/`` and never start the flow
-themselves. By default they take each level's latest layout (final, then
-routed, then placed), and make variables name other inputs. The tools notes give the
-commands.
+the partition boundary rules in the top's bench, timing of both levels flat
+with the partition budgets unchanged, the specification's floorplan and
+power targets that sign-off does not measure, the shapes of both levels
+inside their outlines, the top's static drop with the chip's supply entry,
+the top's loads on the partition pins against the loads the partition is
+signed off with, and antennas on nets across the partitions' edges in the
+merged GDS. Each prints one line for every item, starting with ``ok`` or
+``MISS``, and exits non-zero on any miss or when it cannot run. The make
+targets are ``check-scan``, ``check-xprop``, ``check-boundary``,
+``check-flat``, ``check-targets``, ``check-outline``, ``check-ir-edges``,
+``check-port-loads`` and ``check-antenna``, and ``own-checks`` runs them
+all whatever each gives. They read what the layout flow left in ``build/``
+and never start the flow themselves. By default they take each level's
+latest layout (final, then routed, then placed), and make variables name
+other inputs. The tools notes give the commands.
 
 Scan shift
 ----------
@@ -363,6 +364,24 @@ the west ends only. A net without a strap that reaches the named edges, a
 database or report that cannot be read, and a run that prints no result are
 misses.
 
+Port loads
+----------
+
+The partition is signed off with one output load for each port group, from
+the include ``constraints/sau_part_ports.sdc``, which ``make
+port-environment`` writes from an earlier routed top: the worst instance's
+wire and pin load at the slow corner with 30% added, and the least at the
+fast corner with 30% taken off, each kept where the include it replaces was
+worse. The top's wires move with each layout of the partition, so the
+include is always one top behind. ``make check-port-loads`` measures the
+final top again with the partition pins' nets from the top's sign-off
+parasitics (``flow/port_environment.tcl``), and ``checks/port_loads.py``
+holds every instance's load to the group's maximum at the slow corner and
+minimum at the fast corner. The parasitics must be those of the measured
+layout (the run's record of its DEF is compared by checksum). A group with
+no load in the include, a line of either file that it cannot read and a
+failed measurement are misses.
+
 Seen to fail
 ------------
 
@@ -464,6 +483,14 @@ outline, but has not been made a fault yet. The antenna check would take
        path that does not exist
      - drop 1.162% missed against 1.00%, and the run stopped on the
        missing database
+   * - port loads
+     - the include of release 1.1 against the first top built after the
+       early-clock and tie-cell changes (7dbdd36), and the next include
+       against the top built on it
+     - 4 misses: ``rd_data`` 112.9 fF over 111.4 fF, ``res_q`` 248.0 fF
+       over 198.2 fF, ``scan_out`` 308.1 fF over 269.4 fF, and
+       ``res_valid`` 29.6 fF under its minimum of 36.1 fF; then
+       ``rd_valid`` 109.7 fF over 83.8 fF
    * - SRAM collisions
      - ``tests/faults/sram_collision.patch`` applied to a copy, ``tb/run.sh
        sau_part``

@@ -16,6 +16,8 @@ parser.add_argument("--run", required=True)
 parser.add_argument("--def", dest="layout", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--previous", help="an include from an earlier top, whose loads are kept where they are worse")
+parser.add_argument("--margin", type=float, default=0.3,
+                    help="share added to each measured maximum load and taken off each minimum, for the top's next layout (default 0.3)")
 args = parser.parse_args()
 
 # the parasitics must be those of the layout measured, or the nets would carry another layout's wires
@@ -65,12 +67,15 @@ lines = [f"# written by flow/port_environment.py from the routed top (final.def 
 if previous:
     lines.append(f"# Each load is the worse of that measurement and the include it replaced (final.def sha256 {previous_layout}).")
 lines += [
-         "", "# outputs: the top's wire and pins, the worst instance at slow with max RC and the least at fast with min RC"]
+         "", "# outputs: the top's wire and pins, the worst instance at slow with max RC and the least at fast with min RC;",
+         f"# each maximum with {args.margin:.0%} added and each minimum with {args.margin:.0%} taken off, since the top's wires",
+         "# move with each layout of the partition",
+         "# (two successive tops differed by up to 25% on one group)"]
 for (group, direction), corners in sorted(loads.items()):
     if direction == "output":
         ports = f"[get_ports {{{group}*}}]" if group in buses else f"[get_ports {group}]"
-        worst = max([max(corners["slow"])] + [previous[(group, "max")]] * ((group, "max") in previous))
-        least = min([min(corners["fast"])] + [previous[(group, "min")]] * ((group, "min") in previous))
+        worst = max([max(corners["slow"]) * (1 + args.margin)] + [previous[(group, "max")]] * ((group, "max") in previous))
+        least = min([min(corners["fast"]) * (1 - args.margin)] + [previous[(group, "min")]] * ((group, "min") in previous))
         lines.append(f"set_load -max {worst:.4f} {ports}")
         lines.append(f"set_load -min {least:.4f} {ports}")
 

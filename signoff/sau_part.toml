@@ -52,15 +52,15 @@ output_ns = [0.0, 8.0]
 # the top's load on each output group, worst instance at the slow corner, as constraints/sau_part_ports.sdc sets it
 [[timing.port]]
 name = ["rd_data*"]
-load_ff = 111.4
+load_ff = 153.5
 
 [[timing.port]]
 name = ["rd_valid"]
-load_ff = 83.8
+load_ff = 142.6
 
 [[timing.port]]
 name = ["res_i*"]
-load_ff = 190.4
+load_ff = 195.9
 
 [[timing.port]]
 name = ["res_pixel*"]
@@ -68,7 +68,7 @@ load_ff = 175.5
 
 [[timing.port]]
 name = ["res_q*"]
-load_ff = 198.2
+load_ff = 286.8
 
 [[timing.port]]
 name = ["res_valid*"]
@@ -76,11 +76,11 @@ load_ff = 165.6
 
 [[timing.port]]
 name = ["scan_out*"]
-load_ff = 269.4
+load_ff = 387.1
 
 [[timing.port]]
 name = ["wr_done"]
-load_ff = 106.2
+load_ff = 124.2
 
 [[timing.port]]
 driver = "sg13g2_buf_4"
