@@ -29,6 +29,7 @@ detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $out/reports/route_drc.rpt -droute_end_iter $route_iterations
+source flow/route_eco.tcl
 check_antennas -report_file $out/reports/route_antennas.rpt
 
 write_db $out/routed.odb
