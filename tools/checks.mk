@@ -44,12 +44,12 @@ check-xprop: $(XPROP_BENCH) checks/sau_part_xprop_tb.sv checks/birch_sau_xprop_t
 	    $(XPROP_BENCH) checks/birch_sau_xprop_tb.sv,CONTROL X PASS) \
 	exit $$status
 
-# sign-off's netlists and parasitics once it has run, else the layout flow's latest netlist of each level with
-# parasitics extracted from its routed database or estimated from its placed one
+# sign-off's netlists and parasitics once it has run, else the layout flow's latest netlist of each level with the
+# final stage's parasitics (extracted as sign-off extracts, one file a corner), or estimated from the placed database
 FLAT_PART_NETLIST ?= $(firstword $(wildcard build/signoff/sau_part/layout/final.v build/sau_part/layout/final.v) build/sau_part/layout/placed.v)
 FLAT_TOP_NETLIST ?= $(firstword $(wildcard build/signoff/birch_sau/layout/final.v build/birch_sau/layout/final.v) build/birch_sau/layout/placed.v)
 FLAT_OUT ?= $(CHECKS)/flat
-flat_spef = $(if $(findstring signoff,$(2)),build/signoff/$(1)/parasitics/CORNER.spef,$(FLAT_OUT)/$(1)_$(basename $(notdir $(2))).spef)
+flat_spef = $(if $(findstring signoff,$(2)),build/signoff/$(1)/parasitics/CORNER.spef,$(if $(filter build/$(1)/layout/final.v,$(2)),build/$(1)/layout/reports/final_CORNER.spef,$(FLAT_OUT)/$(1)_$(basename $(notdir $(2))).spef))
 FLAT_PART_SPEF ?= $(call flat_spef,sau_part,$(FLAT_PART_NETLIST))
 FLAT_TOP_SPEF ?= $(call flat_spef,birch_sau,$(FLAT_TOP_NETLIST))
 # clocks are propagated only when both levels have their trees
