@@ -6,7 +6,7 @@ read_db $out/placed.odb
 read_sdc $sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # delay cells are free for hold repair, which pads the srams' inputs inside their crowded bands
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use [concat {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp} $weak_cells]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -35,7 +35,10 @@ if {[info exists ::env(TREE_HOOK)]} {
 }
 
 # the trunk gets a rule of its own below, so the tree builder adds none
+# leaf clusters of bounded reach: a leaf buffer that served a clock gate 330 um from the rest of its cluster gave
+# the partition's only clock pins over the transition limit in flat timing
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}$cts_tool_options -apply_ndr none
 set_propagated_clock [all_clocks]
 
@@ -59,7 +62,8 @@ if {$early_pins ne {}} {
   insert_buffer -buffer_cell $early_clock_buffer -load_pins $loads -buffer_name early_clock -net_name early_clock \
     {*}$location
   clock_tree_synthesis -clk_nets [[[lindex $early_pins 0] getNet] getName] -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -apply_ndr none
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -apply_ndr none
 }
 
 # a level's own trim of its trees, such as a delay that lines one clock up with another
@@ -91,6 +95,38 @@ foreach gate [$block getInsts] {
       [$gate getGroup] addInst $buffer
     }
   }
+}
+
+# a gate has one drive strength, so where a level lists sizes for the buffer that a gate drives alone, that buffer
+# takes the size that gives the lowest worst transition at the gate's output and at the buffer's own loads
+if {[info exists gate_buffer_sizes]} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] {
+    set gclk [get_pins [get_full_name $gate]/GCLK]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $gclk] -filter "direction == input"]
+    if {[llength $loads] != 1} continue
+    set buffer [get_cells -of_objects $loads]
+    set original [get_property $buffer ref_name]
+    if {$original ni $gate_buffer_sizes} continue
+    set output [get_pins [get_full_name $buffer]/X]
+    set best {}
+    foreach size $gate_buffer_sizes {
+      replace_cell $buffer $size
+      set worst [expr {max([get_property $gclk slew_max_rise], [get_property $gclk slew_max_fall])}]
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {$best eq {} || $worst < [lindex $best 1]} {
+        set best [list $size $worst]
+      }
+    }
+    replace_cell $buffer [lindex $best 0]
+    if {[lindex $best 0] ne $original} {
+      incr resized
+    }
+  }
+  puts "gate buffers: $resized resized among $gate_buffer_sizes"
 }
 
 # trunk

@@ -8,7 +8,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # delay cells are free for hold repair, which pads the srams' inputs inside their crowded bands
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use [concat {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp} $weak_cells]
 file mkdir $out/reports
 
 # rails that pass a macro's edge closer than the spacing rule serve only rows in its keep-out, so they stop short of it

@@ -4,7 +4,7 @@ source flow/libraries.tcl
 read_db $out/floorplan.odb
 read_sdc $sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp}
+set_dont_use [concat {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp} $weak_cells]
 
 global_placement -timing_driven -density $place_density -random_seed 1
 

@@ -7,7 +7,7 @@ read_guides $out/groute.guide
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use [concat {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp} $weak_cells]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 file mkdir $out/reports
 

@@ -49,7 +49,11 @@ set output_buffer_sizes {0.1 sg13g2_buf_8 0.0 sg13g2_buf_4}
 # buffers alone, so that rising and falling edges take the same cells
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# repairs may use every drive strength
+set weak_cells {}
 set cts_cluster_size 8
+# um: the widest leaf cluster
+set cts_cluster_diameter 100
 set cts_trunk_layers Metal3-Metal5
 set cts_max_skew 0.15
 # the srams take their clock from the port on a branch of their own, ahead of the registers in their bands, for the read data and the hold at their inputs
