@@ -79,8 +79,10 @@ sign-off configuration as port limits.
 
 The partition's constraints load each group of outputs with the top's wire
 and pins, measured on the routed top with sign-off's parasitics. The maximum
-is the worst instance at the slow corner with max RC, and the minimum the
-least instance at the fast corner with min RC.
+is the worst instance at the slow corner with max RC plus 30%, and the
+minimum the least instance at the fast corner with min RC less 30%, each
+kept where an earlier measurement was worse (the Birch-SAU own checks,
+section Port loads, holds the release top inside them).
 
 .. list-table:: Output loads of the partition's constraints, fF
    :header-rows: 1
@@ -90,27 +92,27 @@ least instance at the fast corner with min RC.
      - min
    * - ``res_valid*``
      - 165.6
-     - 36.1
+     - 25.3
    * - ``res_pixel*``
      - 175.5
      - 6.3
    * - ``res_i*``
-     - 190.4
-     - 5.5
+     - 195.9
+     - 3.5
    * - ``res_q*``
-     - 198.2
+     - 286.8
      - 7.7
    * - ``rd_data*``
-     - 111.4
-     - 6.3
+     - 153.5
+     - 4.6
    * - ``rd_valid``
-     - 83.8
-     - 24.5
+     - 142.6
+     - 3.9
    * - ``wr_done``
-     - 106.2
-     - 39.3
+     - 124.2
+     - 28.1
    * - ``scan_out*``
-     - 269.4
+     - 387.1
      - 5.5
 
 Split of a boundary path
@@ -146,16 +148,17 @@ Derivation on the routed top
 ----------------------------
 
 The figures below come from the flat timing check (``make check-flat``) of
-the release 1.1 layouts that the release sign-off of both levels passed
-(``make signoff SIGNOFF_ARGS=--release`` at commit a2f6d91, run record
-``signoff_4``). The die is 3,142.56 by 2,222.64 um and the partitions are
-1,285.92 by 1,103.76 um. The check read the routed netlists that sign-off
+the release 1.2 layouts that the release sign-off of both levels passed
+(``make signoff SIGNOFF_ARGS=--release`` at commit ac6d5db, run record
+``signoff_5``). The die is 3,138.72 by 2,222.64 um and the partitions are
+1,284.00 by 1,103.76 um. The check read the routed netlists that sign-off
 timed, with sign-off's parasitics of both levels. Setup is timed at the
-slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C). For each port group the figures give the binding port of
-each side over the four instances. Data inputs are ``op_*``, ``load_*``,
-``upd_*``, ``cfg_*`` and ``rst_n``, and data outputs are ``res_valid*``,
-``res_pixel*``, ``res_i*``, ``res_q*``, ``rd_data*`` and ``wr_done``. A top
-delay is its path plus the skew.
+slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C).
+For each port group the figures give the binding port of each side over the
+four instances. Data inputs are ``op_*``, ``load_*``, ``upd_*``, ``cfg_*``
+and ``rst_n``, and data outputs are ``res_valid*``, ``res_pixel*``,
+``res_i*``, ``res_q*``, ``rd_data*`` and ``wr_done``. A top delay is its
+path plus the skew.
 
 .. list-table:: Setup at the slow corner, delays in ns
    :header-rows: 1
@@ -169,51 +172,49 @@ delay is its path plus the skew.
      - top margin
      - binding port
    * - data inputs
-     - 1.715
-     - 0.751
-     - ``u_part3/load_valid``
-     - 3.129
-     - 0.136
-     - 0.735
-     - ``u_part2/upd_addr[3]``
+     - 1.743
+     - 0.723
+     - ``u_part1/load_word[2]``
+     - 2.846
+     - 0.344
+     - 0.810
+     - ``u_part2/upd_addr[5]``
    * - data outputs
-     - 1.680
-     - 0.786
-     - ``u_part1/rd_data[59]``
-     - 2.770
-     - 0.061
-     - 1.169
-     - ``u_part2/wr_done``
+     - 1.803
+     - 0.663
+     - ``u_part1/rd_data[53]``
+     - 2.628
+     - -0.132
+     - 1.504
+     - ``u_part3/wr_done``
    * - ``rd_valid``
-     - 1.204
-     - 0.462
-     - ``u_part1/rd_valid``, ``u_part2/rd_valid``
-     - 3.634
-     - 0.086
-     - 1.080
-     - ``u_part0/rd_valid``
+     - 1.214
+     - 0.452
+     - ``u_part3/rd_valid``
+     - 3.689
+     - -0.043
+     - 1.154
+     - ``u_part2/rd_valid``
    * - ``scan_in*``
-     - 1.646
-     - 0.320
+     - 1.549
+     - 0.417
+     - ``u_part1/scan_in[3]``
+     - 4.004
+     - port
+     - 0.496
      - ``u_part1/scan_in[2]``
-     - 4.320
-     - port
-     - 0.180
-     - ``u_part3/scan_in[1]``
    * - ``scan_out*``
-     - 1.590
-     - 0.376
-     - ``u_part1/scan_out[3]``
-     - 4.039
+     - 1.511
+     - 0.455
+     - ``u_part2/scan_out[0]``
+     - 4.099
      - port
-     - 0.461
-     - ``u_part3/scan_out[0]``
+     - 0.401
+     - ``u_part3/scan_out[1]``
 
 For a scan port the top path runs to or from the slot's own scan port and
 holds the 3.0 ns that the top's constraints keep outside the slot, so no
-skew is given. The ``res_pixel*`` ports now end at registers beside the
-top's pins, and their worst top side is 0.477 ns (``u_part2/res_pixel[12]``),
-so the data outputs' top side binds at ``wr_done``.
+skew is given.
 
 .. list-table:: Hold at the fast corner, margins in ns
    :header-rows: 1
@@ -224,51 +225,48 @@ so the data outputs' top side binds at ``wr_done``.
      - top margin
      - binding port
    * - data inputs
-     - 0.195
-     - ``u_part1/upd_addr[7]``, ``u_part2/upd_q[10]``
-     - 0.106
-     - ``u_part3/upd_i[3]``
+     - 0.162
+     - ``u_part1/upd_q[7]``
+     - 0.149
+     - ``u_part3/upd_i[19]``, ``u_part3/upd_i[7]``
    * - data outputs
-     - 0.098
-     - ``u_part0/res_i[2]``
-     - 0.120
-     - ``u_part2/res_i[13]``
+     - 0.110
+     - ``u_part0/res_pixel[12]``
+     - 0.106
+     - ``u_part2/res_pixel[11]``
    * - ``rd_valid``
-     - 0.231
-     - ``u_part3/rd_valid``
-     - 0.229
+     - 0.228
      - ``u_part1/rd_valid``
+     - 0.197
+     - ``u_part0/rd_valid``
    * - ``scan_in*``
-     - 0.181
-     - ``u_part2/scan_in[1]``
-     - 0.089
-     - ``u_part0/scan_in[3]``
+     - 0.223
+     - ``u_part0/scan_in[1]``
+     - 0.100
+     - ``u_part0/scan_in[2]``
    * - ``scan_out*``
-     - 0.248
-     - ``u_part1/scan_out[0]``, ``u_part3/scan_out[0]``
-     - 0.029
+     - 0.253
+     - ``u_part1/scan_out[1]``
+     - 0.050
      - ``u_part0/scan_out[3]``
 
 Every side of every port of every instance stays inside its share at both
-corners. Flat timing closes with worst slacks of 0.235 ns for setup at the
-slow corner and 0.099 ns for hold at the fast corner, and the worst paths
-across a partition edge have 0.741 ns of setup slack and 0.230 ns of hold
-slack. The check misses on the clock transition at the slow corner, where 4
-of its 26,067 clock pins exceed 0.15 ns (0.182 ns at
-``u_part3/early_clock6498/A``, the input of the early SRAM clock buffer
-behind each partition's clock pin). That miss stays open and does not
-change the figures of these tables.
+corners. Flat timing closes with worst slacks of 0.296 ns for setup at the
+slow corner and 0.102 ns for hold at the fast corner, and the worst paths
+across a partition edge have 0.968 ns of setup slack and 0.268 ns of hold
+slack. Every one of the 28,457 clock-network pins stays within the 0.15 ns
+transition limit (0.139 ns at the slow corner).
 
 Worst boundary path
 -------------------
 
-The worst setup path across a partition edge runs from the slot's port
-``scan_in[6]`` through ``u_part1/scan_in[2]`` to the scan input of
-``u_part1/g_lane[1].u_lane.s_q[2]$_DFF_P_``, with a slack of 0.741 ns. The
-path report gives its steps to 10 ps. The data arrive 7.30 ns after the
-launching edge, and the required time is 8.04 ns, one period plus the
-capture clock less the 0.2 ns uncertainty and the setup. The two sides are
-the check's figures against the mean arrival of ``u_part1``.
+The worst setup path across a partition edge runs from
+``u_part3/g_lane[1].u_lane.odd_data_q[31]$_DFF_P_`` out of ``u_part3``'s
+scan output ``scan_out[3]`` to the slot's port ``scan_out[15]``, with a
+slack of 0.968 ns. It is the last flop of a scan chain, so the path carries
+traffic only in shift mode, where it has 9.302 ns of slack; functional mode
+keeps the scan ports' 4.5 ns budget. The path report gives its steps to
+10 ps.
 
 .. list-table:: Worst boundary path at the slow corner, ns
    :header-rows: 1
@@ -276,43 +274,41 @@ the check's figures against the mean arrival of ``u_part1``.
    * - step
      - side
      - time
-   * - launch reference, the clock of the top register that the input delay
-       counts from (``g_queue[3].u_queue.g_slot[2].entry[2]$_DFF_P_``)
-     - top
-     - 2.41
-   * - delay kept outside the slot for a scan port
-     - top
-     - 3.00
-   * - the slot's port ``scan_in[6]``
-     - top
+   * - launch clock at the flop, behind a clock gate
+     - partition
+     - 2.28
+   * - clock to Q of the flop
+     - partition
+     - 0.34
+   * - six repair inverters (``sg13g2_inv_2`` to ``sg13g2_inv_8``)
+     - partition
+     - 0.75
+   * - port buffer ``output6037`` (``sg13g2_buf_8``) into the top's wire,
+       0.25 pF
+     - partition
      - 0.20
-   * - ``max_length7538`` (``sg13g2_buf_2``) and the wire to the partition's
-       pin
+   * - ``rebuffer1894`` (``sg13g2_buf_2``) and the wire across the top
      - top
-     - 0.67
-   * - port buffer ``input6286`` (``sg13g2_buf_1``) into 150 fF of the
-       partition's wire
-     - partition
-     - 0.98
-   * - wire to the scan input of the flop
-     - partition
-     - 0.06
-   * - setup of the flop at a 0.97 ns transition
-     - partition
-     - 0.56
-   * - capture clock at the flop after its edge, behind a clock gate
-     - partition
-     - 2.13
+     - 0.72
+   * - port buffer ``output8087`` (``sg13g2_buf_2``) to the slot's port
+     - top
+     - 0.36
+   * - required: the capture reference of the next period less the 0.2 ns
+       uncertainty and the 3.0 ns kept outside the slot
+     - top
+     - 5.60
    * - partition side, of 1.966
      -
-     - 1.646
+     - 1.430
    * - top side, of 4.5
      -
-     - 4.079
+     - 4.081
 
-The port buffer of this input is the partition's own, and it drives the
-partition's wire from the pin to the flop. Its 0.97 ns output transition
-also raises the flop's setup time.
+The partition's output buffers are sized by their group's load and kept
+from repair, and drive the top's wire directly. The top's own repair leaves
+out its weakest buffers and inverters since release 1.2, so that the
+longest top-side stage here is an ``sg13g2_buf_2`` at a 0.47 ns
+transition.
 
 An earlier estimate from the platform's Metal4 figures predicted over a
 nanosecond of margin on each side. It assumed 0.46 ns for the partition's
@@ -323,11 +319,10 @@ finds less for two reasons.
 
 * The estimate did not cover the paths to and from the slot's scan ports,
   where the top's constraints keep 3.0 ns outside the slot. The crossing
-  takes up to 1.32 ns of the top's remaining 1.5 ns
-  (``u_part3/scan_in[1]``).
-* The top leaves the partition's port buffers to drive its wire. In flat
-  timing the output buffers drive up to 308 fF (``u_part1/scan_out[2]``),
-  and up to 215 fF among the data outputs (``u_part3/res_i[0]``), against
-  the estimate's 10 fF. The partition's constraints now load each group
-  with the top's wire, at most 269.4 fF on ``scan_out*``, which is still
-  below the 308 fF that the check finds on ``u_part1/scan_out[2]``.
+  takes up to 1.1 ns of the top's remaining 1.5 ns on this path.
+* The top leaves the partition's port buffers to drive its wire. In the
+  release 1.2 layout the output buffers drive up to 311.5 fF
+  (``u_part1/scan_out[3]``) and up to 189.9 fF among the data outputs
+  (``u_part3/res_q[12]``, own check port loads), against the estimate's
+  10 fF. The partition's constraints load each group with the top's wire
+  plus 30%: 387.1 fF on ``scan_out*`` and 286.8 fF on ``res_q*``.

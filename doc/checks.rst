@@ -177,10 +177,12 @@ session prints the items below that apply to it:
 
 Once sign-off has run, the check reads its final netlists and its extracted
 parasitics, with clocks propagated. Until then it takes the layout flow's
-latest netlist of each level, with parasitics extracted from a routed
-database or estimated from a placed one (``checks/parasitics.tcl``, one set
-for both corners). Clocks are then propagated only when both levels have
-their trees, and are ideal otherwise. ``CORNER`` in a parasitics path stands
+latest netlist of each level: a final netlist with the final stage's
+parasitics (``reports/final_CORNER.spef``, extracted in OpenROAD as sign-off
+extracts, with sign-off's capacitance factor for each corner), a routed one
+with the router's own extraction and a placed one with its estimate
+(``checks/parasitics.tcl``, one set for both corners). Clocks are then
+propagated only when both levels have their trees, and are ideal otherwise. ``CORNER`` in a parasitics path stands
 for the corner's short name (``slow``) or its library corner
 (``slow_1p08V_125C``), as sign-off's extraction names its files; a corner
 whose file is found under neither stops the session, which then misses. The
@@ -403,7 +405,7 @@ the check must pass before the fault and report it after:
      - reset and unknowns, ``pulse_ready`` unknown
    * - ``tests/faults/sram_false_path.patch`` adds a false path to the data
        inputs of each partition's ``u_bank.u_sram_i``
-     - flat timing on the layout flow's extraction, a miss on the SRAM
+     - flat timing on the final stage's parasitics, a miss on the SRAM
        pins at the slow corner
 
 The targets check was left out there while it missed the partition
@@ -522,12 +524,13 @@ caught that at once, on every simulator tried.
 Results on the current layout
 -----------------------------
 
-The results on the release 1.1 layout of both levels, from the release
-run of ``make signoff`` at commit a2f6d91, are in the run record
-``runs/signoff_4.rst``. Every item passes except two, which stand in
-``signoff/pending``: flat timing's clock slew at the slow corner (4 of
-26,067 pins over 0.15 ns, worst 0.182 ns) and the targets check's partition
-utilisation (62.6% against 62%). The release 1.0 layout passed every item
-(``runs/signoff_3.rst``). The earlier outline's results, with
-the partition utilisation missed (67.0% against 62%), are in
-``runs/own_checks_1.rst``.
+The results on the release 1.2 layout of both levels, from the release
+run of ``make signoff`` at commit ac6d5db, are in the run record
+``runs/signoff_5.rst``. Every item passes, and ``signoff/pending`` is
+gone. The first release 1.2 run, at 589959c, stopped in the top's faults
+check on two clock pins over the slew limit, before the own checks ran
+(``runs/clock_2.rst``). The release 1.1 layout missed flat timing's clock
+slew (4 of 26,067 pins, worst 0.182 ns) and the partition utilisation
+(62.6%) (``runs/signoff_4.rst``). The release 1.0 layout passed every item
+(``runs/signoff_3.rst``). The earlier outline's results, with the partition
+utilisation missed (67.0% against 62%), are in ``runs/own_checks_1.rst``.

@@ -9,10 +9,10 @@ abutment. The pin order and positions are given in the Birch-SAU interface
 placement reads is generated from it. The ports and registers are specified
 in the Birch-SAU interface.
 
-The figures below were measured on the release 1.1 layouts that the release
+The figures below were measured on the release 1.2 layouts that the release
 sign-off of both levels passed (``make signoff SIGNOFF_ARGS=--release`` at
-commit a2f6d91, run record ``signoff_4``), and in the hand-off set made from
-them at commit 3112598, which changes only the hand-off rules and checks.
+commit ac6d5db, run record ``signoff_5``), and in the hand-off set made from
+them at the same commit.
 Each hand-off set carries them for its own layout in
 ``integration_figures.rst``, and the tables here are copied from that file,
 so they are refreshed from it when the layout changes.
@@ -39,8 +39,8 @@ synchroniser, so ``axi_clk`` must come from the same source as ``clk``, and
 the chip's tree must hold the phase of the two pins within the window at
 every corner. The top's constraints model the window as uncertainty between
 the two clocks. The slack of the slot's paths between the clocks is what the
-phase may still move beyond the window, 0.124 ns for an earlier ``axi_clk``
-and 0.264 ns for a later one, both at the fast corner's hold.
+phase may still move beyond the window, 0.214 ns for an earlier ``axi_clk``
+and 0.213 ns for a later one, both at the fast corner's hold.
 
 .. list-table:: Worst slack between the clocks, ns
    :header-rows: 1
@@ -53,19 +53,19 @@ and 0.264 ns for a later one, both at the fast corner's hold.
      - fast setup
      - fast hold
    * - ``clk`` to ``axi_clk``
-     - 0.809
-     - 0.751
-     - 2.350
-     - 0.446
-     - 2.712
-     - 0.264
+     - 1.418
+     - 0.679
+     - 2.419
+     - 0.383
+     - 2.772
+     - 0.213
    * - ``axi_clk`` to ``clk``
-     - 1.525
-     - 0.622
-     - 2.523
-     - 0.294
-     - 2.861
-     - 0.124
+     - 1.700
+     - 0.733
+     - 2.490
+     - 0.394
+     - 2.822
+     - 0.214
 
 The port delays of the constraints count from the mean clock arrival at the
 top's own registers, with the partitions timed by their views. The chip's
@@ -80,13 +80,13 @@ insertion delay, and ``axi_clk`` to the AXI master's at its own.
      - typ
      - fast
    * - ``clk``
-     - 2.314
-     - 1.480
-     - 1.008
+     - 2.317
+     - 1.460
+     - 0.982
    * - ``axi_clk``
-     - 2.333
-     - 1.467
-     - 0.995
+     - 2.337
+     - 1.465
+     - 0.992
 
 The insertion delay and skew below come from flat timing of the routed
 levels with sign-off's parasitics, one corner a session. Min is the earliest
@@ -110,45 +110,45 @@ in each partition.
      - earliest SRAM clock pin
    * - ``clk``
      - slow
-     - 2.090 / 2.290 / 2.466
-     - 0.149
-     - 2.073 / 2.562
-     - 0.259
-     - 1.326
+     - 2.117 / 2.278 / 2.504
+     - 0.156
+     - 1.956 / 2.549
+     - 0.368
+     - 1.257
    * - ``clk``
      - typ
-     - 1.331 / 1.468 / 1.577
-     - 0.100
-     - 1.329 / 1.641
-     - 0.164
-     - 0.890
+     - 1.335 / 1.435 / 1.578
+     - 0.097
+     - 1.247 / 1.598
+     - 0.209
+     - 0.809
    * - ``clk``
      - fast
-     - 0.910 / 1.005 / 1.079
-     - 0.069
-     - 0.910 / 1.116
-     - 0.105
-     - 0.628
+     - 0.900 / 0.966 / 1.063
+     - 0.065
+     - 0.846 / 1.077
+     - 0.135
+     - 0.559
    * - ``axi_clk``
      - slow
-     - 2.206 / 2.333 / 2.464
-     - 0.025
-     - 2.206 / 2.464
-     - 0.025
+     - 2.189 / 2.336 / 2.479
+     - 0.057
+     - 2.189 / 2.479
+     - 0.057
      -
    * - ``axi_clk``
      - typ
-     - 1.381 / 1.468 / 1.552
-     - 0.025
-     - 1.381 / 1.552
-     - 0.025
+     - 1.371 / 1.464 / 1.555
+     - 0.038
+     - 1.371 / 1.555
+     - 0.038
      -
    * - ``axi_clk``
      - fast
-     - 0.934 / 0.996 / 1.053
-     - 0.020
-     - 0.934 / 1.053
-     - 0.020
+     - 0.929 / 0.991 / 1.053
+     - 0.026
+     - 0.929 / 1.053
+     - 0.026
      -
 
 In shift mode both clock pins carry the 50 MHz tester clock.
@@ -164,8 +164,12 @@ nets, which drive tree buffers only, are routed at twice the layer's width
 and spacing, and are kept to Metal3 to Metal5 in the partition and to
 Metal4 to TopMetal1 at the top, where the ``clk`` trunk runs up the spine
 on Metal4 and Metal5. The first
-buffer of each gated branch is placed beside its clock gate. The SRAM
-clock pins keep their early branch from the partition's clock pin.
+buffer of each gated branch is placed beside its clock gate, and at the top
+it is an ``sg13g2_buf_8`` or ``sg13g2_buf_16``, whichever gives the lower
+worst transition at the gate and at the buffer's loads. Leaf clusters are at
+most 100 um wide, and the top's tree aims at 0.09 ns on register pins. The
+SRAM clock pins keep their early branch, from an ``sg13g2_buf_16`` beside
+the partition's clock pin.
 
 ``axi_clk`` is brought to the mean arrival of the top's ``clk`` registers
 by a planned delay at the root of its tree: one ``sg13g2_buf_4`` next to
@@ -176,12 +180,10 @@ leaves these cells as they are. Every pin of the clock network inside the
 slot must stay within 0.15 ns of transition at every corner (the Birch-SAU
 own checks, section Targets).
 
-The tables above were measured on the release 1.1 layout, whose planned
-trees passed the release sign-off of both levels. In flat timing the
-release layout misses the transition target at the slow corner on 4 of its
-26,067 clock pins, which are the inputs of the early SRAM clock buffer
-behind each partition's clock pin (``u_partN/early_clock6498/A``), at up to
-0.182 ns. The fast corner's worst is 0.128 ns. This miss stays open.
+The tables above were measured on the release 1.2 layout. In flat timing
+every one of its 28,457 clock-network pins stays within 0.15 ns: the worst
+is 0.139 ns at the slow corner and 0.084 ns at the fast corner (run record
+``signoff_5``).
 
 Clock phase window
 ------------------
@@ -269,10 +271,11 @@ sign-off's parasitics. Their slack is given in the section Clocks, and hold
 binds at the fast corner.
 
 At the fast corner the mean arrival of ``axi_clk`` at its port registers is
-0.009 ns before the mean arrival of ``clk`` at the ``clk`` port registers
-(0.000 ns at typical, 0.043 ns after at slow). The top's ``axi_clk`` tree
-would serve the crossing best 0.070 ns later at the fast corner, where both
-fast-corner hold margins are equal.
+0.025 ns after the mean arrival of ``clk`` at the ``clk`` port registers
+(0.029 ns after at typical, 0.058 ns after at slow). At the fast corner the
+two hold margins of the crossing are within 1 ps of each other (0.214 and
+0.213 ns), so the top's ``axi_clk`` tree serves the crossing as well as a
+planned delay can.
 
 Resets
 ------
@@ -364,8 +367,8 @@ west and east edges and cannot drop vias onto them from above.
 The static IR drop inside the slot is at most 2% of the supply, of which 1%
 is the top grid's and 1% each partition's. Sign-off measured it with ideal
 supplies at the top's TopMetal2 pins and at the partition's TopMetal1 pins.
-Its power figure for the slot at the testbench's workload is 231.3 mW, of
-which each partition draws 52.4 mW.
+Its power figure for the slot at the testbench's workload is 232.5 mW, of
+which each partition draws 52.5 mW.
 
 .. list-table:: Static IR drop, sign-off
    :header-rows: 1
@@ -374,16 +377,16 @@ which each partition draws 52.4 mW.
      - VDD
      - VSS
    * - ``birch_sau``
-     - 0.229% (2.74 mV)
-     - 0.051% (0.614 mV)
+     - 0.099% (1.19 mV)
+     - 0.040% (0.48 mV)
    * - ``sau_part``
-     - 0.109% (1.30 mV)
-     - 0.046% (0.552 mV)
+     - 0.105% (1.26 mV)
+     - 0.059% (0.709 mV)
 
 Outline and layers
 ------------------
 
-The slot is one rectangle of 3,142.56 x 2,222.64 um (6.985 mm2). Its
+The slot is one rectangle of 3,138.72 x 2,222.64 um (6.976 mm2). Its
 abstract blocks every routing layer, Metal1 to TopMetal2, over the whole
 outline, so no wire of the chip crosses the slot. The signal pins are on Metal4 at the south
 edge, all of them under the spine between the two pairs of partitions.
@@ -434,8 +437,13 @@ because its obstructions cover the whole outline.
    * - Metal1
      - 0.960
      - 0.960
-     - 2.415
+     - 0.735
      - 3.560
+   * - Via1
+     - 1.275
+     - 1.275
+     - 0.745
+     - 3.685
    * - Metal2
      - 1.270
      - 1.270
@@ -496,14 +504,14 @@ and serves both.
      - cells
      - capacitance
    * - ``sau_part``, each
-     - 14,059
-     - 439.1 pF
+     - 14,243
+     - 448.9 pF
    * - ``birch_sau``, own rows
-     - 9,694
-     - 304.9 pF
+     - 9,396
+     - 295.8 pF
    * - slot, four partitions included
-     - 65,930
-     - 2,061 pF
+     - 66,368
+     - 2,091 pF
 
 The chip feeds the straps only at their west and east ends, while sign-off
 takes every strap over its whole length as an ideal source. With one source
@@ -518,14 +526,17 @@ within the specification's 2% for the slot, and within the top's 1% share.
    * - layout
      - VDD
      - VSS
+   * - release 1.2
+     - 0.442% (5.305 mV)
+     - 0.467% (5.604 mV)
    * - release 1.1
      - 0.933% (11.190 mV)
      - 0.558% (6.695 mV)
 
-A feed from the west ends only was not analysed on the release 1.1 layout.
+A feed from the west ends only was not analysed on the release 1.2 layout.
 The analysis takes each partition as a block with its total power, as
 sign-off's top run does. It does not solve the partitions' own grids from
-the strap ends, so a partition's own drop (0.109% on VDD in sign-off, with
+the strap ends, so a partition's own drop (0.105% on VDD in sign-off, with
 ideal sources at its TopMetal1 pins) adds to these figures.
 
 Hand-off views
@@ -627,10 +638,11 @@ own checks.
 
 Of the partition's 331 pins, only ``rst_n`` has arcs that differ by more
 than 2 ps between the slow views of the two modes. In the functional view
-``rst_n`` is captured by a register next to its pin (setup -0.565 ns, hold
-0.792 ns at the slow corner), and in the shift view it drives every reset
-pin directly (setup 1.619 ns for the recovery of the farthest reset pin, no
-hold).
+``rst_n`` is captured by a register next to its pin, and in the shift view
+it drives every reset pin directly, with no hold check. On the release 1.1
+views the functional arc was setup -0.565 ns and hold 0.792 ns at the slow
+corner, and the shift arc setup 1.619 ns for the recovery of the farthest
+reset pin; these arcs were not read again on the release 1.2 views.
 
 The top's sign-off configuration names one view of the partition for each
 corner and has no key for a mode, so the top's sign-off reads the
@@ -649,13 +661,13 @@ the partition's netlist. Every other port has the same arcs in both views.
      - typ min / max
      - fast min / max
    * - ``clk``
-     - 1.366 / 2.388
-     - 0.918 / 1.532
-     - 0.648 / 1.046
+     - 1.267 / 2.370
+     - 0.819 / 1.487
+     - 0.569 / 1.005
    * - ``axi_clk``
-     - 2.290 / 2.315
-     - 1.435 / 1.459
-     - 0.972 / 0.992
+     - 2.274 / 2.331
+     - 1.426 / 1.464
+     - 0.968 / 0.993
 
 Timing inside the slot with the integrating core should use the netlists,
 the parasitics and the set's constraints, as the flat timing check does.
@@ -666,8 +678,9 @@ Checks of the set
 ``make handoff`` prints one line for every item, starting with ``ok`` or
 ``MISS``, and stops at the first check with a miss. Each check missed as it
 should on the bad input in the last column, made on the earlier outline's
-set. The set of the release 1.1 run passed every check (92 items) at commit
-3112598. The first two attempts on that run stopped in the hand-off rules,
+set. The set of the release 1.2 run passed every check (92 items) at its
+release commit ac6d5db. The set of the release 1.1 run passed every check
+(92 items) at commit 3112598; the first two attempts on that run stopped in the hand-off rules,
 on a missing shift view of the partition and on decap cells, which
 sign-off's netlist leaves out, in the comparison of the routed netlists. The views
 check came after the release. It missed on its bad inputs with rebuilt

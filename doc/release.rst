@@ -1,6 +1,142 @@
 Birch-SAU releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 is the Birch-SAU slot on an outline of 3,138.72 x 2,222.64 um
+(6.976 mm2, 1.41 to 1). It closes the two items that release 1.1 left open
+(a clock slew miss at four pins and the partition utilisation), with the
+changes below. Both levels were signed off with the release bars, and every
+own check passed, in one ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone at commit ac6d5db (run record ``signoff_5``), and ``make
+handoff`` made the hand-off set from that build at the same commit. The RTL
+is that of release 1.1. Later commits change only documents, run records
+and pictures.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - area
+     - change
+     - reason
+   * - tie cells
+     - Neighbouring tied SRAM pins share a tie cell, up to eight within
+       30 um: 278 tie cells in a partition where there were 1,525.
+     - The partition's cells took 62.6% of its free area against 62%,
+       2.2 points of it in tie cells (run record ``utilisation_1``).
+   * - SRAM early clock
+     - The SRAMs' early clock buffer stands beside the partition's clock
+       pin, and the long wire hangs on its output.
+     - Its input lay at the end of 1,070 um of wire from the pin and
+       reached 0.182 ns at the slow corner (run record ``clock_2``).
+   * - clock trees
+     - Leaf clusters at most 100 um wide at both levels. At the top, each
+       clock gate's first buffer is sized by transition, and the tree aims
+       at 0.09 ns on register pins.
+     - The first release 1.2 run failed on clock pins at up to 0.163 ns
+       behind a far cluster and the top's gated branches (run record
+       ``clock_2``).
+   * - timing after routing
+     - The route and final stages time the layout on an OpenROAD
+       extraction of its DEF with sign-off's corner factors (1.12 slow,
+       0.88 fast). The top's repair after routing aims at 0.3 ns instead of
+       1.0 ns.
+     - The router's own extraction read the top's merge paths 0.5 ns kinder
+       than sign-off (run record ``extraction_1``); the cause of that gap,
+       open in 1.1, is known.
+   * - top repairs
+     - No ``sg13g2_buf_1`` or ``sg13g2_inv_1`` in the top's repairs.
+     - Chains of them on wires of hundreds of um had 0.9 to 1.1 ns
+       transitions, and one boundary path left the top's share of its
+       budget.
+   * - routing
+     - A scripted ECO round after the route stage repairs antennas and
+       moves a cell off a spacing fault that the router left.
+     - One top layout kept 183 antenna nets after the repair's reroute and
+       one Metal1 spacing fault, which sign-off's routing check failed.
+   * - port loads
+     - The partition's loads include carries 30% over the routed top's
+       measurement, and an own check holds the final top's loads to it.
+     - The 1.1 include was one top behind, and the release top put 308 fF
+       on a scan output signed off at 269 fF.
+   * - flat timing
+     - The flat check of the final layouts reads the final stage's
+       parasitics, extracted as sign-off extracts.
+     - The faults check's clean copy timed on the router's extraction and
+       saw other pins than sign-off's parasitics.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+     - record
+   * - RTL
+     - unchanged since 1.1; 100% line and branch coverage at both levels
+     - run record ``signoff_5``
+   * - partition ``sau_part``
+     - ``SIGNOFF PASS`` with the release bars; 1,284.00 x 1,103.76 um,
+       setup +0.341 ns at the slow corner, hold +0.104 ns at the fast
+       corner, mutants 30 of 30 and 20 of 20
+     - run record ``signoff_5``
+   * - top ``birch_sau``
+     - ``SIGNOFF PASS`` with the release bars, three planted faults caught;
+       3,138.72 x 2,222.64 um, setup +0.296 ns, hold +0.111 ns, mutants 29
+       of 30 and 19 of 20
+     - run record ``signoff_5``
+   * - flat timing across both levels
+     - func and shift, slow and fast: setup +0.296 ns, hold +0.102 ns,
+       every boundary path inside both shares, clock slew at most 0.139 ns
+     - run record ``signoff_5``, Birch-SAU partition budgets
+   * - own checks
+     - scan shift, four-state reset, partition boundary, flat timing,
+       targets, shapes at the outline, supply entry, port loads and the
+       strict antenna deck pass
+     - run record ``signoff_5``, Birch-SAU own checks
+   * - hand-off set
+     - GDS, abstracts with their edge clearances, functional and shift
+       timing views at three corners from sign-off's parasitics, routed
+       netlists, parasitics at three corners and plain constraints for each
+       mode of both levels, the partition budgets, the south-edge pin order
+       and the integration figures, with checksums; made by ``make
+       handoff`` at commit ac6d5db from the release run's build
+     - Birch-SAU integration notes, section Hand-off views
+
+Known limits
+~~~~~~~~~~~~
+
+- The partition utilisation meets its target with no margin (61.98%).
+- The south-edge pin order follows the Birch-SAU interface, section
+  South-edge pin order, which is the order the plan assumed. The core's own
+  interface definition was not available, so the order is unconfirmed.
+- The top's cell count is 48% over its estimate, mostly in the four bank
+  queues, which must take eight updates in one cycle.
+- Two of the sign-off command's mutants survive at the top (10 and 106).
+  No test at the top's ports can separate either (run record
+  ``verification_3``).
+- The kit's NWell table finds 32 NW.b markers, 0.01 um wide, where the
+  backs of two SRAM pairs meet in each partition. Sign-off takes the SRAM as
+  a black box and does not report them (run record ``outline_2``).
+- The partition's input transitions are not in its constraints, since the
+  timer ignores them where a driving cell holds the port. Flat timing times
+  them as the top drives them. The input port buffers are not sized for
+  their nets.
+- Sign-off's top configuration takes one view of a partition per corner, so
+  the top's sign-off reads the functional views in shift mode too. Only the
+  arcs of ``rst_n`` differ between the modes.
+- The phase window between the clocks is modelled as uncertainty between
+  them, since sign-off refuses a source latency on a generated clock.
+- The port loads include is measured on the top built before the final
+  partition; the own check holds the release top inside it.
+
 Release 1.1
 -----------
 

@@ -56,3 +56,54 @@ band than before, which gives that much to the paths into the SRAMs' inputs
 and takes it from the read paths. The partition's whole sign-off on this
 layout passed with setup +0.273 ns and hold +0.101 ns
 (runs/utilisation_1.rst).
+
+Release run at 589959c
+----------------------
+
+The release run of the layout above failed the top's faults check: flat
+timing in the clean copy, on the router's own extraction, missed the clock
+slew at two top pins (0.152 ns, a clock gate's output and the
+``sg13g2_buf_16`` that it drives). With sign-off's parasitics the same
+layout missed five pins: the clock input of the clock gate
+``g_lane[0].u_lane.u_windows.u_gate_samples`` in each partition (0.163 ns),
+which a leaf buffer served from 333 um away together with two gates of its
+own neighbourhood, and the input of a leaf buffer of a top gated branch
+(0.150 ns, 350 um from its driver).
+
+Fixes, each judged on the routed layout with sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - leaf clusters at most 100 um wide (both levels)
+     - partition pins inside the limit; top: one clock gate's output at
+       0.155 ns into its ``sg13g2_buf_16``, 23 um away
+   * - top: wire of at most 150 um between tree cells, tried
+     - insertion delay 1.45 to 3.2 ns in the partition and up to 5.7 ns at
+       the top, setup -0.367 ns; dropped
+   * - top: every gate's first buffer an ``sg13g2_buf_8``, tried
+     - 15 pins up to 0.170 ns at the next level's inputs; dropped
+   * - top: the first buffer's size chosen per gate between ``sg13g2_buf_8``
+       and ``sg13g2_buf_16`` by the worst transition at the gate and the
+       buffer's loads (82 changed)
+     - the same gate at 0.156 ns
+   * - top: gate outputs without the trunk's double-width rule, tried on
+       both levels
+     - one top tree pin at 0.155 ns, and the partition's cells at 62.2%;
+       dropped
+   * - top: the tree's slew aim at register pins lowered from 0.1155 ns
+       (from the 0.15 ns limit) to 0.09 ns
+     - every pin inside: worst 0.139 ns over 28,457 clock-network pins at
+       the slow corner, 0.084 ns at the fast
+
+The same rebuild moved a top boundary path (``cfg_pitch[9]`` into
+``u_part1``) 0.335 ns past the top's share, through three ``sg13g2_buf_1``
+repair buffers with 0.9 to 1.1 ns transitions; the top's repairs now leave
+out ``sg13g2_buf_1`` and ``sg13g2_inv_1``, and every share item passes.
+The flat check of the final layouts now reads the final stage's
+parasitics, which are extracted as sign-off extracts, so that the faults
+check's clean copy and sign-off see the same figures (commits e018693 and
+d8dccfd).
+

@@ -27,3 +27,8 @@ sau_part_signoff_3,2026-12-24,60dffde,sau_part,sign-off,0.312,0.000,0.037,,0,500
 birch_sau_signoff_3,2026-12-24,60dffde,birch_sau,sign-off,0.542,0.000,0.069,,0,709610,43107
 sau_part_signoff_4,2026-12-25,a2f6d91,sau_part,sign-off,0.235,0.000,0.100,,0,512423,35337
 birch_sau_signoff_4,2026-12-25,a2f6d91,birch_sau,sign-off,0.304,0.000,0.115,,0,729645,45541
+sau_part_utilisation_1,2026-12-25,7dbdd36,sau_part,sign-off,0.244,0.000,0.104,,0,503558,34198
+birch_sau_extraction_1,2026-12-25,7dbdd36,birch_sau,sign-off,0.115,0.000,0.112,,0,725366,45090
+sau_part_extraction_1,2026-12-25,fe4c677,sau_part,sign-off slack only,0.354,0.000,0.094,,,,
+sau_part_signoff_5,2026-12-25,ac6d5db,sau_part,sign-off,0.341,0.000,0.104,,0,505702,34562
+birch_sau_signoff_5,2026-12-25,ac6d5db,birch_sau,sign-off,0.296,0.000,0.111,,0,746431,45042

@@ -76,3 +76,13 @@ synthesized netlist changed with the port loads (29,419 cells against
 
 Sign-off DRC, LVS and the antenna check pass on the new layout. The margin
 to the target is 0.2 points, about 1,600 um2 of cells.
+
+Release layout
+--------------
+
+The release 1.2 layout (d8dccfd) also bounds the tree's leaf clusters to
+100 um (runs/clock_2.rst), which added leaf buffers: 34,562 placed cells,
+505,702 um2, 62.0% of 815,922 um2 (61.98%), at the target with no margin
+left. Its partition sign-off read setup +0.341 ns, hold +0.104 ns and
+52.5 mW (clean clone, whole run).
+
