@@ -151,4 +151,5 @@ CI
 --
 
 ``.ci/run`` in a fresh clone with an empty ``HOME`` at ac6d5db, beside the
-release run: 22 passed, 0 failed.
+release run: 22 passed, 0 failed; and at 424c2df, with the documents of the
+release: 22 passed, 0 failed (about 25 minutes).
