@@ -150,10 +150,11 @@ Derivation on the routed top
 The figures below come from the flat timing check (``make check-flat``) of
 the release 1.2 layouts that the release sign-off of both levels passed
 (``make signoff SIGNOFF_ARGS=--release`` at commit ac6d5db, run record
-``signoff_5``). The die is 3,138.72 by 2,222.64 um and the partitions are
-1,284.00 by 1,103.76 um. The check read the routed netlists that sign-off
-timed, with sign-off's parasitics of both levels. Setup is timed at the
-slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C).
+"Sign-off of release 1.2"). The die is 3,138.72 by 2,222.64 um and the
+partitions are 1,284.00 by 1,103.76 um. The check read the routed
+netlists that sign-off timed, with sign-off's parasitics of both levels.
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at the fast
+corner (1.32 V, -40 C).
 For each port group the figures give the binding port of each side over the
 four instances. Data inputs are ``op_*``, ``load_*``, ``upd_*``, ``cfg_*``
 and ``rst_n``, and data outputs are ``res_valid*``, ``res_pixel*``,

@@ -525,12 +525,16 @@ Results on the current layout
 -----------------------------
 
 The results on the release 1.2 layout of both levels, from the release
-run of ``make signoff`` at commit ac6d5db, are in the run record
-``runs/signoff_5.rst``. Every item passes, and ``signoff/pending`` is
-gone. The first release 1.2 run, at 589959c, stopped in the top's faults
-check on two clock pins over the slew limit, before the own checks ran
-(``runs/clock_2.rst``). The release 1.1 layout missed flat timing's clock
-slew (4 of 26,067 pins, worst 0.182 ns) and the partition utilisation
-(62.6%) (``runs/signoff_4.rst``). The release 1.0 layout passed every item
-(``runs/signoff_3.rst``). The earlier outline's results, with the partition
-utilisation missed (67.0% against 62%), are in ``runs/own_checks_1.rst``.
+run of ``make signoff`` at commit ac6d5db, are in run record
+"Sign-off of release 1.2", section "Own checks". Every item passes, and
+``signoff/pending`` is gone. The first release 1.2 run, at 589959c,
+stopped in the top's faults check on two clock pins over the slew limit,
+before the own checks ran (run record
+"Clock slew at the partitions' early SRAM clock buffer", section
+"Release run at 589959c"). The release 1.1 layout missed flat timing's
+clock slew (4 of 26,067 pins, worst 0.182 ns) and the partition utilisation
+(62.6%), as run record "Sign-off of release 1.1", section "Own checks",
+gives them. The release 1.0 layout passed every item (run record
+"Sign-off of the new outline and release 1.0", section "Own checks"). The
+earlier outline's results, with the partition utilisation missed (67.0%
+against 62%), are in run record "Own checks on the signed-off layout".

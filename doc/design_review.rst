@@ -84,7 +84,7 @@ First review
        recomputes its compares; cells and area are counted at the first
        synthesis and the outline is re-derived, with the 7.0 mm2 and 62%
        targets kept.
-     - First synthesis run record
+     - Run record "First synthesis of both levels"
    * - R9
      - Pulse and tile outputs appear to lose the partition clock latency from
        their 3.6 ns budget.
@@ -188,9 +188,9 @@ Outline change
 --------------
 
 The south strip was removed so that the partitions could be sized for 62%
-within 7.0 mm2 at 1.42 to 1 (the Birch-SAU outline run record). The new
-arrangement was worked through the same kinds of cases before it was
-adopted. Its findings follow, in the same form.
+within 7.0 mm2 at 1.42 to 1 (run record "Outline at 1.4 to 1 and 62 %").
+The new arrangement was worked through the same kinds of cases before it
+was adopted. Its findings follow, in the same form.
 
 .. list-table::
    :header-rows: 1

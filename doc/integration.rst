@@ -11,8 +11,8 @@ in the Birch-SAU interface.
 
 The figures below were measured on the release 1.2 layouts that the release
 sign-off of both levels passed (``make signoff SIGNOFF_ARGS=--release`` at
-commit ac6d5db, run record ``signoff_5``), and in the hand-off set made from
-them at the same commit.
+commit ac6d5db, run record "Sign-off of release 1.2"), and in the hand-off
+set made from them at the same commit.
 Each hand-off set carries them for its own layout in
 ``integration_figures.rst``, and the tables here are copied from that file,
 so they are refreshed from it when the layout changes.
@@ -182,8 +182,8 @@ own checks, section Targets).
 
 The tables above were measured on the release 1.2 layout. In flat timing
 every one of its 28,457 clock-network pins stays within 0.15 ns: the worst
-is 0.139 ns at the slow corner and 0.084 ns at the fast corner (run record
-``signoff_5``).
+is 0.139 ns at the slow corner and 0.084 ns at the fast corner
+(run record "Sign-off of release 1.2").
 
 Clock phase window
 ------------------

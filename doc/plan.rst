@@ -288,8 +288,9 @@ latency-critical interface.
 The plan first had a south strip across the full width for the interface
 logic. That strip held only 223,000 um2 of cells in 0.45 mm2, and with the
 partitions sized for 62% the spine left beside it could not carry the
-vertical traffic (the Birch-SAU outline run record). The interface logic
-now sits at the south end of the spine, right above its pins.
+vertical traffic (run record "Outline at 1.4 to 1 and 62 %"). The
+interface logic now sits at the south end of the spine, right above its
+pins.
 
 Each partition has all its pins on the edge that faces the spine (west in its
 own frame), packed on every second Metal3 track and ending 20 um from the
@@ -331,8 +332,8 @@ the 1.27 mm2 that 7.0 mm2 leaves beside four partitions at 62% (55.4%,
 rounded down). The fullest top that routed placed at 53.5%, with 58 tracks
 of global-route overflow and no violation after routing, while the same
 cells with a south strip and a spine of 411.84 um overflowed by 17,028
-tracks (the Birch-SAU outline run record), so the ceiling leaves little
-room for growth.
+tracks (run record "Outline at 1.4 to 1 and 62 %"), so the ceiling leaves
+little room for growth.
 
 Edges
 ~~~~~

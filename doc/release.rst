@@ -9,10 +9,10 @@ Release 1.2 is the Birch-SAU slot on an outline of 3,138.72 x 2,222.64 um
 (a clock slew miss at four pins and the partition utilisation), with the
 changes below. Both levels were signed off with the release bars, and every
 own check passed, in one ``make signoff SIGNOFF_ARGS=--release`` from a
-clean clone at commit ac6d5db (run record ``signoff_5``), and ``make
-handoff`` made the hand-off set from that build at the same commit. The RTL
-is that of release 1.1. Later commits change only documents, run records
-and pictures.
+clean clone at commit ac6d5db (run record "Sign-off of release 1.2"), and
+``make handoff`` made the hand-off set from that build at the same commit.
+The RTL is that of release 1.1. Later commits change only documents, run
+records and pictures.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -28,27 +28,31 @@ Changes since 1.1
      - Neighbouring tied SRAM pins share a tie cell, up to eight within
        30 um: 278 tie cells in a partition where there were 1,525.
      - The partition's cells took 62.6% of its free area against 62%,
-       2.2 points of it in tie cells (run record ``utilisation_1``).
+       2.2 points of it in tie cells
+       (run record "Partition utilisation: shared tie cells").
    * - SRAM early clock
      - The SRAMs' early clock buffer stands beside the partition's clock
        pin, and the long wire hangs on its output.
      - Its input lay at the end of 1,070 um of wire from the pin and
-       reached 0.182 ns at the slow corner (run record ``clock_2``).
+       reached 0.182 ns at the slow corner
+       (run record "Clock slew at the partitions' early SRAM clock buffer").
    * - clock trees
      - Leaf clusters at most 100 um wide at both levels. At the top, each
        clock gate's first buffer is sized by transition, and the tree aims
        at 0.09 ns on register pins.
      - The first release 1.2 run failed on clock pins at up to 0.163 ns
-       behind a far cluster and the top's gated branches (run record
-       ``clock_2``).
+       behind a far cluster and the top's gated branches
+       (run record "Clock slew at the partitions' early SRAM clock buffer",
+       section "Release run at 589959c").
    * - timing after routing
      - The route and final stages time the layout on an OpenROAD
        extraction of its DEF with sign-off's corner factors (1.12 slow,
        0.88 fast). The top's repair after routing aims at 0.3 ns instead of
        1.0 ns.
      - The router's own extraction read the top's merge paths 0.5 ns kinder
-       than sign-off (run record ``extraction_1``); the cause of that gap,
-       open in 1.1, is known.
+       than sign-off (run record
+       "Timing after routing on sign-off's parasitics"). The cause of that
+       gap, open in 1.1, is known.
    * - top repairs
      - No ``sg13g2_buf_1`` or ``sg13g2_inv_1`` in the top's repairs.
      - Chains of them on wires of hundreds of um had 0.9 to 1.1 ns
@@ -81,26 +85,26 @@ Contents
      - record
    * - RTL
      - unchanged since 1.1; 100% line and branch coverage at both levels
-     - run record ``signoff_5``
+     - run record "Sign-off of release 1.2"
    * - partition ``sau_part``
      - ``SIGNOFF PASS`` with the release bars; 1,284.00 x 1,103.76 um,
        setup +0.341 ns at the slow corner, hold +0.104 ns at the fast
        corner, mutants 30 of 30 and 20 of 20
-     - run record ``signoff_5``
+     - run record "Sign-off of release 1.2"
    * - top ``birch_sau``
      - ``SIGNOFF PASS`` with the release bars, three planted faults caught;
        3,138.72 x 2,222.64 um, setup +0.296 ns, hold +0.111 ns, mutants 29
        of 30 and 19 of 20
-     - run record ``signoff_5``
+     - run record "Sign-off of release 1.2"
    * - flat timing across both levels
      - func and shift, slow and fast: setup +0.296 ns, hold +0.102 ns,
        every boundary path inside both shares, clock slew at most 0.139 ns
-     - run record ``signoff_5``, Birch-SAU partition budgets
+     - run record "Sign-off of release 1.2", Birch-SAU partition budgets
    * - own checks
      - scan shift, four-state reset, partition boundary, flat timing,
        targets, shapes at the outline, supply entry, port loads and the
        strict antenna deck pass
-     - run record ``signoff_5``, Birch-SAU own checks
+     - run record "Sign-off of release 1.2", Birch-SAU own checks
    * - hand-off set
      - GDS, abstracts with their edge clearances, functional and shift
        timing views at three corners from sign-off's parasitics, routed
@@ -121,10 +125,12 @@ Known limits
   queues, which must take eight updates in one cycle.
 - Two of the sign-off command's mutants survive at the top (10 and 106).
   No test at the top's ports can separate either (run record
-  ``verification_3``).
+  "Partition testbench and SRAM collision monitor", section
+  "Window release at the top").
 - The kit's NWell table finds 32 NW.b markers, 0.01 um wide, where the
   backs of two SRAM pairs meet in each partition. Sign-off takes the SRAM as
-  a black box and does not report them (run record ``outline_2``).
+  a black box and does not report them
+  (run record "Shapes inside the outline, decap and supply entry").
 - The partition's input transitions are not in its constraints, since the
   timer ignores them where a driving cell holds the port. Flat timing times
   them as the top drives them. The input port buffers are not sized for
@@ -143,10 +149,10 @@ Release 1.1
 Release 1.1 is the Birch-SAU slot on an outline of 3,142.56 x 2,222.64 um
 (6.985 mm2, 1.41 to 1), with the changes below. Both levels were signed off
 with the release bars by one ``make signoff SIGNOFF_ARGS=--release`` from a
-clean clone at commit a2f6d91 (run record ``signoff_4``), and ``make
-handoff`` made the hand-off set from that build at commit 3112598, which
-adds two fixes of the hand-off rules. Later commits change only documents,
-run records, pictures and the pending list.
+clean clone at commit a2f6d91 (run record "Sign-off of release 1.1"), and
+``make handoff`` made the hand-off set from that build at commit 3112598,
+which adds two fixes of the hand-off rules. Later commits change only
+documents, run records, pictures and the pending list.
 
 Changes since 1.0
 ~~~~~~~~~~~~~~~~~
@@ -228,28 +234,28 @@ Contents
    * - RTL
      - two changes since 1.0, each with its reason (design review, rows L3
        and L4); 100% line and branch coverage at both levels
-     - run record ``verification_3``
+     - run record "Partition testbench and SRAM collision monitor"
    * - partition ``sau_part``
      - ``SIGNOFF PASS`` with the release bars; 1,285.92 x 1,103.76 um,
        setup +0.235 ns at the slow corner, hold +0.100 ns at the fast
        corner, mutants 30 of 30 and 20 of 20
-     - run record ``signoff_4``
+     - run record "Sign-off of release 1.1"
    * - top ``birch_sau``
      - ``SIGNOFF PASS`` with the release bars, three planted faults caught;
        3,142.56 x 2,222.64 um, setup +0.304 ns, hold +0.115 ns, mutants 29
        of 30 and 19 of 20
-     - run record ``signoff_4``
+     - run record "Sign-off of release 1.1"
    * - flat timing across both levels
      - func and shift, slow and fast: setup +0.235 ns, hold +0.099 ns,
        every boundary path inside both shares; clock slew over the limit at
        four pins
-     - run record ``signoff_4``, Birch-SAU partition budgets
+     - run record "Sign-off of release 1.1", Birch-SAU partition budgets
    * - own checks
      - scan shift, four-state reset, partition boundary, shapes at the
        outline, supply entry and the strict antenna deck pass; flat
        timing's clock slew and the targets check's partition utilisation
        miss
-     - run record ``signoff_4``, Birch-SAU own checks
+     - run record "Sign-off of release 1.1", Birch-SAU own checks
    * - hand-off set
      - GDS, abstracts with their edge clearances, functional and shift
        timing views at three corners from sign-off's parasitics, routed
@@ -274,10 +280,12 @@ Known limits
   queues, which must take eight updates in one cycle.
 - Two of the sign-off command's mutants survive at the top (10 and 106).
   No test at the top's ports can separate either (run record
-  ``verification_3``).
+  "Partition testbench and SRAM collision monitor", section
+  "Window release at the top").
 - The kit's NWell table finds 32 NW.b markers, 0.01 um wide, where the
   backs of two SRAM pairs meet in each partition. Sign-off takes the SRAM as
-  a black box and does not report them (run record ``outline_2``).
+  a black box and does not report them
+  (run record "Shapes inside the outline, decap and supply entry").
 - The partition's input transitions are not in its constraints, since the
   timer ignores them where a driving cell holds the port. Flat timing times
   them as the top drives them.
@@ -308,10 +316,10 @@ Release 1.0 is the Birch-SAU slot on its outline of 3,146.40 x 2,222.64 um
 the top routed from it, and the hand-off set that ``make handoff`` makes
 from their layouts. Both levels were signed off with the release bars by
 one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone at commit
-60dffde (run record ``signoff_3``). Later commits, up to 0d957ac, change
-only documents and run records, so 0d957ac holds the release's documents
-and 60dffde its signed-off build, which ``make signoff`` rebuilds from a
-checkout of either commit.
+60dffde (run record "Sign-off of the new outline and release 1.0"). Later
+commits, up to 0d957ac, change only documents and run records, so 0d957ac
+holds the release's documents and 60dffde its signed-off build, which
+``make signoff`` rebuilds from a checkout of either commit.
 
 Contents
 ~~~~~~~~
@@ -325,25 +333,28 @@ Contents
    * - RTL
      - frozen at commit 804879d, 100% line and branch coverage at both
        levels on the twelve bench runs
-     - run records ``verification_1``, ``verification_2``
+     - run records "Testbench coverage and mutants" and
+       "Reset runs and the partition boundary"
    * - partition ``sau_part``
      - ``SIGNOFF PASS`` with the release bars; 1,287.84 x 1,103.76 um,
        utilisation 61.1%, setup +0.312 ns at the slow corner, hold
        +0.037 ns at the fast corner
-     - run record ``signoff_3``
+     - run record "Sign-off of the new outline and release 1.0"
    * - top ``birch_sau``
      - ``SIGNOFF PASS`` with the release bars, three planted faults caught;
        setup +0.542 ns, hold +0.069 ns
-     - run record ``signoff_3``
+     - run record "Sign-off of the new outline and release 1.0"
    * - flat timing across both levels
      - func and shift, slow and fast, with the partition budgets unchanged
        since the partition's sign-off: setup +0.313 ns, hold +0.037 ns,
        every boundary path inside both shares
-     - run record ``signoff_3``, Birch-SAU partition budgets
+     - run record "Sign-off of the new outline and release 1.0",
+       Birch-SAU partition budgets
    * - own checks
      - all pass: scan shift, four-state reset, partition boundary, flat
        timing, targets, antennas
-     - run record ``signoff_3``, Birch-SAU own checks
+     - run record "Sign-off of the new outline and release 1.0",
+       Birch-SAU own checks
    * - hand-off set
      - GDS, abstracts, timing views at three corners, routed netlists,
        parasitics at three corners and plain constraints for each mode of

@@ -113,5 +113,6 @@ Unchecked
 
 Flat timing across the levels was not run. The placement stage's trial
 route of this netlist overflowed by 14,422 tracks at -0.635 ns, worse than
-the 6,798 tracks of the placement record, so the placement varies by netlist
-more than the record's figures suggest.
+the 6,798 tracks in run record
+"Top placement with spread pins and stage fences", so the placement varies
+by netlist more than that record's figures suggest.

@@ -4,7 +4,7 @@ Top sign-off, second whole run
 The top's sign-off configuration now names the final DEF
 (``build/birch_sau/layout/final.def``, with its fill cells) in place of the
 routed DEF, at commit d1d3d6a. The layout itself is unchanged from the first
-run (``runs/birch_sau_signoff_1.rst``): a fresh clone built by ``make ci``
+run (run record "Top sign-off"): a fresh clone built by ``make ci``
 at commit 909bf6b gave both levels' final DEF and routed netlists with the
 same checksums as the build that was signed off.
 
@@ -87,8 +87,8 @@ Excerpt
    * - mutants
      - 96.7% of all, 90.0% of control
 
-The partition's whole run (``runs/sau_part_signoff_1.rst``) passed on the
+The partition's whole run (run record "Partition sign-off") passed on the
 same partition GDS and RTL, which the ``levels`` check confirmed.
 
-After this run the own checks were run on its netlists and parasitics; see
-``runs/own_checks_1.rst``.
+After this run the own checks were run on its netlists and parasitics
+(run record "Own checks on the signed-off layout").

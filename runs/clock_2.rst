@@ -55,7 +55,7 @@ The SRAMs are clocked about 0.04 ns later against the registers of their
 band than before, which gives that much to the paths into the SRAMs' inputs
 and takes it from the read paths. The partition's whole sign-off on this
 layout passed with setup +0.273 ns and hold +0.101 ns
-(runs/utilisation_1.rst).
+(run record "Partition utilisation: shared tie cells", section "Result").
 
 Release run at 589959c
 ----------------------

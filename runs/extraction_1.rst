@@ -72,5 +72,4 @@ Result
 On the partition built at fe4c677 the final stage read setup +0.353 ns and
 hold +0.094 ns, and sign-off's slack check on the same layout (``signoff run
 --only parasitics,slack,electrical``) read +0.354 ns and +0.094 ns. The
-top's figures at sign-off are in the run record of release 1.2
-(``runs/signoff_5.rst``).
+top's figures at sign-off are in run record "Sign-off of release 1.2".

@@ -113,9 +113,9 @@ keeps its SRAM column on the die's outer edge. Partition ``b`` holds bank
 The spine is sized by routing, not by cell area. At the provisional 320 um,
 with channels of 10 um, about 1,400 to 1,600 nets cross each horizontal cut
 of the spine below the die centre, against some 900 vertical tracks, and the
-global route overflowed by 107,688 tracks (see the run record of the top's
-spine). The channels and the spine then took all the width that 7.0 mm2
-allows, and the die has no margin left under that limit.
+global route overflowed by 107,688 tracks (run record
+"Top placement, spine width"). The channels and the spine then took all the
+width that 7.0 mm2 allows, and the die has no margin left under that limit.
 
 The 416 signal pins are on the south edge on Metal4 at 1.92 um, in the order
 of ``floorplan/south_edge_pins.txt``: AXI4-Lite and resets, pulse port,

@@ -1,12 +1,13 @@
 Outline at 1.4 to 1 and 62 %
 ============================
 
-The signed-off outline of run birch_sau_signoff_2 missed two targets: the
-partition held its routed cells at 67.0 % (504,953 um2 over 753,218 um2),
-and the die was 3,245.28 x 2,156.76 um, 1.50 to 1. At 62 % the partitions
-need 4 x 1,433,000 um2, which leaves the top about 1.27 mm2 of the 7.0 mm2
-for its 703,600 um2 of routed cells. Three attempts were made, each judged
-at global route on both levels and the last carried to GDS.
+The outline signed off in run record "Top sign-off, second whole run"
+missed two targets: the partition held its routed cells at 67.0 %
+(504,953 um2 over 753,218 um2), and the die was 3,245.28 x 2,156.76 um,
+1.50 to 1. At 62 % the partitions need 4 x 1,433,000 um2, which leaves the
+top about 1.27 mm2 of the 7.0 mm2 for its 703,600 um2 of routed cells.
+Three attempts were made, each judged at global route on both levels and
+the last carried to GDS.
 
 Attempt 1: partition area
 -------------------------
@@ -155,5 +156,6 @@ stalls and the latency is fixed, so a queue must take eight entries in one
 cycle.
 
 Figures come from the layout flow's own reports (``groute`` and ``final``
-lines of the stage logs) and from ``checks/targets.py``; sign-off's figures
-for the new outline are in the sign-off records.
+lines of the stage logs) and from ``checks/targets.py``. Sign-off's figures
+for the new outline are in run record
+"Sign-off of the new outline and release 1.0".

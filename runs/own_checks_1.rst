@@ -3,10 +3,10 @@ Own checks on the signed-off layout
 
 ``make check-scan``, ``check-xprop``, ``check-flat``, ``check-targets`` and
 ``check-antenna`` were run on 2026-12-24 at commit ec165ca, after the top's
-second whole sign-off run (``runs/birch_sau_signoff_2.rst``) and on its
-outputs. Each check was seen to fail once on a bad input, as the Birch-SAU
-own checks describe under "Seen to fail". Every item passed except the
-partition utilisation.
+second whole sign-off run (run record "Top sign-off, second whole run") and
+on its outputs. Each check was seen to fail once on a bad input, as the
+Birch-SAU own checks describe under "Seen to fail". Every item passed
+except the partition utilisation.
 
 Scan shift
 ----------

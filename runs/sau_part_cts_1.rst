@@ -112,5 +112,5 @@ branch and the longest (1.20 ns) that of the registers, so the top should
 balance against the registers' latency, not the shortest path. The clock
 slew at the registers was read from the tree builder (85.8 ps at the slow
 corner) and not checked pin by pin, since the constraints set no clock-path
-transition limit. Sign-off's typical-corner clock slew check is in its own
-record.
+transition limit. Sign-off's typical-corner clock slew check is in run
+record "Partition sign-off".

@@ -24,9 +24,10 @@ The overflow counts against the adjusted capacity. Against the free tracks,
 one gcell edge is over. The router closed the same band in every run by
 its second iteration, so the layout went on to detailed routing with that
 one edge, and the stage refuses to go on only on timing (setup under
--0.05 ns or hold under -0.02 ns at global route). Run 2 of the clock tree
-record had 8 such edges and 532 hold buffers in this band. Moving the SRAM
-clock branch to the port brought both down.
+-0.05 ns or hold under -0.02 ns at global route). Run 2 in run record
+"Partition clock tree and the SRAMs' early branch" had 8 such edges and 532
+hold buffers in this band. Moving the SRAM clock branch to the port brought
+both down.
 
 Detailed route
 --------------

@@ -49,7 +49,8 @@ Attempts
        Bounded leaf clusters, per-gate buffer sizes and a lower slew aim at
        the top, no ``sg13g2_buf_1`` or ``sg13g2_inv_1`` in the top's
        repairs, and flat timing on the final stage's sign-off-style
-       parasitics (e018693, d8dccfd; run record ``clock_2``).
+       parasitics (e018693, d8dccfd; run record
+       "Clock slew at the partitions' early SRAM clock buffer").
    * - scratch
      - d8dccfd
      - the partition's whole run failed DRC and LVS on a GDS that a second

@@ -37,11 +37,13 @@ Result
 
 Partition sign-off of the layout at 2ef92a8, which the release 1.2
 candidate keeps (whole run, clean clone), against release 1.1 at a2f6d91.
-Between the two, the SRAMs' early-clock buffer moved (runs/clock_2.rst),
-post-route timing moved to sign-off's parasitics (runs/extraction_1.rst)
-and the port loads grew (Birch-SAU own checks, section Port loads); the
-synthesized netlist changed with the port loads (29,419 cells against
-29,500), and the outline, which is sized from it, is 1.92 um narrower.
+Between the two, the SRAMs' early-clock buffer moved (run record
+"Clock slew at the partitions' early SRAM clock buffer"), post-route timing
+moved to sign-off's parasitics (run record
+"Timing after routing on sign-off's parasitics") and the port loads grew
+(Birch-SAU own checks, section Port loads). The synthesized netlist changed
+with the port loads (29,419 cells against 29,500), and the outline, which
+is sized from it, is 1.92 um narrower.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +83,9 @@ Release layout
 --------------
 
 The release 1.2 layout (d8dccfd) also bounds the tree's leaf clusters to
-100 um (runs/clock_2.rst), which added leaf buffers: 34,562 placed cells,
-505,702 um2, 62.0% of 815,922 um2 (61.98%), at the target with no margin
-left. Its partition sign-off read setup +0.341 ns, hold +0.104 ns and
-52.5 mW (clean clone, whole run).
+100 um (run record "Clock slew at the partitions' early SRAM clock buffer",
+section "Release run at 589959c"), which added leaf buffers: 34,562 placed
+cells, 505,702 um2, 62.0% of 815,922 um2 (61.98%), at the target with no
+margin left. Its partition sign-off read setup +0.341 ns, hold +0.104 ns
+and 52.5 mW (clean clone, whole run).
 

@@ -221,7 +221,8 @@ the window is the top address bit.
 Window release at the top
 -------------------------
 
-Top mutant 97 of the earlier records ends the RELEASED wait of lane 4,
+Top mutant 97 of run records "Testbench coverage and mutants" and
+"Reset runs and the partition boundary" ends the RELEASED wait of lane 4,
 window 0 eight edges early. In today's draw it is number 96, and the
 backlog mutant 108 is number 106.
 
