@@ -8,6 +8,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # clock transition
 set_max_transition 0.15 -clock_path [all_clocks]
+# data transition: an edge slower than this costs a gate more than the setup uncertainty at slow (Slew limits, Data edges)
+set_max_transition 0.64 [current_design]
 
 # phase window: the divider beside the slot leaves axi_clk up to 0.035 ns behind clk or 0.085 ns ahead of it at the
 # pins, at the worst corner for each side; sign-off refuses a source latency on a generated clock, so each side widens

@@ -8,6 +8,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # clock transition
 set_max_transition 0.15 -clock_path [all_clocks]
+# data transition: an edge slower than this costs a gate more than the setup uncertainty at slow (Slew limits, Data edges)
+set_max_transition 0.64 [current_design]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
