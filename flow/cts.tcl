@@ -161,6 +161,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# the data transition limit again, on the tree's wires and the ports' new edges
+repair_design_with_test_controls
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -29,6 +29,7 @@ source flow/stage_report.tcl
 stage_report groute_first
 
 global_route -start_incremental
+repair_design_with_test_controls
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

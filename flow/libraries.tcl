@@ -30,3 +30,5 @@ foreach timing_corner $corners {
     read_liberty {*}$scene [string map [list CORNER $timing_corner] $lib]
   }
 }
+
+source flow/repair.tcl

@@ -25,6 +25,9 @@ stage_report route_first
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# delay cells from hold repair can drive their loads slower than the data transition limit
+repair_design_with_test_controls
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
