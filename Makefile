@@ -64,15 +64,17 @@ check-port-loads: flow/port_environment.tcl checks/port_loads.py
 	  $(ROUTER) flow/port_environment.tcl > $(PORT_LOADS_OUT)/measured.log 2>&1 \
 	  || { tail -5 $(PORT_LOADS_OUT)/measured.log; echo "MISS  port loads: the measurement failed"; exit 1; }
 	python3 checks/port_loads.py $(PORT_LOADS_OUT)/measured.txt $(PORT_LOADS_INCLUDE) --run $(PORT_LOADS_RUN) \
-	  --def $(PORT_LOADS_LAYOUT)/final.def | tee $(PORT_LOADS_OUT)/port_loads.txt
+	  --def $(PORT_LOADS_LAYOUT)/final.def --views $(PORT_LOADS_VIEWS) | tee $(PORT_LOADS_OUT)/port_loads.txt
 
 # the top's static drop fed at the west and east ends of its TopMetal2 straps alone, with the workload's powers of
-# the last whole sign-off runs, each partition at its own total
+# the last whole sign-off runs, each partition at its own total. The top grid holds its 1% share of the 2%, and the
+# sum with the partition's own drop from its sign-off run is held to the whole 2%.
 IR_ODB ?= build/birch_sau/layout/final.odb
 IR_POWERS ?= build/signoff/birch_sau/power/instances.tsv
 IR_PART_REPORT ?= build/signoff/sau_part/report.json
 IR_SIDES ?= west east
-IR_LIMIT ?= 2
+IR_LIMIT ?= 1
+IR_TOTAL_LIMIT ?= 2
 IR_OUT ?= build/checks/ir_edges
 check-ir-edges: flow/ir_edges.tcl
 	mkdir -p $(IR_OUT)
@@ -80,6 +82,11 @@ check-ir-edges: flow/ir_edges.tcl
 	ODB=$(IR_ODB) POWERS=$(IR_POWERS) PART_WATTS=$$part_watts SIDES="$(IR_SIDES)" LIMIT=$(IR_LIMIT) OUT=$(IR_OUT) \
 	  $(ROUTER) flow/ir_edges.tcl > $(IR_OUT)/ir_edges.log 2>&1 || status=1; \
 	grep -h "^power \|^ir \|^ok \|^MISS \|rror" $(IR_OUT)/ir_edges.log; \
+	python3 -c 'import json, re, sys; \
+	top = max(float(x) for x in re.findall(r"^ir \S+ .* ([0-9.]+)% of", open(sys.argv[1]).read(), re.M)); \
+	part = json.load(open(sys.argv[2]))["figures"]["ir_drop_pct"]; total = top + part; ok = total <= float(sys.argv[3]); \
+	print(("ok    " if ok else "MISS  ") + f"top strap-end drop {top:.3f}% and the partition own drop {part:.3f}% add up to {total:.3f}%, at most {sys.argv[3]}%"); \
+	sys.exit(0 if ok else 1)' $(IR_OUT)/ir_edges.log $(IR_PART_REPORT) $(IR_TOTAL_LIMIT) || status=1; \
 	grep -q "^ok    static drop" $(IR_OUT)/ir_edges.log && [ "$${status:-0}" = 0 ]
 
 # both levels run even when the first fails
