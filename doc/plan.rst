@@ -312,18 +312,22 @@ Area
 ~~~~
 
 The layout scripts derive both outlines from the netlist and a few sizes.
-The partition is six SRAM heights and three bands of 91.1 um tall, with a
-spare row at each edge (1,103.76 um). Its width gives the routed cells 62%
-of the area left beside the SRAMs and keep-outs. The routed cell area is
-taken as the synthesized cells with scan flops (457,924 um2 in the
-current netlist) times the growth that the clock tree and repairs added in
-an earlier routed partition (504,953 over 458,896 um2, 1.100), plus one
-point for the spread between runs. With keep-outs of 10 um west of the SRAM
-column and 3 um along its pin edges (23,700 um2) this gives 1,287.84 um.
-The die is then two partitions and their channels beside a spine of
-560.64 um, 3,146.40 um wide, and two partitions with the middle channel and
-a spare row at each edge, 2,222.64 um tall: 6.993 mm2 at 1.42 to 1. The
-spine width is what the 7.0 mm2 left when the partitions were first sized.
+The partition is six SRAM heights and three bands of 90.2 um tall, with a
+spare row at each edge (291 rows, 1,099.98 um). The bands were 91.1 um
+until release 1.2, and giving up one row leaves the 7.0 mm2 room for 6 um
+more partition width. The width gives the routed cells 62% of the area left
+beside the SRAMs and keep-outs. The routed cell area is taken as the
+synthesized cells with scan flops (453,629 um2 in the current netlist) times
+the growth that the clock tree and repairs add. That growth was 1.131 with
+the data transition limit of 0.64 ns (run record "Partition inputs at the
+top's edges"), and the outline uses 1.123, which is the most that the 7.0 mm2
+allows. With keep-outs of 10 um west of the SRAM column and 3 um along its
+pin edges (23,651 um2) this gives 1,294.56 um, and the routed partition
+lands at 62.3%. The die is then two partitions and their channels beside a
+spine of 560.64 um, 3,159.84 um wide, and two partitions with the middle
+channel and a spare row at each edge, 2,215.08 um tall: 6.999 mm2 at 1.43
+to 1. The spine width is what the 7.0 mm2 left when the partitions were
+first sized.
 
 The top has no utilisation target in the specification. Its placed cells
 must stay at or below 55% of the die less the partitions and keep-outs.

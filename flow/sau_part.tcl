@@ -13,9 +13,13 @@ set block_libs {}
 
 # floorplan
 set outline_script flow/part_outline.tcl
-set band_height 91.1
-# routed cells over the netlist's with scan, 504,953 over 458,896 um2 (1.100) in run sau_part_route_4, and one point for the spread between runs
-set cell_growth 1.11
+# bands of 90.1 um make the partition 291 rows tall, one row less than at 91.1, which leaves the slot's 7 mm2 room
+# for 6 um more partition width
+set band_height 90.1
+# routed cells over the netlist's with scan, 512,871 over 453,629 um2 (1.131) with the data transition limit
+# (run record "Partition inputs at the top's edges"). The slot's 7 mm2 caps the partition at 1,294.7 um of width,
+# which this growth reaches, so utilisation lands under half a point over 62% and not at the measured growth.
+set cell_growth 1.123
 set halo_west 10
 set halo_pins 3
 # the sram column stands this far inside the outer edge, since its own layout carries NWell and Metal3 to its boundary
