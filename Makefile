@@ -53,10 +53,12 @@ check-outline: checks/outline_shapes.py
 	mkdir -p build/checks/outline
 	python3 checks/outline_shapes.py $(OUTLINE_GDS) | tee build/checks/outline/outline.txt
 
-# the final top's loads on the partition pins, with the top's sign-off parasitics, held to the partition's include
+# the final top's loads and input edges at the partition pins, with the top's sign-off parasitics, held to the
+# partition's include
 PORT_LOADS_LAYOUT ?= build/birch_sau/layout
 PORT_LOADS_RUN ?= build/signoff/birch_sau
 PORT_LOADS_INCLUDE ?= constraints/sau_part_ports.sdc
+PORT_LOADS_VIEWS ?= build/sau_part/views/sau_part_slow.lib build/sau_part/views/sau_part_fast.lib
 PORT_LOADS_OUT ?= build/checks/port_loads
 check-port-loads: flow/port_environment.tcl checks/port_loads.py
 	mkdir -p $(PORT_LOADS_OUT)

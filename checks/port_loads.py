@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""Holds the routed top's loads on the partition pins to the partition's port-loads include.
+"""Holds the routed top's loads and edges at the partition pins to the partition's port include.
 
-The partition is signed off with one output load per port group, set in its ports include from an earlier top. This
-check reads the loads that the layout flow's measurement script wrote for the final top, with the top's sign-off
-parasitics, and fails where any instance's load is over the group's maximum at the slow corner or under its minimum at
-the fast corner, where a group of the measurement has no load in the include, or where the parasitics are not those of
-the measured layout.
+The partition is signed off with one output load per port group and one driving model per input group, set in its
+ports include from an earlier top. This check reads the loads and input edges that the layout flow's measurement
+script wrote for the final top, with the top's sign-off parasitics. It fails where any instance's output load is over
+the group's maximum at the slow corner or under its minimum at the fast corner, where any instance's input edge is
+slower at slow than the edge that the group's maximum driving model gives at the partition's pin, or faster at fast
+than the minimum model's, where a group of the measurement has no load or driving model in the include, or where the
+parasitics are not those of the measured layout. The models' edges are looked up in the kit's tables, with the
+partition's pin capacitance from its timing views.
 """
 import argparse
 import hashlib
@@ -15,6 +18,9 @@ import re
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import liberty  # noqa: E402
+
 # the clock port and the test controls, which case analysis holds, have no load in the include
 SKIPPED = {"clk", "scan_en", "test_mode"}
 
@@ -23,6 +29,8 @@ parser.add_argument("measured", help="the measurement script's output for the fi
 parser.add_argument("include", help="the partition's port-loads include")
 parser.add_argument("--run", required=True, help="the top's sign-off run whose parasitics were measured")
 parser.add_argument("--def", dest="layout", required=True, help="the top's final DEF")
+parser.add_argument("--views", nargs=2, metavar=("SLOW", "FAST"), required=True,
+                    help="the partition's slow and fast timing views, for its pin capacitance")
 args = parser.parse_args()
 
 failed = False
@@ -46,7 +54,16 @@ signed = [sha for path, sha in read.items() if path.endswith("/layout/final.def"
 report(signed == [layout], f"port loads: {args.run} extracted {args.layout} (sha256 {layout[:12]})")
 
 limits = {}
+drives = {}
 for number, line in enumerate(open(args.include), 1):
+    if line.startswith("set_driving_cell"):
+        found = re.fullmatch(r"set_driving_cell -(max|min) -lib_cell (\S+) -pin (\S+) -input_transition_rise ([0-9.]+) "
+                             r"-input_transition_fall ([0-9.]+) \[get_ports \{?(\w+?)\*?\}?\]\s*", line)
+        if not found or found.group(4) != found.group(5):
+            report(False, f"port loads: {args.include}:{number} not understood: {line.strip()}")
+            continue
+        drives[(found.group(6), found.group(1))] = (found.group(2), float(found.group(4)))
+        continue
     if not line.startswith("set_load"):
         continue
     found = re.fullmatch(r"set_load -(max|min) ([0-9.]+) \[get_ports \{?(\w+?)\*?\}?\]\s*", line)
@@ -56,17 +73,19 @@ for number, line in enumerate(open(args.include), 1):
     limits[(found.group(3), found.group(1))] = float(found.group(2))
 
 measured = defaultdict(list)
+edges = defaultdict(list)
 for number, line in enumerate(open(args.measured), 1):
     words = line.split()
     if len(words) != 6 or words[0] not in ("load", "slew"):
         report(False, f"port loads: {args.measured}:{number} not understood: {line.strip()}")
         continue
-    if words[0] != "load" or words[3] != "output":
-        continue
     group = re.sub(r"\[\d+\]$", "", words[2])
     if group in SKIPPED:
         continue
-    measured[(group, words[4])].append((float(words[5]), f"{words[1]}/{words[2]}"))
+    if words[0] == "slew":
+        edges[(group, words[4])].append((float(words[5]), f"{words[1]}/{words[2]}"))
+    elif words[3] == "output":
+        measured[(group, words[4])].append((float(words[5]), f"{words[1]}/{words[2]}"))
 
 if not measured:
     report(False, f"port loads: no output load in {args.measured}")
@@ -82,4 +101,41 @@ for group in groups:
                           f"include {high * 1000:.1f} fF")
     report(least >= low, f"port loads: {group} at least {least * 1000:.1f} fF at fast ({least_where}), "
                          f"include {low * 1000:.1f} fF")
+
+# input edges against the driving models
+try:
+    libraries = {corner: liberty.Library(os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib",
+                                                      f"sg13g2_stdcell_{name}.lib"))
+                 for corner, name in (("slow", "slow_1p08V_125C"), ("fast", "fast_1p32V_m40C"))}
+    pins = {corner: liberty.view_pin_capacitance(path) for corner, path in zip(("slow", "fast"), args.views)}
+except (OSError, KeyError) as error:
+    report(False, f"input edges: can't read the kit's tables or the views ({error})")
+    sys.exit(1)
+if not edges:
+    report(False, f"input edges: no input edge in {args.measured}")
+for group in sorted({group for group, _ in edges}):
+    for side, corner, pick in (("max", "slow", max), ("min", "fast", min)):
+        if (group, side) not in drives or (group, side) not in limits:
+            report(False, f"input edges: {group} has no -{side} driving cell and load in {args.include}")
+            continue
+        cell, transition = drives[(group, side)]
+        own = [pins[corner][name] for name in pins[corner] if re.sub(r"\[\d+\]$", "", name) == group]
+        if not own:
+            report(False, f"input edges: {group} has no pin in the {corner} view")
+            continue
+        try:
+            model = liberty.cell_edges(libraries[corner], cell)
+        except KeyError as error:
+            report(False, f"input edges: {group} {error}")
+            continue
+        # the model's edge is taken at the group's heaviest pin at slow and its lightest at fast
+        load = limits[(group, side)] + (max(own) if side == "max" else min(own))
+        modelled = model.edge(transition, load, slowest=side == "max")
+        edge, where = pick(edges.get((group, corner), [(float("nan"), "none")]))
+        if side == "max":
+            report(edge <= modelled, f"input edges: {group} at most {edge:.3f} ns at slow ({where}), "
+                                     f"include {modelled:.3f} ns ({cell})")
+        else:
+            report(edge >= modelled, f"input edges: {group} at least {edge:.3f} ns at fast ({where}), "
+                                     f"include {modelled:.3f} ns ({cell})")
 sys.exit(1 if failed else 0)

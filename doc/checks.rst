@@ -360,29 +360,40 @@ router's power-grid analysis and the layer resistances of its technology.
 The cells take their powers from the workload's power run of the top's last
 whole sign-off (``IR_POWERS``), and each partition draws the total of its
 own level's run (``IR_PART_REPORT``) at its TopMetal1 pins, as sign-off's
-top run takes it. The item is the worst drop of VDD and VSS against
-``IR_LIMIT``, the specification's 2% unless given. ``IR_SIDES=west`` feeds
-the west ends only. A net without a strap that reaches the named edges, a
-database or report that cannot be read, and a run that prints no result are
-misses.
+top run takes it. The first item is the worst drop of VDD and VSS against
+``IR_LIMIT``, the top grid's 1% share of the specification's 2%. The second
+adds the partition's own drop from its sign-off run (``ir_drop_pct``) and
+holds the sum to ``IR_TOTAL_LIMIT``, the whole 2%, since the drops of the
+two levels add. ``IR_SIDES=west`` feeds the west ends only. A net without a
+strap that reaches the named edges, a database or report that cannot be
+read, and a run that prints no result are misses.
 
 Port loads
 ----------
 
-The partition is signed off with one output load for each port group, from
-the include ``constraints/sau_part_ports.sdc``, which ``make
-port-environment`` writes from an earlier routed top: the worst instance's
-wire and pin load at the slow corner with 30% added, and the least at the
-fast corner with 30% taken off, each kept where the include it replaces was
-worse. The top's wires move with each layout of the partition, so the
-include is always one top behind. ``make check-port-loads`` measures the
-final top again with the partition pins' nets from the top's sign-off
-parasitics (``flow/port_environment.tcl``), and ``checks/port_loads.py``
-holds every instance's load to the group's maximum at the slow corner and
-minimum at the fast corner. The parasitics must be those of the measured
-layout (the run's record of its DEF is compared by checksum). A group with
-no load in the include, a line of either file that it cannot read and a
-failed measurement are misses.
+The partition is signed off with the top's load on each output group and
+the top's edge at each input group, from the include
+``constraints/sau_part_ports.sdc``, which ``make port-environment`` writes
+from an earlier routed top. An output group gets the worst instance's wire
+and pin load at the slow corner with 30% added, and the least at the fast
+corner with 30% taken off. An input group gets ``sg13g2_buf_1`` as its
+driving cell on both sides, with the outside load that brings the cell's
+edge, at the group's heaviest pin plus the input of an ``sg13g2_buf_4``, to
+the slowest edge measured at slow with 30% added and at most the data limit
+of 0.64 ns, and at its lightest pin to the fastest edge at fast with 30%
+taken off. Each figure is kept where the include it replaces was worse. The
+top's wires move with each layout of the partition, so the include is
+always one top behind. ``make check-port-loads`` measures the final top
+again with the partition pins' nets from the top's sign-off parasitics
+(``flow/port_environment.tcl``), and ``checks/port_loads.py`` holds every
+instance's load to the group's maximum at slow and minimum at fast, and
+every input pin's edge to the edge that the group's driving model gives at
+that pin's capacitance in the partition's slow and fast views
+(``PORT_LOADS_VIEWS``), read from the cell library's tables. The parasitics
+must be those of the measured layout (the run's record of its DEF is
+compared by checksum). A group with no load or no driving cell in the
+include, a line of either file that it cannot read and a failed measurement
+are misses.
 
 Seen to fail
 ------------
@@ -485,6 +496,11 @@ outline, but has not been made a fault yet. The antenna check would take
        path that does not exist
      - drop 1.162% missed against 1.00%, and the run stopped on the
        missing database
+   * - supply entry, shares
+     - the release 1.2 top database and sign-off reports with
+       ``IR_LIMIT=0.4 IR_TOTAL_LIMIT=0.5``
+     - both items missed: the top's drop 0.467% against 0.4%, and the sum
+       with the partition's 0.105%, 0.572%, against 0.5%
    * - port loads
      - the include of release 1.1 against the first top built after the
        early-clock and tie-cell changes (7dbdd36), and the next include
@@ -493,6 +509,13 @@ outline, but has not been made a fault yet. The antenna check would take
        over 198.2 fF, ``scan_out`` 308.1 fF over 269.4 fF, and
        ``res_valid`` 29.6 fF under its minimum of 36.1 fF; then
        ``rd_valid`` 109.7 fF over 83.8 fF
+   * - port loads, input edges
+     - the include of release 1.2, which drives every input with
+       ``sg13g2_buf_4`` from the functional constraints, against the first
+       top built with the data transition limit
+     - 34 misses, one for each side of the 17 input groups, each on a group
+       with no driving cell and load of its own, and every output load
+       passed
    * - SRAM collisions
      - ``tests/faults/sram_collision.patch`` applied to a copy, ``tb/run.sh
        sau_part``

@@ -2,12 +2,26 @@
 import argparse
 import hashlib
 import json
+import math
 import os
 import re
+import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import liberty  # noqa: E402
 
 # the clock port is left out, and so are the test controls, which case analysis holds
 SKIPPED = {"clk", "scan_en", "test_mode"}
+
+# the inputs' driving cell, as the partition's sign-off configuration names it for every data input; one cell on
+# both sides, since the timer warns that drives which differ by side can flatter slacks
+DRIVER = "sg13g2_buf_1"
+# the largest buffer that the partition's flow puts behind an input pin
+PORT_BUFFER_LIMIT = "sg13g2_buf_4"
+LIBRARIES = {corner: os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lib",
+                                  f"sg13g2_stdcell_{name}.lib")
+             for corner, name in (("slow", "slow_1p08V_125C"), ("fast", "fast_1p32V_m40C"))}
 
 
 parser = argparse.ArgumentParser()
@@ -15,6 +29,9 @@ parser.add_argument("measured")
 parser.add_argument("--run", required=True)
 parser.add_argument("--def", dest="layout", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--views", nargs=2, metavar=("SLOW", "FAST"), required=True,
+                    help="the partition's slow and fast timing views, for its own pin capacitance")
+parser.add_argument("--limit-sdc", required=True, help="the top's constraints, whose data maximum transition bounds the inputs' edges")
 parser.add_argument("--previous", help="an include from an earlier top, whose loads are kept where they are worse")
 parser.add_argument("--margin", type=float, default=0.3,
                     help="share added to each measured maximum load and taken off each minimum, for the top's next layout (default 0.3)")
@@ -42,7 +59,7 @@ for line in open(args.measured):
     if words[0] == "load":
         loads[(group, words[3])][words[4]].append(float(words[5]))
     elif words[0] == "slew":
-        slews[group].append(float(words[5]))
+        slews[(group, words[4])].append(float(words[5]))
 if not loads:
     raise SystemExit(f"no partition pin in {args.measured}")
 # each partition layout moves the top's wires, so the include keeps the worse of this measurement and the earlier one
@@ -53,6 +70,10 @@ if args.previous and os.path.exists(args.previous):
         found = re.match(r"set_load -(max|min) ([0-9.]+) \[get_ports \{?(\w+)\*?\}?\]", line)
         if found:
             previous[(found.group(3), found.group(1))] = float(found.group(2))
+        found = re.match(r"# (\w+): measured [0-9.]+ ns at slow and [0-9.]+ ns at fast, modelled ([0-9.]+) and ([0-9.]+) ns", line)
+        if found:
+            previous[(found.group(1), "slow_edge")] = float(found.group(2))
+            previous[(found.group(1), "fast_edge")] = float(found.group(3))
         found = re.search(r"final\.def sha256 (\w+)", line)
         if found and previous_layout is None:
             previous_layout = found.group(1)
@@ -65,7 +86,7 @@ for bus in buses & names:
 lines = [f"# written by flow/port_environment.py from the routed top (final.def sha256 {layout[:12]}) and its sign-off",
          "# parasitics. Regenerate it with make port-environment."]
 if previous:
-    lines.append(f"# Each load is the worse of that measurement and the include it replaced (final.def sha256 {previous_layout}).")
+    lines.append(f"# Each load and edge is the worse of that measurement and the include it replaced (final.def sha256 {previous_layout}).")
 lines += [
          "", "# outputs: the top's wire and pins, the worst instance at slow with max RC and the least at fast with min RC;",
          f"# each maximum with {args.margin:.0%} added and each minimum with {args.margin:.0%} taken off, since the top's wires",
@@ -79,13 +100,73 @@ for (group, direction), corners in sorted(loads.items()):
         lines.append(f"set_load -max {worst:.4f} {ports}")
         lines.append(f"set_load -min {least:.4f} {ports}")
 
-# a transition on an input needs set_input_transition, which the timer ignores while the driving cell that sign-off asks
-# for holds the port. A load that makes the driving cell reach the transition adds the cell's delay as well, about 1 ns
-# at the slow corner, so the transitions are only listed and left to flat timing.
-lines += ["", "# inputs: the slowest transition at the pins over the four instances at slow, in ns, timed only flat"]
+# inputs: the timer takes an input's edge from its driving cell alone, so each group gets the cell, input transition
+# and outside load that reach the measured edge at the pin with the least delay of their own
+limit = None
+for line in open(args.limit_sdc):
+    found = re.match(r"set_max_transition ([0-9.]+) \[current_design\]", line)
+    if found:
+        limit = float(found.group(1))
+if limit is None:
+    raise SystemExit(f"no data maximum transition in {args.limit_sdc}")
+libraries = {corner: liberty.Library(path) for corner, path in LIBRARIES.items()}
+pins = {corner: liberty.view_pin_capacitance(path) for corner, path in zip(("slow", "fast"), args.views)}
+
+
+def solve(function, low, high, target):
+    if function(low) >= target:
+        return low
+    if function(high) < target:
+        return None
+    while high - low > 1e-6:
+        middle = (low + high) / 2
+        if function(middle) < target:
+            low = middle
+        else:
+            high = middle
+    return high
+
+
+def drive_model(corner, target, own, slowest):
+    # the load beyond the pin that brings the cell's edge to the target; where the unloaded cell is already slower,
+    # no load is added and the edge stays at the cell's own
+    edges = liberty.cell_edges(libraries[corner], DRIVER)
+    transition = edges.index_1[0]
+    load = solve(lambda extra: edges.edge(transition, extra + own, slowest), 0.0, edges.index_2[-1] - own, target)
+    if load is None:
+        raise SystemExit(f"{DRIVER} does not reach a {target:.3f} ns edge at {corner}")
+    return DRIVER, transition, load, edges.delay(transition, load + own), edges.edge(transition, load + own, slowest)
+
+
+lines += ["", f"# inputs: the slowest edge over the four instances at slow with max RC, with {args.margin:.0%} added and at most",
+          f"# the top's data limit of {limit} ns, and the fastest at fast with min RC, with {args.margin:.0%} taken off"]
+fast_delay = 0.0
 for (group, direction), corners in sorted(loads.items()):
-    if direction == "input":
-        lines.append(f"#   {group} {max(slews[group]):.3f}")
+    if direction != "input":
+        continue
+    ports = f"[get_ports {{{group}*}}]" if group in buses else f"[get_ports {group}]"
+    members = [name for name in pins["slow"] if re.sub(r"\[\d+\]$", "", name) == group]
+    if not members or not slews[(group, "slow")] or not slews[(group, "fast")]:
+        raise SystemExit(f"input {group} has no pin in the views or no measured edge")
+    slow_edge, fast_edge = max(slews[(group, "slow")]), min(slews[(group, "fast")])
+    # the slow model is solved at the group's heaviest pin with a larger port buffer's input added, so that the next
+    # layout's port nets stay within the limit, and the fast one at its lightest pin
+    heaviest = max(pins["slow"][name] for name in members) + libraries["slow"].pin_capacitance(PORT_BUFFER_LIMIT, "A")
+    slow_target = min(max([slow_edge * (1 + args.margin)] + [previous[(group, "slow_edge")]] * ((group, "slow_edge") in previous)), limit)
+    fast_target = min([fast_edge * (1 - args.margin)] + [previous[(group, "fast_edge")]] * ((group, "fast_edge") in previous))
+    slow = drive_model("slow", slow_target, heaviest, True)
+    fast = drive_model("fast", fast_target, min(pins["fast"][name] for name in members), False)
+    fast_delay = max(fast_delay, fast[3])
+    lines.append(f"# {group}: measured {slow_edge:.3f} ns at slow and {fast_edge:.3f} ns at fast, "
+                 f"modelled {slow[4]:.3f} and {fast[4]:.3f} ns")
+    for side, (cell, transition, load, _, _) in (("max", slow), ("min", fast)):
+        pin = "X"
+        lines.append(f"set_driving_cell -{side} -lib_cell {cell} -pin {pin} -input_transition_rise {transition:.4f} "
+                     f"-input_transition_fall {transition:.4f} {ports}")
+        lines.append(f"set_load -{side} {load:.4f} {ports}")
+lines += ["", "# the fast models' own delay, which the minimum input delays take off so that hold keeps the budget at the pin",
+          f"set fast_drive_delay {math.ceil(fast_delay * 1000) / 1000:.3f}"]
 with open(args.out, "w") as file:
     file.write("\n".join(lines) + "\n")
-print(f"{args.out}: {sum(1 for line in lines if line.startswith('set_load'))} loads")
+print(f"{args.out}: {sum(1 for line in lines if line.startswith('set_load'))} loads, "
+      f"{sum(1 for line in lines if line.startswith('set_driving_cell'))} driving cells")

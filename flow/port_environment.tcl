@@ -15,7 +15,8 @@ foreach corner $corners {
   read_spef -corner $corner [string map [list CORNER $cell_corner($corner)] $::env(SPEF)]
 }
 
-# wire and pin capacitance on each partition pin's top net, the pin itself left out, and the slew at each input
+# wire and pin capacitance on each partition pin's top net, the pin itself left out, and the slowest edge at each
+# input at slow with max RC and the fastest at fast with min RC
 set report [open $::env(OUT) w]
 foreach part {u_part0 u_part1 u_part2 u_part3} {
   foreach pin [get_pins $part/*] {
@@ -41,6 +42,8 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
     if {$direction eq "input"} {
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       puts $report [format "slew %s %s input slow %.6f" $part [get_property $pin lib_pin_name] $slew]
+      set slew [expr {min([get_property $pin slew_min_rise], [get_property $pin slew_min_fall])}]
+      puts $report [format "slew %s %s input fast %.6f" $part [get_property $pin lib_pin_name] $slew]
     }
   }
 }

@@ -49,6 +49,10 @@ set port_buffer sg13g2_buf_4
 # whose floor in pF its port's load reaches, and repair leaves it there.
 set post_tree_script flow/port_buffers.tcl
 set output_buffer_sizes {0.1 sg13g2_buf_8 0.0 sg13g2_buf_4}
+# inputs: each port buffer by the pin capacitance in pF behind it, at least sg13g2_buf_2, since repair can no longer
+# size it up and a buf_1 after a 0.64 ns edge cost more repair buffers behind it than the larger cell
+set input_buffer_sizes {0.02 sg13g2_buf_4 0.0 sg13g2_buf_2}
+set unbuffered_inputs {clk scan_en test_mode}
 
 # buffers alone, so that rising and falling edges take the same cells
 set cts_root_buffer sg13g2_buf_16

@@ -11,20 +11,27 @@ set_thread_count 4
 source flow/libraries.tcl
 read_db $out/final.odb
 
-# a driving cell on the clock port would be counted into every arc of the view
+# a driving cell on a port would be counted into every arc of the view, so the constraints and the ports include
+# that they source are copied without them
 set views build/$design/views
 if {[info exists ::env(VIEWS)]} {
   set views $::env(VIEWS)
 }
 file mkdir $views
-set source [open $sdc]
-set view_sdc [open $views/${design}_$suffix.sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* [string trim $line]]} {
-    puts $view_sdc $line
+proc copy_constraints {path view_sdc} {
+  set source [open $path]
+  foreach line [split [read $source] \n] {
+    set words [regexp -inline -all {\S+} $line]
+    if {[lindex $words 0] eq "source" && [string match constraints/* [lindex $words 1]]} {
+      copy_constraints [lindex $words 1] $view_sdc
+    } elseif {[lindex $words 0] ne "set_driving_cell"} {
+      puts $view_sdc $line
+    }
   }
+  close $source
 }
-close $source
+set view_sdc [open $views/${design}_$suffix.sdc w]
+copy_constraints $sdc $view_sdc
 close $view_sdc
 # sign-off's parasitics, which read slower than the router's own extraction
 set spef [string map [list CORNER $cell_corner($corner)] $::env(SPEF)]

@@ -22,11 +22,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = ["op_*", "load_*", "upd_*", "cfg_*", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_1"
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_1"
 
 [[timing.port]]
 name = ["res_valid*", "res_pixel*", "res_i*", "res_q*", "rd_data*", "wr_done"]
@@ -48,6 +50,12 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+# the data inputs' edges as the top drives them, from the generated port include
+[[timing.port]]
+name = ["op_*", "load_*", "upd_*", "cfg_*", "rst_n", "scan_in*"]
+modes = ["shift"]
+driver = "sg13g2_buf_1"
 
 # the top's load on each output group, worst instance at the slow corner, as constraints/sau_part_ports.sdc sets it
 [[timing.port]]
