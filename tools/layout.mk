@@ -4,8 +4,8 @@ ROUTER := $(LAYPNR)
 PART_LAYOUT := build/sau_part/layout
 TOP_LAYOUT := build/birch_sau/layout
 PART_VIEWS := build/sau_part/views
-PART_FLOW := flow/sau_part.tcl flow/libraries.tcl
-TOP_FLOW := flow/birch_sau.tcl flow/libraries.tcl
+PART_FLOW := flow/sau_part.tcl flow/libraries.tcl flow/repair.tcl
+TOP_FLOW := flow/birch_sau.tcl flow/libraries.tcl flow/repair.tcl
 
 PART_FINAL := build/sau_part/final
 TOP_FINAL := build/birch_sau/final
@@ -107,7 +107,8 @@ port-environment:
 	    $(LAYPNR) flow/port_environment.tcl > build/port_environment/measured.log 2>&1 \
 	    || { tail -5 build/port_environment/measured.log; exit 1; }
 	python3 flow/port_environment.py build/port_environment/measured.txt --run $(PORT_ENVIRONMENT_RUN) \
-	    --def $(PORT_ENVIRONMENT_LAYOUT)/final.def --out constraints/sau_part_ports.sdc $(PORT_ENVIRONMENT_PREVIOUS)
+	    --def $(PORT_ENVIRONMENT_LAYOUT)/final.def --views $(PART_VIEWS)/sau_part_slow.lib $(PART_VIEWS)/sau_part_fast.lib \
+	    --limit-sdc constraints/birch_sau_func.sdc --out constraints/sau_part_ports.sdc $(PORT_ENVIRONMENT_PREVIOUS)
 
 # top
 $(TOP_LAYOUT)/floorplan.odb: build/birch_sau/syn/birch_sau.v constraints/birch_sau_func.sdc $(TOP_FLOW) \
