@@ -60,7 +60,7 @@ driver = "sg13g2_buf_1"
 # the top's load on each output group, worst instance at the slow corner, as constraints/sau_part_ports.sdc sets it
 [[timing.port]]
 name = ["rd_data*"]
-load_ff = 153.5
+load_ff = 187.2
 
 [[timing.port]]
 name = ["rd_valid"]
@@ -68,11 +68,11 @@ load_ff = 142.6
 
 [[timing.port]]
 name = ["res_i*"]
-load_ff = 195.9
+load_ff = 219.5
 
 [[timing.port]]
 name = ["res_pixel*"]
-load_ff = 175.5
+load_ff = 178.4
 
 [[timing.port]]
 name = ["res_q*"]
@@ -80,11 +80,11 @@ load_ff = 286.8
 
 [[timing.port]]
 name = ["res_valid*"]
-load_ff = 165.6
+load_ff = 174.9
 
 [[timing.port]]
 name = ["scan_out*"]
-load_ff = 387.1
+load_ff = 404.9
 
 [[timing.port]]
 name = ["wr_done"]
