@@ -16,6 +16,7 @@ TOP_PLACED ?= build/birch_sau/layout/placed.def
 .PHONY: all lint model-test cases bench synth-part synth-top equiv-part equiv-top
 .PHONY: early-part early-top check-antenna check-lock-design-bench signoff ci ci-function-part ci-function-top
 .PHONY: ci-layout-part ci-layout-top equiv-final-part equiv-final-top check-outline check-ir-edges check-port-loads
+.PHONY: check-sram-drc
 
 all: synth-part synth-top
 
@@ -52,6 +53,13 @@ OUTLINE_GDS ?= build/sau_part/final/sau_part.gds build/birch_sau/final/birch_sau
 check-outline: checks/outline_shapes.py
 	mkdir -p build/checks/outline
 	python3 checks/outline_shapes.py $(OUTLINE_GDS) | tee build/checks/outline/outline.txt
+
+# the kit's DRC tables of the SRAM's edge layers on the merged top GDS, in windows around the 24 SRAMs
+SRAM_DRC_GDS ?= build/birch_sau/final/birch_sau.gds
+SRAM_DRC_COUNT ?= 24
+check-sram-drc: checks/sram_drc.py
+	mkdir -p build/checks/sram_drc
+	python3 checks/sram_drc.py $(SRAM_DRC_GDS) --srams $(SRAM_DRC_COUNT) --out build/checks/sram_drc | tee build/checks/sram_drc/sram_drc.txt
 
 # the final top's loads and input edges at the partition pins, with the top's sign-off parasitics, held to the
 # partition's include

@@ -349,6 +349,94 @@ than one top cell or no outline, and a file with no shapes are misses.
 ``make check-outline`` runs it and keeps the report in
 ``build/checks/outline``.
 
+SRAM seams
+----------
+
+Sign-off's DRC takes the SRAM as a black box, so it cannot see a rule broken
+where two SRAMs, or an SRAM and the logic, meet. ``checks/sram_drc.py``
+(``make check-sram-drc``) runs the kit's DRC deck on the merged top GDS
+(``SRAM_DRC_GDS``) with the SRAMs' own layouts in place. It finds every
+placement of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` under the top cell and names
+it by its instance path, such as ``u_part0/u_bank.u_sram_q.u_macro``. A
+file with another count than ``SRAM_DRC_COUNT`` (24) is a miss, so a run on
+the partition's GDS takes ``SRAM_DRC_COUNT=6``.
+
+Each SRAM's window is its boundary with 2 um added, the reach, and a clip
+of the layout takes 25 um more around it. Clips that overlap are joined,
+which gives 14 clips for the 24 SRAMs of the top and 4 for the partition's
+six. The clips are written as one layout, ``windows.gds`` in
+``build/checks/sram_drc``, and the kit's main deck runs on it in KLayout's
+batch mode, in deep mode with the kit's default rule values and only the
+tables below. The kit's files are read where they are. A marker counts
+when it touches a window and is printed with its rule, its centre and size
+in the top's coordinates, and the SRAMs whose windows it touches. Markers
+in the 25 um margin are counted and left out, since the clip cuts shapes
+there and the deck reports the cut ends. The margin is wider than the
+longest distance of these tables (LU.b, 20 um).
+
+The tables are those of every layer that the kit's SRAM layout draws within
+1 um of its boundary. The script finds these layers from the macro in the
+merged GDS at each run, and a layer that it has no table for is a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers within 1 um of the SRAM's boundary
+     - tables
+   * - NWell
+     - ``nwell``, ``nbulay``, ``pwellblock``
+   * - Activ
+     - ``activ``, ``latchup``
+   * - GatPoly
+     - ``gatpoly``
+   * - pSD
+     - ``psd``
+   * - Cont
+     - ``cont``, ``contbar``
+   * - Metal1
+     - ``metal1``
+   * - Metal2, Metal3, Metal4
+     - ``metaln``
+   * - Via1
+     - ``via1``
+   * - Via2, Via3
+     - ``vian``
+   * - Metal1 to Metal4 pins
+     - ``pin``
+   * - DigiBnd
+     - ``nwell``, ``cont``
+   * - SRAM (the memory marker)
+     - ``cont``
+
+The 14 tables hold 85 rules. Every marker is a miss. So are a missing or
+unreadable GDS, a GDS without the SRAM's own layout, a deck that ends with
+an error, runs over 30 minutes or does not log its end, a report that
+cannot be read or names no rule of one of the tables, and a marker that
+cannot be placed in the top's coordinates. The last line starts with
+``ok`` or ``MISS`` and gives the counts by rule.
+
+On the top the run takes about 8 minutes and 1.7 GB with 4 threads, of
+which the deck takes about 7.5 minutes, and on the partition about 2
+minutes.
+
+On the release 1.2 GDS the check missed 32 NW.b markers on the top, four
+at each of the eight seams where two SRAMs' top edges abut, and 8 on the
+partition's GDS. The same layouts written by the GDS writer with its NWell
+joins gave no NW.b. Both still miss M2.b at every seam, 1,034 markers each
+(8,272 on the top, 2,068 on the partition). The kit's SRAM ends 1,034
+Metal2 shapes 0.03 um inside its top boundary, so two macros mirrored onto
+that edge leave 0.06 um between them, where M2.b asks for 0.21 um. No other
+rule of the 14 tables has a marker in the windows.
+
+The check does not cover markers outside the windows. Those belong to the
+logic, which sign-off's DRC checks. Nor does it run the kit's extra rule
+set, its density, antenna, off-grid, angle and forbidden-layer decks, or
+the tables of layers that the SRAM does not draw near its edge. Rules that
+tell nets apart, such as NW.b (same net) and NW.b1 (other nets), see only
+the connections inside a clip. The release 1.2 partition gave the same
+markers of the ``nwell`` and ``metaln`` tables on its whole layout as in its
+clips, NW.b among them and no NW.b1.
+
 Supply entry
 ------------
 
@@ -491,6 +579,11 @@ outline, but has not been made a fault yet. The antenna check would take
        0.070 um outside the west and east edges of each level, drawn by the
        cells at the ends of the rows (fill cells, and an ``sg13g2_xnor2_1``
        for the partition's pSD at the west edge)
+   * - SRAM seams
+     - the release 1.2 GDS of both levels, without the NWell joins
+     - NW.b missed 32 times on the top and 8 times on the partition, each
+       a 0.01 um gap between NWell columns of two SRAMs, with the M2.b
+       markers that the joins do not remove
    * - supply entry
      - the release 1.0 top database with ``IR_LIMIT=1``, and a database
        path that does not exist
