@@ -426,7 +426,9 @@ joins gave no NW.b. Both still miss M2.b at every seam, 1,034 markers each
 (8,272 on the top, 2,068 on the partition). The kit's SRAM ends 1,034
 Metal2 shapes 0.03 um inside its top boundary, so two macros mirrored onto
 that edge leave 0.06 um between them, where M2.b asks for 0.21 um. No other
-rule of the 14 tables has a marker in the windows.
+rule of the 14 tables has a marker in the windows. A layout that holds the
+kit's SRAM alone passes, so the macro is clean under these tables by
+itself.
 
 The check does not cover markers outside the windows. Those belong to the
 logic, which sign-off's DRC checks. Nor does it run the kit's extra rule
