@@ -2,20 +2,21 @@ Birch-SAU own checks
 ====================
 
 Sign-off judges timing, layout, power and the benches of each level on its
-own. Eight checks of the project cover what it does not: the scan chains
+own. Ten checks of the project cover what it does not: the scan chains
 shifted end to end, the control outputs after reset from an unknown start,
 the partition boundary rules in the top's bench, timing of both levels flat
 with the partition budgets unchanged, the specification's floorplan and
 power targets that sign-off does not measure, the shapes of both levels
 inside their outlines, the top's static drop with the chip's supply entry,
-the top's loads on the partition pins against the loads the partition is
-signed off with, and antennas on nets across the partitions' edges in the
-merged GDS. Each prints one line for every item, starting with ``ok`` or
-``MISS``, and exits non-zero on any miss or when it cannot run. The make
-targets are ``check-scan``, ``check-xprop``, ``check-boundary``,
-``check-flat``, ``check-targets``, ``check-outline``, ``check-ir-edges``,
-``check-port-loads`` and ``check-antenna``, and ``own-checks`` runs them
-all whatever each gives. They read what the layout flow left in ``build/``
+the top's loads and edges on the partition pins against those the partition
+is signed off with, antennas on nets across the partitions' edges in the
+merged GDS, and the kit's DRC where the SRAMs meet. Each prints one line for
+every item, starting with ``ok`` or ``MISS``, and exits non-zero on any
+miss or when it cannot run. The make targets are ``check-scan``,
+``check-xprop``, ``check-boundary``, ``check-flat``, ``check-targets``,
+``check-outline``, ``check-ir-edges``, ``check-port-loads``,
+``check-antenna`` and ``check-sram-drc``, and ``own-checks`` runs them all
+whatever each gives. They read what the layout flow left in ``build/``
 and never start the flow themselves. By default they take each level's
 latest layout (final, then routed, then placed), and make variables name
 other inputs. The tools notes give the commands.
@@ -430,6 +431,11 @@ rule of the 14 tables has a marker in the windows. A layout that holds the
 kit's SRAM alone passes, so the macro is clean under these tables by
 itself.
 
+The partition's seams now stand 1.26 um apart (Birch-SAU design review, row
+L6), and the check passes on that layout's partition GDS with no marker in
+the 14 tables. The GDS writer's NWell joins across abutted backs, which
+cleared NW.b alone, were taken out with the seams.
+
 The check does not cover markers outside the windows. Those belong to the
 logic, which sign-off's DRC checks. Nor does it run the kit's extra rule
 set, its density, antenna, off-grid, angle and forbidden-layer decks, or
@@ -582,10 +588,11 @@ outline, but has not been made a fault yet. The antenna check would take
        cells at the ends of the rows (fill cells, and an ``sg13g2_xnor2_1``
        for the partition's pSD at the west edge)
    * - SRAM seams
-     - the release 1.2 GDS of both levels, without the NWell joins
+     - the release 1.2 GDS of both levels, with the backs of the SRAM pairs
+       abutted
      - NW.b missed 32 times on the top and 8 times on the partition, each
-       a 0.01 um gap between NWell columns of two SRAMs, with the M2.b
-       markers that the joins do not remove
+       a 0.01 um gap between NWell columns of two SRAMs, and M2.b 8,272 and
+       2,068 times, each a 0.06 um gap between bit lines of two SRAMs
    * - supply entry
      - the release 1.0 top database with ``IR_LIMIT=1``, and a database
        path that does not exist

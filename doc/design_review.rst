@@ -311,3 +311,43 @@ Later findings
        holds them 0.1 ns longer, and ``rd_valid`` has 4.8 ns outside
        (Birch-SAU partition budgets).
      - Flat timing's share items
+   * - L6
+     - The kit's SRAM layout ends three of its NWell columns 0.005 um below
+       the macro's top boundary, and 1,034 bit-line shapes on Metal2
+       0.03 um below it. Where the backs of two mirrored SRAMs abut, the
+       columns stand 0.01 um apart and the bit lines 0.06 um, so the kit's
+       rules NW.b (0.62 um) and M2.b (0.21 um) flag 8 and 2,068 places in
+       each partition, 32 and 8,272 in the merged GDS of release 1.2.
+       Sign-off's DRC takes the SRAM as a black box and cannot see them, but
+       the chip's full DRC will.
+     - serious
+     - The backs of neighbouring pairs stand 1.26 um apart, three track
+       pitches, so every SRAM's pins keep their track offsets, and each
+       band gives up 0.84 um. NWell joins across the seam cleared NW.b but
+       not M2.b, and a Metal2 join would short the bit lines of two macros.
+     - ``make check-sram-drc`` on the merged top GDS, and sign-off's DRC and
+       LVS at both levels
+   * - L7
+     - The partition was signed off with ``sg13g2_buf_4`` driving every
+       input, so its input paths saw sharp edges, while the top delivered
+       up to 1.188 ns at the partition's pins (``cfg_pitch``) and over 1 ns
+       on ``load_*`` and ``upd_i``. The top's constraints limited the slew
+       on clock paths only.
+     - serious
+     - A data maximum transition of 0.64 ns in every mode at both levels,
+       derived in the Slew limits document, which the top's repair meets at
+       every partition input. Each input group of the partition is driven
+       by ``sg13g2_buf_1`` with an outside load that gives the worst edge
+       measured on the routed top at slow, at most the limit, and the least
+       at fast. The input port buffers are sized by their load, at least
+       ``sg13g2_buf_2``, and kept beside the pins.
+     - Sign-off's electrical and constraint groups at both levels, ``make
+       check-port-loads`` (input edges against the include's models)
+   * - L8
+     - ``check-ir-edges`` held the top's drop, with the chip's supply at the
+       straps' ends only, to the specification's whole 2%, although the
+       plan gives the top grid 1% and a partition 1%, and the two drops add.
+     - minor
+     - The check holds the top's drop to 1%, and the sum of it and the
+       partition's own drop from its sign-off run to 2%.
+     - ``make check-ir-edges``

@@ -312,22 +312,26 @@ Area
 ~~~~
 
 The layout scripts derive both outlines from the netlist and a few sizes.
-The partition is six SRAM heights and three bands of 90.2 um tall, with a
-spare row at each edge (291 rows, 1,099.98 um). The bands were 91.1 um
-until release 1.2, and giving up one row leaves the 7.0 mm2 room for 6 um
-more partition width. The width gives the routed cells 62% of the area left
+The partition is six SRAM heights, three bands of 89.36 um and two seams of
+1.26 um between the backs of neighbouring pairs, with a spare row at each
+edge (291 rows, 1,099.98 um). The bands were 91.46 um in release 1.2 with
+the backs abutted. One row less leaves the 7.0 mm2 room for 6 um more
+partition width, and the seams keep the bit lines that the kit's SRAM ends
+on Metal2 0.03 um inside its top edge 1.32 um apart, where they were
+0.06 um apart against the 0.21 um of M2.b. The seams are three track
+pitches, a third of each taken from each band, so every SRAM's pins keep
+their track offsets. The width gives the routed cells 62% of the area left
 beside the SRAMs and keep-outs. The routed cell area is taken as the
-synthesized cells with scan flops (453,629 um2 in the current netlist) times
-the growth that the clock tree and repairs add. That growth was 1.131 with
-the data transition limit of 0.64 ns (run record "Partition inputs at the
-top's edges"), and the outline uses 1.123, which is the most that the 7.0 mm2
-allows. With keep-outs of 10 um west of the SRAM column and 3 um along its
-pin edges (23,651 um2) this gives 1,294.56 um, and the routed partition
-lands at 62.3%. The die is then two partitions and their channels beside a
-spine of 560.64 um, 3,159.84 um wide, and two partitions with the middle
-channel and a spare row at each edge, 2,215.08 um tall: 6.999 mm2 at 1.43
-to 1. The spine width is what the 7.0 mm2 left when the partitions were
-first sized.
+synthesized cells with scan flops (455,514 um2 in the current netlist)
+times the growth that the clock tree and repairs add, 1.131 with the data
+transition limit of 0.64 ns (run record "Partition inputs at the top's
+edges"). With keep-outs of 10 um west of the SRAM column and 3 um along its
+pin edges (23,651 um2) this asks for 1,303.20 um. The 7.0 mm2 allows
+1,294.56 um, so the width is held there, and the routed partition lands at
+62.4%. The die is then two partitions and their channels beside a spine of
+560.64 um, 3,159.84 um wide, and two partitions with the middle channel and
+a spare row at each edge, 2,215.08 um tall: 6.999 mm2 at 1.43 to 1. The
+spine width is what the 7.0 mm2 left when the partitions were first sized.
 
 The top has no utilisation target in the specification. Its placed cells
 must stay at or below 55% of the die less the partitions and keep-outs.

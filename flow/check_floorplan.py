@@ -192,6 +192,11 @@ if level == "sau_part":
             near = [c[0] for c in cells if abs(box(c, sizes)[1] - edge) < halo_pins - 0.01 or abs(box(c, sizes)[3] - edge) < halo_pins - 0.01
                     if box(c, sizes)[2] > box(lower, sizes)[0]]
             check(not near, f"pin-side halo of {halo_pins} um at y {edge:.2f}")
+    # seams between the backs of neighbouring pairs
+    seam_gap = float(config["sram_seam_gap"])
+    for lower, upper in zip(srams[1:-1:2], srams[2::2]):
+        seam = box(lower, sizes)[1] - box(upper, sizes)[3]
+        check(abs(seam - seam_gap) < 0.005, f"seam of {seam:.2f} um between {lower[0]} and {upper[0]}, {seam_gap} um planned")
     column_x = min(m[2] for m in srams)
     west = [c[0] for c in cells if column_x - halo_west + 0.01 < box(c, sizes)[2] <= column_x + 0.01]
     check(not west, f"west halo of {halo_west} um clear of cells ({len(west)} inside)")

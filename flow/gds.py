@@ -72,36 +72,6 @@ for name, (number, datatype) in pins.items():
         copied += bare.count()
 print(f"pin shapes put on drawn metal: {copied}")
 
-# where the backs of two mirrored SRAMs abut, three of the macro's NWell columns stop 0.005 um short of its
-# boundary and leave a 0.01 um gap (NW.b). A join over each such gap closes it, sized to meet NW.a on its own,
-# since the block's DRC takes the SRAM as a black box and sees the join alone. Both columns are on VDD here.
-nwell = layout.layer(31, 0)
-boundary = layout.layer(189, 4)
-well_space = round(0.62 / layout.dbu)
-join_half = round(0.35 / layout.dbu)
-srams = [inst for inst in top.each_inst() if inst.cell.name == sram]
-joins = db.Region()
-for lower in srams:
-    for upper in srams:
-        low_box = lower.cell.bbox_per_layer(boundary).transformed(lower.cplx_trans)
-        up_box = upper.cell.bbox_per_layer(boundary).transformed(upper.cplx_trans)
-        if lower is upper or low_box.top != up_box.bottom or low_box.left != up_box.left or low_box.right != up_box.right:
-            continue
-        seam = low_box.top
-        strip = db.Box(low_box.left, seam - well_space, low_box.right, seam + well_space)
-        below = (db.Region(lower.cell.begin_shapes_rec(nwell)).transformed(lower.cplx_trans) & db.Region(strip)).merged()
-        above = (db.Region(upper.cell.begin_shapes_rec(nwell)).transformed(upper.cplx_trans) & db.Region(strip)).merged()
-        for column in below.each():
-            low = column.bbox()
-            for facing in above.each():
-                high = facing.bbox()
-                left, right = max(low.left, high.left), min(low.right, high.right)
-                if right - left >= well_space and low.top < high.bottom:
-                    joins.insert(db.Box(left, seam - join_half, right, seam + join_half))
-if joins.count():
-    top.shapes(nwell).insert(joins.merged())
-print(f"NWell joins at SRAM seams: {joins.count()}")
-
 os.makedirs(os.path.dirname(os.path.abspath(args.gds)), exist_ok=True)
 layout.write(args.gds)
 print(f"{args.gds}: {top.name}, {len(list(top.each_inst()))} instances")

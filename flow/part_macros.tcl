@@ -26,7 +26,7 @@ set pairs {
 set core [[ord::get_db_block] getCoreArea]
 set core_low [expr {[$core yMin] / double($dbu)}]
 set core_high [expr {[$core yMax] / double($dbu)}]
-set band_height [expr {($core_high - $core_low) / 3 - 2 * $sram_height}]
+set band_height [expr {($core_high - $core_low - 2 * $sram_seam_gap) / 3 - 2 * $sram_height}]
 set pair_height [expr {2 * $sram_height + $band_height}]
 set column_x [expr {$die_width - $sram_width - $sram_edge_margin}]
 puts [format "sram bands %.2f um" $band_height]
@@ -46,7 +46,7 @@ foreach pair $pairs {
     [expr {round($die_width * $dbu)}] [expr {round(($band_low + $halo_pins) * $dbu)}]
   odb::dbBlockage_create $block [expr {round($column_x * $dbu)}] [expr {round(($band_high - $halo_pins) * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($band_high * $dbu)}]
-  set pair_top [expr {$pair_top - $pair_height}]
+  set pair_top [expr {$pair_top - $pair_height - $sram_seam_gap}]
 }
 
 # channel between the column and the main logic

@@ -3,8 +3,9 @@ set sram_master [[ord::get_db] findMaster $sram]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 
-# height: the column of six srams in three facing pairs, a band of logic in each pair, and a spare row at each edge
-set rows [expr {int(ceil((6 * $sram_height + 3 * $band_height) / $row_height)) + 2}]
+# height: the column of six srams in three facing pairs, a band of logic in each pair, the two seams between pairs,
+# and a spare row at each edge
+set rows [expr {int(ceil((6 * $sram_height + 3 * $band_height + 2 * $sram_seam_gap) / $row_height)) + 2}]
 set die_height [expr {$rows * $row_height}]
 
 # width: the area that the routed cells will take at the target utilisation, beside the column and its keep-outs.
@@ -23,5 +24,9 @@ set routed_area [expr {$cell_area * $cell_growth}]
 set keep_out_area [expr {$halo_west * $die_height + 6 * $halo_pins * $sram_width}]
 set needed [expr {$routed_area / $utilisation_target + 6 * $sram_width * $sram_height + $keep_out_area}]
 set die_width [expr {ceil($needed / $die_height / $site_width) * $site_width + $sram_edge_margin}]
+if {$die_width > $max_die_width} {
+  puts [format "partition width %.2f um held to %.2f um by the slot's area" $die_width $max_die_width]
+  set die_width $max_die_width
+}
 puts [format "partition outline %.2f x %.2f um, %.0f um2: cells %.0f um2 with scan, %.0f um2 routed, keep-outs %.0f um2" \
   $die_width $die_height [expr {$die_width * $die_height}] $cell_area $routed_area $keep_out_area]

@@ -13,13 +13,21 @@ set block_libs {}
 
 # floorplan
 set outline_script flow/part_outline.tcl
-# bands of 90.1 um make the partition 291 rows tall, one row less than at 91.1, which leaves the slot's 7 mm2 room
-# for 6 um more partition width
-set band_height 90.1
+# bands of 89.3 um and two seams make the partition 291 rows tall, one row less than in release 1.2, which leaves
+# the slot's 7 mm2 room for 6 um more partition width
+set band_height 89.3
+# the backs of neighbouring pairs stand this far apart: the kit's SRAM ends its bit lines on Metal2 0.03 um inside
+# its top edge, so abutted backs leave 0.06 um where M2.b asks for 0.21, and a Metal2 join would short them. Three
+# Metal1 track pitches keep every SRAM's pins on the track offsets that they had without the seams, since a third
+# of each seam comes out of each band.
+set sram_seam_gap 1.26
 # routed cells over the netlist's with scan, 512,871 over 453,629 um2 (1.131) with the data transition limit
-# (run record "Partition inputs at the top's edges"). The slot's 7 mm2 caps the partition at 1,294.7 um of width,
-# which this growth reaches, so utilisation lands under half a point over 62% and not at the measured growth.
-set cell_growth 1.123
+# (run record "Partition inputs at the top's edges")
+set cell_growth 1.131
+# the widest partition that keeps the slot within 7.0 mm2 at 291 rows: the slot is two partitions and their 5 um
+# channels beside the 560.64 um spine, by 2,215.08 um. A netlist that asks for more is held here, and the targets
+# check then reports the utilisation over 62%.
+set max_die_width 1294.56
 set halo_west 10
 set halo_pins 3
 # the sram column stands this far inside the outer edge, since its own layout carries NWell and Metal3 to its boundary
