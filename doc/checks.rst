@@ -431,10 +431,10 @@ rule of the 14 tables has a marker in the windows. A layout that holds the
 kit's SRAM alone passes, so the macro is clean under these tables by
 itself.
 
-The partition's seams now stand 1.26 um apart (Birch-SAU design review, row
-L6), and the check passes on that layout's partition GDS with no marker in
-the 14 tables. The GDS writer's NWell joins across abutted backs, which
-cleared NW.b alone, were taken out with the seams.
+The partition's seams now stand 1.26 um apart, and the GDS writer joins
+the NWell columns across each seam (Birch-SAU design review, row L6). The
+check passes on that layout's partition GDS with no marker in the 14
+tables.
 
 The check does not cover markers outside the windows. Those belong to the
 logic, which sign-off's DRC checks. Nor does it run the kit's extra rule

@@ -312,7 +312,7 @@ Later findings
        (Birch-SAU partition budgets).
      - Flat timing's share items
    * - L6
-     - The kit's SRAM layout ends three of its NWell columns 0.005 um below
+     - The kit's SRAM layout ends four of its NWell columns 0.005 um below
        the macro's top boundary, and 1,034 bit-line shapes on Metal2
        0.03 um below it. Where the backs of two mirrored SRAMs abut, the
        columns stand 0.01 um apart and the bit lines 0.06 um, so the kit's
@@ -323,8 +323,12 @@ Later findings
      - serious
      - The backs of neighbouring pairs stand 1.26 um apart, three track
        pitches, so every SRAM's pins keep their track offsets, and each
-       band gives up 0.84 um. NWell joins across the seam cleared NW.b but
-       not M2.b, and a Metal2 join would short the bit lines of two macros.
+       band gives up 0.84 um. The GDS joins the facing NWell columns across
+       each seam (both wells are on VDD), since sign-off's DRC takes the
+       SRAMs' wells for different nets and NW.b1 asks for 1.8 um. NWell
+       joins alone cleared NW.b but not M2.b, a Metal2 join would short the
+       bit lines of two macros, and a seam of 2.52 um shut an SRAM pin in
+       behind a band rail's via stack.
      - ``make check-sram-drc`` on the merged top GDS, and sign-off's DRC and
        LVS at both levels
    * - L7

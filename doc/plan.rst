@@ -320,7 +320,9 @@ partition width, and the seams keep the bit lines that the kit's SRAM ends
 on Metal2 0.03 um inside its top edge 1.32 um apart, where they were
 0.06 um apart against the 0.21 um of M2.b. The seams are three track
 pitches, a third of each taken from each band, so every SRAM's pins keep
-their track offsets. The width gives the routed cells 62% of the area left
+their track offsets. The GDS joins the NWell columns of the two SRAMs across
+each seam, since sign-off's DRC takes the SRAMs as black boxes and their
+wells for different nets, which NW.b1 holds 1.8 um apart. The width gives the routed cells 62% of the area left
 beside the SRAMs and keep-outs. The routed cell area is taken as the
 synthesized cells with scan flops (455,514 um2 in the current netlist)
 times the growth that the clock tree and repairs add, 1.131 with the data

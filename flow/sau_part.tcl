@@ -19,7 +19,8 @@ set band_height 89.3
 # the backs of neighbouring pairs stand this far apart: the kit's SRAM ends its bit lines on Metal2 0.03 um inside
 # its top edge, so abutted backs leave 0.06 um where M2.b asks for 0.21, and a Metal2 join would short them. Three
 # Metal1 track pitches keep every SRAM's pins on the track offsets that they had without the seams, since a third
-# of each seam comes out of each band.
+# of each seam comes out of each band. The GDS joins the wells across the seam (NW.b1), and a seam of 2.52 um, which
+# would need no joins, brought a band's rail and its via stack within 0.8 um of an SRAM pin and shut it in.
 set sram_seam_gap 1.26
 # routed cells over the netlist's with scan, 512,871 over 453,629 um2 (1.131) with the data transition limit
 # (run record "Partition inputs at the top's edges")
