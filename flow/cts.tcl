@@ -37,6 +37,10 @@ if {[info exists ::env(TREE_HOOK)]} {
 # the trunk gets a rule of its own below, so the tree builder adds none
 # leaf clusters of bounded reach: a leaf buffer that served a clock gate 330 um from the rest of its cluster gave
 # the partition's only clock pins over the transition limit in flat timing
+# and trunk wires of bounded length, where a level sets one
+if {[info exists cts_buffer_distance]} {
+  lappend cts_tool_options -distance_between_buffers $cts_buffer_distance
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}$cts_tool_options -apply_ndr none

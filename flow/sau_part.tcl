@@ -73,6 +73,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter 100
 set cts_trunk_layers Metal3-Metal5
 set cts_max_skew 0.15
+# um: the longest trunk wire between the tree's buffers. Aimed at the 0.15 ns clock-path limit, the tree met it on
+# placement's wires, but after routing one gated trunk of five buffers up to 610 um from its root reached 0.246 ns
+# at slow with sign-off's parasitics, and a 0.09 ns aim left it at 0.18 ns at global route.
+set cts_buffer_distance 300
 # the srams take their clock from the port on a branch of their own, ahead of the registers in their bands, for the read data and the hold at their inputs
 set early_clock_masters RM_IHPSG13_2P_256x32_c2_bm_bist
 set early_clock_pins {A_CLK B_CLK}
