@@ -227,6 +227,8 @@ if {$mode eq "func" && [dict exists $share_sides $corner]} {
       list [list [concat {*}$args] $filter]
     }
   }
+  # flat timing has no driving cell, so the inputs' minimum delays are read at the pin, without the fast model's delay
+  $reader eval {set fast_drive_delay 0.0}
   interp alias $reader create_clock {} share_clock_period
   interp alias $reader set_clock_uncertainty {} share_uncertainty
   interp alias $reader set_input_delay {} share_budget input
