@@ -287,7 +287,7 @@ flow's settings.
 The partition's cell area over the die less SRAMs and keep-outs must be at
 most 62%, the specification's partition utilisation. The top has no
 utilisation limit in the specification, so its item holds the placed top at
-or below the ceiling of 55% derived in the Birch-SAU implementation plan,
+or below the ceiling of 61% derived in the Birch-SAU implementation plan,
 section Floorplan. Fill and decap cells are counted, which is why the item
 is read on placed DEFs only. The Metal3 pitch that the partition's pins are
 held to is read from the technology LEF.

@@ -336,14 +336,16 @@ a spare row at each edge, 2,215.08 um tall: 6.999 mm2 at 1.43 to 1. The
 spine width is what the 7.0 mm2 left when the partitions were first sized.
 
 The top has no utilisation target in the specification. Its placed cells
-must stay at or below 55% of the die less the partitions and keep-outs.
-That ceiling is the share that the top's routed cells (703,600 um2) take of
-the 1.27 mm2 that 7.0 mm2 leaves beside four partitions at 62% (55.4%,
-rounded down). The fullest top that routed placed at 53.5%, with 58 tracks
-of global-route overflow and no violation after routing, while the same
-cells with a south strip and a spine of 411.84 um overflowed by 17,028
-tracks (run record "Outline at 1.4 to 1 and 62 %"), so the ceiling leaves
-little room for growth.
+must stay at or below 61% of the die less the partitions and keep-outs.
+The ceiling was first 55%, the share that the top's routed cells (703,600
+um2) took of the 1.27 mm2 that 7.0 mm2 leaves beside four partitions at
+62%. The data transition limit of 0.64 ns then added buffers along the
+spine's long wires, and with the top's repairs kept to the stronger cells
+the top placed at 60.4% and routed with no violation (run record
+"Partition inputs at the top's edges"), so the ceiling is that figure
+rounded up. The same cells that routed on the spine of 560.64 um at 53.5%
+overflowed by 17,028 tracks with a spine of 411.84 um (run record "Outline
+at 1.4 to 1 and 62 %"), so the ceiling leaves little room for growth.
 
 Edges
 ~~~~~

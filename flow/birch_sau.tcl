@@ -66,8 +66,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the top's repairs drive wires of hundreds of um: buffers of the weakest drive left slews of 0.9 to 1.1 ns on them,
 # which sign-off's parasitics read up to 0.5 ns slower than the router's estimate, and put a boundary path 0.335 ns
-# past the top's share of its budget
-set weak_cells {sg13g2_buf_1 sg13g2_inv_1}
+# past the top's share of its budget. With the data transition limit, chains of sg13g2_buf_2 across the spine took
+# the scan inputs of u_part3 to 4.544 ns against the top's 4.5 ns share, so the next drive is left out as well.
+set weak_cells {sg13g2_buf_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_inv_2}
 # a clock gate's output reached 0.131 to 0.155 ns at the slow corner into the 16 fF of an sg13g2_buf_16, against the
 # clock-path limit of 0.15 ns, and an sg13g2_buf_8 in every place left the next level's inputs at up to 0.170 ns
 set gate_buffer_sizes {sg13g2_buf_8 sg13g2_buf_16}

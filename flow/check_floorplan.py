@@ -16,7 +16,7 @@ args = parser.parse_args()
 
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 PART_UTILISATION = 0.62
-TOP_UTILISATION = 0.55
+TOP_UTILISATION = 0.61
 TURNS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
          "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
 misses = []
