@@ -14,8 +14,9 @@ Budgets
 A port delay counts from the mean clock arrival at the partition's
 registers. The partition's share of a path is the period less the 0.2 ns
 setup uncertainty and the port delay, and the top's share is the port
-delay. The minimum delays are 0 on every port, so each side must keep its
-own hold.
+delay. The minimum delays are 0 outside every pin, so each side must keep
+its own hold. On the inputs the constraints set them 0.073 ns below zero,
+which takes off the delay of the fast corner's driving model (below).
 
 .. list-table:: Functional budgets, ns
    :header-rows: 1
@@ -91,29 +92,137 @@ section Port loads, holds the release top inside them).
      - max
      - min
    * - ``res_valid*``
-     - 165.6
+     - 174.9
      - 25.3
    * - ``res_pixel*``
-     - 175.5
+     - 178.4
      - 6.3
    * - ``res_i*``
-     - 195.9
+     - 219.5
      - 3.5
    * - ``res_q*``
      - 286.8
      - 7.7
    * - ``rd_data*``
-     - 153.5
-     - 4.6
+     - 187.2
+     - 4.5
    * - ``rd_valid``
      - 142.6
      - 3.9
    * - ``wr_done``
      - 124.2
-     - 28.1
+     - 27.9
    * - ``scan_out*``
-     - 387.1
+     - 404.9
      - 5.5
+
+Each group of inputs is driven by ``sg13g2_buf_1`` on both sides, with an
+outside load that brings its edge, at the group's heaviest pin plus the
+input of an ``sg13g2_buf_4``, to the slowest edge measured at the slow
+corner with 30% added, and at the group's lightest pin to the fastest edge
+at the fast corner with 30% taken off. The slow edge is at most the data
+transition limit of 0.64 ns, which the top's repair meets at every partition
+pin, and each figure is kept where an earlier include was worse, so the
+slow edges stand at the limit. The timer takes an input's edge from its
+driving cell alone, so no input transition is set. The driving model adds
+its own delay to the input delay, 0.4 to 0.5 ns at slow for a 0.64 ns
+edge, which the partition's input paths carry as margin. The partition's
+input port buffers are sized by the pin capacitance behind them, at least
+``sg13g2_buf_2``, and kept beside the pins.
+
+.. list-table:: Input edges of the partition's constraints
+   :header-rows: 1
+
+   * - ports
+     - edge at slow, ns
+     - edge at fast, ns
+     - outside load at slow, fF
+     - outside load at fast, fF
+   * - ``cfg_pitch*``
+     - 0.640
+     - 0.021
+     - 90.7
+     - 3.2
+   * - ``load_data*``
+     - 0.640
+     - 0.016
+     - 86.1
+     - 1.0
+   * - ``load_kind*``
+     - 0.640
+     - 0.045
+     - 92.8
+     - 14.8
+   * - ``load_lane*``
+     - 0.640
+     - 0.041
+     - 90.8
+     - 10.8
+   * - ``load_valid``
+     - 0.640
+     - 0.033
+     - 93.5
+     - 9.0
+   * - ``load_window``
+     - 0.640
+     - 0.049
+     - 92.6
+     - 16.2
+   * - ``load_word*``
+     - 0.640
+     - 0.035
+     - 88.6
+     - 9.7
+   * - ``op_pixel*``
+     - 0.640
+     - 0.018
+     - 89.3
+     - 1.5
+   * - ``op_valid*``
+     - 0.640
+     - 0.044
+     - 90.7
+     - 14.4
+   * - ``op_window*``
+     - 0.640
+     - 0.044
+     - 92.3
+     - 14.4
+   * - ``rst_n``
+     - 0.640
+     - 0.039
+     - 93.7
+     - 12.1
+   * - ``scan_in*``
+     - 0.640
+     - 0.027
+     - 91.1
+     - 5.3
+   * - ``upd_addr*``
+     - 0.640
+     - 0.018
+     - 89.0
+     - 0.0
+   * - ``upd_clear``
+     - 0.640
+     - 0.029
+     - 91.1
+     - 5.2
+   * - ``upd_i*``
+     - 0.640
+     - 0.016
+     - 89.0
+     - 0.4
+   * - ``upd_q*``
+     - 0.640
+     - 0.015
+     - 89.7
+     - 0.2
+   * - ``upd_valid``
+     - 0.309
+     - 0.023
+     - 34.9
+     - 0.0
 
 Split of a boundary path
 ------------------------
@@ -148,13 +257,12 @@ Derivation on the routed top
 ----------------------------
 
 The figures below come from the flat timing check (``make check-flat``) of
-the release 1.2 layouts that the release sign-off of both levels passed
-(``make signoff SIGNOFF_ARGS=--release`` at commit ac6d5db, run record
-"Sign-off of release 1.2"). The die is 3,138.72 by 2,222.64 um and the
-partitions are 1,284.00 by 1,103.76 um. The check read the routed
-netlists that sign-off timed, with sign-off's parasitics of both levels.
-Setup is timed at the slow corner (1.08 V, 125 C) and hold at the fast
-corner (1.32 V, -40 C).
+the layouts at commit 6ae17cb that whole sign-off runs of both levels
+passed (run record "Sign-off of the release 1.3 candidate"). The die is
+3,159.84 by 2,215.08 um and the partitions are 1,294.56 by 1,099.98 um. The
+check read the routed netlists that sign-off timed, with sign-off's
+parasitics of both levels. Setup is timed at the slow corner (1.08 V,
+125 C) and hold at the fast corner (1.32 V, -40 C).
 For each port group the figures give the binding port of each side over the
 four instances. Data inputs are ``op_*``, ``load_*``, ``upd_*``, ``cfg_*``
 and ``rst_n``, and data outputs are ``res_valid*``, ``res_pixel*``,
@@ -173,45 +281,45 @@ path plus the skew.
      - top margin
      - binding port
    * - data inputs
-     - 1.743
-     - 0.723
-     - ``u_part1/load_word[2]``
-     - 2.846
-     - 0.344
-     - 0.810
-     - ``u_part2/upd_addr[5]``
+     - 1.721
+     - 0.745
+     - ``u_part0/upd_valid``
+     - 1.808
+     - 0.270
+     - 1.922
+     - ``u_part1/cfg_pitch[10]``
    * - data outputs
-     - 1.803
-     - 0.663
-     - ``u_part1/rd_data[53]``
-     - 2.628
-     - -0.132
-     - 1.504
+     - 1.880
+     - 0.586
+     - ``u_part3/rd_data[52]``
+     - 2.617
+     - -0.003
+     - 1.386
      - ``u_part3/wr_done``
    * - ``rd_valid``
-     - 1.214
-     - 0.452
+     - 1.251
+     - 0.415
      - ``u_part3/rd_valid``
-     - 3.689
-     - -0.043
-     - 1.154
-     - ``u_part2/rd_valid``
+     - 2.202
+     - 0.604
+     - 1.994
+     - ``u_part0/rd_valid``
    * - ``scan_in*``
-     - 1.549
-     - 0.417
-     - ``u_part1/scan_in[3]``
-     - 4.004
+     - 1.095
+     - 0.871
+     - ``u_part1/scan_in[1]``
+     - 4.281
      - port
-     - 0.496
-     - ``u_part1/scan_in[2]``
+     - 0.219
+     - ``u_part3/scan_in[0]``
    * - ``scan_out*``
-     - 1.511
-     - 0.455
-     - ``u_part2/scan_out[0]``
-     - 4.099
+     - 1.560
+     - 0.406
+     - ``u_part3/scan_out[3]``
+     - 4.229
      - port
-     - 0.401
-     - ``u_part3/scan_out[1]``
+     - 0.271
+     - ``u_part1/scan_out[2]``
 
 For a scan port the top path runs to or from the slot's own scan port and
 holds the 3.0 ns that the top's constraints keep outside the slot, so no
@@ -226,46 +334,48 @@ skew is given.
      - top margin
      - binding port
    * - data inputs
-     - 0.162
-     - ``u_part1/upd_q[7]``
-     - 0.149
-     - ``u_part3/upd_i[19]``, ``u_part3/upd_i[7]``
+     - 0.192
+     - ``u_part2/load_word[6]``
+     - 0.165
+     - ``u_part1/upd_q[3]``
    * - data outputs
-     - 0.110
-     - ``u_part0/res_pixel[12]``
-     - 0.106
-     - ``u_part2/res_pixel[11]``
+     - 0.109
+     - ``u_part0/res_pixel[17]``
+     - 0.056
+     - ``u_part0/res_pixel[0]``, ``u_part0/res_pixel[9]``,
+       ``u_part2/res_i[31]``
    * - ``rd_valid``
-     - 0.228
-     - ``u_part1/rd_valid``
-     - 0.197
+     - 0.229
      - ``u_part0/rd_valid``
+     - 0.145
+     - ``u_part2/rd_valid``
    * - ``scan_in*``
-     - 0.223
-     - ``u_part0/scan_in[1]``
-     - 0.100
-     - ``u_part0/scan_in[2]``
+     - 0.174
+     - ``u_part0/scan_in[0]``
+     - 0.061
+     - ``u_part0/scan_in[0]``
    * - ``scan_out*``
-     - 0.253
-     - ``u_part1/scan_out[1]``
-     - 0.050
+     - 0.242
+     - ``u_part0/scan_out[0]``
+     - 0.007
      - ``u_part0/scan_out[3]``
 
 Every side of every port of every instance stays inside its share at both
-corners. Flat timing closes with worst slacks of 0.296 ns for setup at the
-slow corner and 0.102 ns for hold at the fast corner, and the worst paths
-across a partition edge have 0.968 ns of setup slack and 0.268 ns of hold
-slack. Every one of the 28,457 clock-network pins stays within the 0.15 ns
-transition limit (0.139 ns at the slow corner).
+corners. The top's side of ``scan_out`` at the fast corner keeps the least,
+7 ps. Flat timing closes with worst slacks of 0.243 ns for setup at the
+slow corner and 0.052 ns for hold at the fast corner, and the worst paths
+across a partition edge have 0.832 ns of setup slack and 0.235 ns of hold
+slack. Every one of the 29,557 clock-network pins stays within the 0.15 ns
+transition limit (0.138 ns at the slow corner).
 
 Worst boundary path
 -------------------
 
 The worst setup path across a partition edge runs from
-``u_part3/g_lane[1].u_lane.odd_data_q[31]$_DFF_P_`` out of ``u_part3``'s
-scan output ``scan_out[3]`` to the slot's port ``scan_out[15]``, with a
-slack of 0.968 ns. It is the last flop of a scan chain, so the path carries
-traffic only in shift mode, where it has 9.302 ns of slack; functional mode
+``u_part1/g_lane[0].u_lane.result_q_q[0]$_DFF_P_`` out of ``u_part1``'s
+scan output ``scan_out[2]`` to the slot's port ``scan_out[6]``, with a
+slack of 0.832 ns. It is the last flop of a scan chain, so the path carries
+traffic only in shift mode, where it has 9.166 ns of slack; functional mode
 keeps the scan ports' 4.5 ns budget. The path report gives its steps to
 10 ps.
 
@@ -277,39 +387,41 @@ keeps the scan ports' 4.5 ns budget. The path report gives its steps to
      - time
    * - launch clock at the flop, behind a clock gate
      - partition
-     - 2.28
+     - 3.01
    * - clock to Q of the flop
      - partition
-     - 0.34
-   * - six repair inverters (``sg13g2_inv_2`` to ``sg13g2_inv_8``)
+     - 0.32
+   * - two slew repair buffers (``sg13g2_buf_2``, ``sg13g2_buf_1``)
      - partition
-     - 0.75
-   * - port buffer ``output6037`` (``sg13g2_buf_8``) into the top's wire,
-       0.25 pF
+     - 0.68
+   * - port buffer ``output9584`` (``sg13g2_buf_8``) into the top's wire,
+       0.27 pF
      - partition
-     - 0.20
-   * - ``rebuffer1894`` (``sg13g2_buf_2``) and the wire across the top
+     - 0.26
+   * - ``rebuffer1080`` and ``rebuffer1081`` (``sg13g2_buf_4``) and the
+       wire across the top
      - top
-     - 0.72
-   * - port buffer ``output8087`` (``sg13g2_buf_2``) to the slot's port
+     - 0.91
+   * - port buffer ``output14131`` (``sg13g2_buf_4``) to the slot's port
      - top
-     - 0.36
+     - 0.27
    * - required: the capture reference of the next period less the 0.2 ns
-       uncertainty and the 3.0 ns kept outside the slot
+       uncertainty and the 3.0 ns kept outside the slot, with 0.06 ns of
+       common clock path
      - top
-     - 5.60
+     - 6.27
    * - partition side, of 1.966
      -
-     - 1.430
+     - 1.405
    * - top side, of 4.5
      -
-     - 4.081
+     - 4.229
 
 The partition's output buffers are sized by their group's load and kept
 from repair, and drive the top's wire directly. The top's own repair leaves
-out its weakest buffers and inverters since release 1.2, so that the
-longest top-side stage here is an ``sg13g2_buf_2`` at a 0.47 ns
-transition.
+out ``sg13g2_buf_1``, ``sg13g2_buf_2`` and their inverters since release
+1.3, so that the longest top-side stage here is an ``sg13g2_buf_4`` at
+0.63 ns.
 
 An earlier estimate from the platform's Metal4 figures predicted over a
 nanosecond of margin on each side. It assumed 0.46 ns for the partition's
@@ -320,10 +432,10 @@ finds less for two reasons.
 
 * The estimate did not cover the paths to and from the slot's scan ports,
   where the top's constraints keep 3.0 ns outside the slot. The crossing
-  takes up to 1.1 ns of the top's remaining 1.5 ns on this path.
+  takes up to 1.3 ns of the top's remaining 1.5 ns (``scan_in`` of ``u_part3``).
 * The top leaves the partition's port buffers to drive its wire. In the
-  release 1.2 layout the output buffers drive up to 311.5 fF
-  (``u_part1/scan_out[3]``) and up to 189.9 fF among the data outputs
-  (``u_part3/res_q[12]``, own check port loads), against the estimate's
+  layout at commit 6ae17cb the output buffers drive up to 272.4 fF
+  (``u_part1/scan_out[2]``) and up to 190.9 fF among the data outputs
+  (``u_part1/res_q[32]``, own check port loads), against the estimate's
   10 fF. The partition's constraints load each group with the top's wire
-  plus 30%: 387.1 fF on ``scan_out*`` and 286.8 fF on ``res_q*``.
+  plus 30%: 404.9 fF on ``scan_out*`` and 286.8 fF on ``res_q*``.

@@ -32,3 +32,9 @@ birch_sau_extraction_1,2026-12-25,7dbdd36,birch_sau,sign-off,0.115,0.000,0.112,,
 sau_part_extraction_1,2026-12-25,fe4c677,sau_part,sign-off slack only,0.354,0.000,0.094,,,,
 sau_part_signoff_5,2026-12-25,ac6d5db,sau_part,sign-off,0.341,0.000,0.104,,0,505702,34562
 birch_sau_signoff_5,2026-12-25,ac6d5db,birch_sau,sign-off,0.296,0.000,0.111,,0,746431,45042
+sau_part_inputs_1,2026-12-25,8d03ec7,sau_part,sign-off electrical and slack,0.146,0.000,0.096,,,513960,
+sau_part_inputs_6,2026-12-25,8d03ec7,sau_part,sign-off electrical slack constraints drc,0.181,0.000,0.106,,0,512871,
+sau_part_seams_1,2026-12-25,a7c3c67,sau_part,sign-off electrical slack constraints drc lvs,0.136,0.000,0.101,,264,513007,
+birch_sau_inputs_1,2026-12-25,aee48d8,birch_sau,sign-off electrical slack constraints,0.460,0.000,0.117,,,,
+sau_part_signoff_6,2026-12-25,d63b039,sau_part,sign-off,0.244,0.000,0.089,,0,513952,35317
+birch_sau_signoff_6,2026-12-25,d63b039,birch_sau,sign-off,0.505,0.000,0.098,,0,820303,46728
