@@ -649,6 +649,13 @@ caught that at once, on every simulator tried.
 Results on the current layout
 -----------------------------
 
+The results on the layouts of the release 1.3 candidate, which whole
+sign-off runs of both levels passed at commit 6ae17cb, are in run record
+"Sign-off of the release 1.3 candidate". Every item passes but three of the
+port loads check, where the top's fastest input edges at the fast corner of
+``load_kind``, ``load_valid`` and ``op_window`` are up to 13% sharper than
+the partition's constraints model. They stand in ``signoff/pending``.
+
 The results on the release 1.2 layout of both levels, from the release
 run of ``make signoff`` at commit ac6d5db, are in run record
 "Sign-off of release 1.2", section "Own checks". Every item passes, and

@@ -9,10 +9,11 @@ abutment. The pin order and positions are given in the Birch-SAU interface
 placement reads is generated from it. The ports and registers are specified
 in the Birch-SAU interface.
 
-The figures below were measured on the release 1.2 layouts that the release
-sign-off of both levels passed (``make signoff SIGNOFF_ARGS=--release`` at
-commit ac6d5db, run record "Sign-off of release 1.2"), and in the hand-off
-set made from them at the same commit.
+The figures below were measured on the layouts of the release 1.3
+candidate, which whole sign-off runs of both levels passed at commit
+6ae17cb (run record "Sign-off of the release 1.3 candidate"), and in the
+hand-off set made from that build at commit dd74b29, which changes only
+documents. No release run of 1.3 exists yet.
 Each hand-off set carries them for its own layout in
 ``integration_figures.rst``, and the tables here are copied from that file,
 so they are refreshed from it when the layout changes.
@@ -39,8 +40,8 @@ synchroniser, so ``axi_clk`` must come from the same source as ``clk``, and
 the chip's tree must hold the phase of the two pins within the window at
 every corner. The top's constraints model the window as uncertainty between
 the two clocks. The slack of the slot's paths between the clocks is what the
-phase may still move beyond the window, 0.214 ns for an earlier ``axi_clk``
-and 0.213 ns for a later one, both at the fast corner's hold.
+phase may still move beyond the window, 0.240 ns for an earlier ``axi_clk``
+and 0.263 ns for a later one, both at the fast corner's hold.
 
 .. list-table:: Worst slack between the clocks, ns
    :header-rows: 1
@@ -53,19 +54,19 @@ and 0.213 ns for a later one, both at the fast corner's hold.
      - fast setup
      - fast hold
    * - ``clk`` to ``axi_clk``
-     - 1.418
-     - 0.679
-     - 2.419
-     - 0.383
-     - 2.772
-     - 0.213
+     - 0.872
+     - 0.827
+     - 2.215
+     - 0.478
+     - 2.648
+     - 0.263
    * - ``axi_clk`` to ``clk``
-     - 1.700
-     - 0.733
-     - 2.490
-     - 0.394
-     - 2.822
-     - 0.214
+     - 1.316
+     - 0.779
+     - 2.127
+     - 0.413
+     - 2.554
+     - 0.240
 
 The port delays of the constraints count from the mean clock arrival at the
 top's own registers, with the partitions timed by their views. The chip's
@@ -80,13 +81,13 @@ insertion delay, and ``axi_clk`` to the AXI master's at its own.
      - typ
      - fast
    * - ``clk``
-     - 2.317
-     - 1.460
-     - 0.982
+     - 3.001
+     - 1.889
+     - 1.265
    * - ``axi_clk``
-     - 2.337
-     - 1.465
-     - 0.992
+     - 3.029
+     - 1.899
+     - 1.288
 
 The insertion delay and skew below come from flat timing of the routed
 levels with sign-off's parasitics, one corner a session. Min is the earliest
@@ -110,45 +111,45 @@ in each partition.
      - earliest SRAM clock pin
    * - ``clk``
      - slow
-     - 2.117 / 2.278 / 2.504
-     - 0.156
-     - 1.956 / 2.549
-     - 0.368
-     - 1.257
+     - 2.792 / 2.976 / 3.265
+     - 0.171
+     - 2.603 / 3.265
+     - 0.369
+     - 1.515
    * - ``clk``
      - typ
-     - 1.335 / 1.435 / 1.578
-     - 0.097
-     - 1.247 / 1.598
-     - 0.209
-     - 0.809
+     - 1.760 / 1.874 / 2.050
+     - 0.100
+     - 1.639 / 2.050
+     - 0.227
+     - 0.970
    * - ``clk``
      - fast
-     - 0.900 / 0.966 / 1.063
+     - 1.179 / 1.256 / 1.371
      - 0.065
-     - 0.846 / 1.077
-     - 0.135
-     - 0.559
+     - 1.094 / 1.374
+     - 0.158
+     - 0.656
    * - ``axi_clk``
      - slow
-     - 2.189 / 2.336 / 2.479
-     - 0.057
-     - 2.189 / 2.479
-     - 0.057
+     - 2.868 / 3.029 / 3.196
+     - 0.025
+     - 2.868 / 3.196
+     - 0.025
      -
    * - ``axi_clk``
      - typ
-     - 1.371 / 1.464 / 1.555
-     - 0.038
-     - 1.371 / 1.555
-     - 0.038
+     - 1.797 / 1.899 / 2.003
+     - 0.016
+     - 1.797 / 2.003
+     - 0.016
      -
    * - ``axi_clk``
      - fast
-     - 0.929 / 0.991 / 1.053
-     - 0.026
-     - 0.929 / 1.053
-     - 0.026
+     - 1.219 / 1.288 / 1.359
+     - 0.011
+     - 1.219 / 1.359
+     - 0.011
      -
 
 In shift mode both clock pins carry the 50 MHz tester clock.
@@ -180,10 +181,12 @@ leaves these cells as they are. Every pin of the clock network inside the
 slot must stay within 0.15 ns of transition at every corner (the Birch-SAU
 own checks, section Targets).
 
-The tables above were measured on the release 1.2 layout. In flat timing
-every one of its 28,457 clock-network pins stays within 0.15 ns: the worst
-is 0.139 ns at the slow corner and 0.084 ns at the fast corner
-(run record "Sign-off of release 1.2").
+The tables above were measured on the candidate's layout. In flat timing
+every one of its 29,557 clock-network pins stays within 0.15 ns: the worst
+is 0.138 ns at the slow corner and 0.075 ns at the fast corner (run record
+"Sign-off of the release 1.3 candidate"). The partition's tree buffers its
+trunk wires every 300 um at most, and the registers of the slot now see
+about 0.6 ns more insertion delay than in release 1.2.
 
 Clock phase window
 ------------------
@@ -356,9 +359,9 @@ west and east edges and cannot drop vias onto them from above.
      - pitch
      - strap centres from the south edge
    * - VDD
-     - 37
+     - 36
      - 60 um
-     - 53.78 to 2,213.78 um
+     - 53.78 to 2,153.78 um
    * - VSS
      - 37
      - 60 um
@@ -367,8 +370,8 @@ west and east edges and cannot drop vias onto them from above.
 The static IR drop inside the slot is at most 2% of the supply, of which 1%
 is the top grid's and 1% each partition's. Sign-off measured it with ideal
 supplies at the top's TopMetal2 pins and at the partition's TopMetal1 pins.
-Its power figure for the slot at the testbench's workload is 232.5 mW, of
-which each partition draws 52.5 mW.
+Its power figure for the slot at the testbench's workload is 238.1 mW, of
+which each partition draws 53.7 mW.
 
 .. list-table:: Static IR drop, sign-off
    :header-rows: 1
@@ -377,16 +380,16 @@ which each partition draws 52.5 mW.
      - VDD
      - VSS
    * - ``birch_sau``
-     - 0.099% (1.19 mV)
-     - 0.040% (0.48 mV)
+     - 0.103% (1.24 mV)
+     - 0.041% (0.497 mV)
    * - ``sau_part``
-     - 0.105% (1.26 mV)
-     - 0.059% (0.709 mV)
+     - 0.114% (1.37 mV)
+     - 0.060% (0.719 mV)
 
 Outline and layers
 ------------------
 
-The slot is one rectangle of 3,138.72 x 2,222.64 um (6.976 mm2). Its
+The slot is one rectangle of 3,159.84 x 2,215.08 um (6.999 mm2). Its
 abstract blocks every routing layer, Metal1 to TopMetal2, over the whole
 outline, so no wire of the chip crosses the slot. The signal pins are on Metal4 at the south
 edge, all of them under the spine between the two pairs of partitions.
@@ -504,21 +507,23 @@ and serves both.
      - cells
      - capacitance
    * - ``sau_part``, each
-     - 14,243
-     - 448.9 pF
+     - 14,019
+     - 438.3 pF
    * - ``birch_sau``, own rows
-     - 9,396
-     - 295.8 pF
+     - 8,009
+     - 253.4 pF
    * - slot, four partitions included
-     - 66,368
-     - 2,091 pF
+     - 64,085
+     - 2,007 pF
 
 The chip feeds the straps only at their west and east ends, while sign-off
 takes every strap over its whole length as an ideal source. With one source
 of the strap's width at each end of every strap (74 a net), the slot's
 powers from the workload and each partition drawing its own total at its
 pins, the top's grid drops as below (``make check-ir-edges``). That is
-within the specification's 2% for the slot, and within the top's 1% share.
+within the top's 1% share of the specification's 2%. With the partition's
+own drop from its sign-off run added (0.114% on VDD), the candidate's slot
+drops 0.700%, within the whole 2%.
 
 .. list-table:: Static IR drop, fed at the strap ends
    :header-rows: 1
@@ -526,6 +531,9 @@ within the specification's 2% for the slot, and within the top's 1% share.
    * - layout
      - VDD
      - VSS
+   * - release 1.3 candidate
+     - 0.586% (7.036 mV)
+     - 0.511% (6.130 mV)
    * - release 1.2
      - 0.442% (5.305 mV)
      - 0.467% (5.604 mV)
@@ -533,11 +541,12 @@ within the specification's 2% for the slot, and within the top's 1% share.
      - 0.933% (11.190 mV)
      - 0.558% (6.695 mV)
 
-A feed from the west ends only was not analysed on the release 1.2 layout.
+A feed from the west ends only was not analysed on the candidate's layout.
 The analysis takes each partition as a block with its total power, as
 sign-off's top run does. It does not solve the partitions' own grids from
-the strap ends, so a partition's own drop (0.105% on VDD in sign-off, with
-ideal sources at its TopMetal1 pins) adds to these figures.
+the strap ends, so a partition's own drop (0.114% on VDD in sign-off, with
+ideal sources at its TopMetal1 pins) adds to these figures, and the check
+holds that sum to 2%.
 
 Hand-off views
 --------------
@@ -639,19 +648,24 @@ own checks.
 Of the partition's 331 pins, only ``rst_n`` has arcs that differ by more
 than 2 ps between the slow views of the two modes. In the functional view
 ``rst_n`` is captured by a register next to its pin, and in the shift view
-it drives every reset pin directly, with no hold check. On the release 1.1
-views the functional arc was setup -0.565 ns and hold 0.792 ns at the slow
-corner, and the shift arc setup 1.619 ns for the recovery of the farthest
-reset pin; these arcs were not read again on the release 1.2 views.
+it drives every reset pin directly, with no hold check. On the candidate's
+views, at the least transitions of their tables, the functional arc is
+setup -0.338 ns and hold 0.583 ns at the slow corner (-0.161 and 0.264 ns at
+the fast corner), and the shift arc is setup 1.456 ns at slow and 0.508 ns
+at fast, for the recovery of the farthest reset pin.
 
 The top's sign-off configuration names one view of the partition for each
 corner and has no key for a mode, so the top's sign-off reads the
-functional views in shift mode too. It then times ``rst_n`` into the
-partitions in shift mode against the register, about 2.2 ns earlier at the
-slow corner than the reset pins need it, and with a hold check that shift
-mode does not have. The 15 ns bound on the reset ports in shift mode leaves
-far more than that, and the flat timing check times the path in full with
-the partition's netlist. Every other port has the same arcs in both views.
+partition's functional views (``sau_part_slow.lib``, ``sau_part_typ.lib``
+and ``sau_part_fast.lib``) in shift mode too, and never its shift views. It
+then times ``rst_n`` into the partitions in shift mode against the register
+of the functional view, earlier at the slow corner than the reset pins need
+it, and with a hold check that shift mode does not have. The 15 ns bound on
+the reset ports in shift mode leaves far more than that. Flat timing of
+both modes, at both corners, with the partition's routed netlist and
+parasitics in place of its views (``make check-flat``), stands in for the
+shift view at the top, and times the path to every reset pin in full.
+Every other port has the same arcs in both views.
 
 .. list-table:: Clock tree paths of the top's views, rising edge at the least input transition, ns
    :header-rows: 1
@@ -661,13 +675,13 @@ the partition's netlist. Every other port has the same arcs in both views.
      - typ min / max
      - fast min / max
    * - ``clk``
-     - 1.267 / 2.370
-     - 0.819 / 1.487
-     - 0.569 / 1.005
+     - 1.521 / 3.031
+     - 0.980 / 1.907
+     - 0.668 / 1.283
    * - ``axi_clk``
-     - 2.274 / 2.331
-     - 1.426 / 1.464
-     - 0.968 / 0.993
+     - 2.986 / 3.011
+     - 1.873 / 1.889
+     - 1.273 / 1.284
 
 Timing inside the slot with the integrating core should use the netlists,
 the parasitics and the set's constraints, as the flat timing check does.
@@ -678,8 +692,9 @@ Checks of the set
 ``make handoff`` prints one line for every item, starting with ``ok`` or
 ``MISS``, and stops at the first check with a miss. Each check missed as it
 should on the bad input in the last column, made on the earlier outline's
-set. The set of the release 1.2 run passed every check (92 items) at its
-release commit ac6d5db. The set of the release 1.1 run passed every check
+set. The set made from the release 1.3 candidate's build passed every
+check (92 items) at commit dd74b29. The set of the release 1.2 run passed
+every check (92 items) at its release commit ac6d5db. The set of the release 1.1 run passed every check
 (92 items) at commit 3112598; the first two attempts on that run stopped in the hand-off rules,
 on a missing shift view of the partition and on decap cells, which
 sign-off's netlist leaves out, in the comparison of the routed netlists. The views

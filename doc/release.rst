@@ -1,6 +1,110 @@
 Birch-SAU releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 is the Birch-SAU slot on an outline of 3,159.84 x 2,215.08 um
+(6.999 mm2, 1.43 to 1). It closes the points that a reading of release 1.2
+as a hardened block left open: the DRC of the merged GDS where the SRAMs
+meet, the partition's inputs timed at the edges that the top gives them,
+and the supply-entry check held to the top's share. It is not made yet.
+Whole sign-off runs of both levels passed at commit 6ae17cb in a working
+build, and every own check but the port loads check passed (run record
+"Sign-off of the release 1.3 candidate"). No clean clone has run ``make
+signoff SIGNOFF_ARGS=--release`` to its end at that commit, and no
+hand-off set was made from it. Release 1.2 stays buildable from its
+commit, ac6d5db.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - area
+     - change
+     - reason
+   * - SRAM seams
+     - The backs of neighbouring SRAM pairs stand 1.26 um apart, and the
+       GDS joins the NWell columns across each seam.
+     - Abutted backs left 32 NW.b and 8,272 M2.b markers in the merged GDS
+       of release 1.2, which sign-off's black-box DRC cannot see
+       (run record "SRAM seams: NWell joins and a gap").
+   * - data transition
+     - A data maximum transition of 0.64 ns in every mode at both levels,
+       derived from the kit's tables (Slew limits document).
+     - The top limited the slew on clock paths only, and delivered up to
+       1.188 ns at the partition's pins.
+   * - partition inputs
+     - Each input group is driven by ``sg13g2_buf_1`` with the outside load
+       that gives the top's edges, the port buffers are at least
+       ``sg13g2_buf_2`` and kept beside the pins, and the port-loads check
+       holds the top's input edges to the include.
+     - The partition was signed off with ``sg13g2_buf_4`` on every input
+       (run record "Partition inputs at the top's edges").
+   * - repairs
+     - Design repair runs with the test controls free of case analysis, and
+       the tie nets are kept from the placer's timing repair.
+     - Sign-off found 79 pins over the new limit on constant nets, which
+       the flow's repair took for constants.
+   * - outline
+     - The partition is 291 rows tall (bands of 89.36 um) and 1,294.56 um
+       wide, the most that 7.0 mm2 allows.
+     - With the limit the routed cells grew to 1.131 times the scan
+       netlist, and the old outline read 62.6%.
+   * - clock trees
+     - The partition's tree buffers trunk wires of over 300 um. The top's
+       repairs leave out ``sg13g2_buf_2`` and ``sg13g2_inv_2`` too.
+     - A gated trunk in the partition reached 0.246 ns at slow after
+       routing, and chains of ``sg13g2_buf_2`` took the top's side of the
+       scan inputs of ``u_part3`` to 4.544 ns against 4.5 ns.
+   * - top utilisation
+     - The placed top's ceiling is 61% instead of 55%.
+     - The limit's buffers placed the top at 60.4%, and it routed with no
+       violation (Birch-SAU implementation plan, section Area).
+   * - supply entry
+     - ``check-ir-edges`` holds the top's drop to its 1% share and the sum
+       with the partition's own drop to 2%.
+     - The check held the top's drop to the whole 2%.
+   * - documents
+     - Run records and documents are cited by title.
+     - They were cited by file name.
+
+State
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+     - record
+   * - NW.b and M2.b where the SRAM pairs meet
+     - closed: 0 markers in the seam check's 14 tables on the merged GDS
+       (32 NW.b and 8,272 M2.b on release 1.2's), sign-off's DRC and LVS
+       pass at both levels
+     - run record "SRAM seams: NWell joins and a gap"
+   * - the partition's inputs at the top's edges
+     - closed but for one miss: data limit 0.64 ns at both levels, inputs
+       driven by ``sg13g2_buf_1`` models, worst edge at a partition pin
+       0.380 ns; the port loads check misses three fast edges by up to 13%
+     - run records "Partition inputs at the top's edges" and "Sign-off of
+       the release 1.3 candidate"
+   * - supply entry at the top's share
+     - closed: 0.586% against 1%, and 0.700% with the partition's own drop
+       against 2%
+     - run record "Sign-off of the release 1.3 candidate"
+   * - documents
+     - the integration notes read the ``rst_n`` arcs from the candidate's
+       views and state which view the top reads in shift mode; figures
+       come from the candidate's runs, since no release run exists
+     - Birch-SAU integration notes
+   * - release run, hand-off set, pictures
+     - open: not made
+     - this section
+
 Release 1.2
 -----------
 
