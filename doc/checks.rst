@@ -576,6 +576,10 @@ outline, but has not been made a fault yet. The antenna check would take
      - the placed partition DEF
      - utilisation 64.4% missed against at most 62% (the routed partition
        gives 67.0% in the targets check)
+   * - floorplan check, SRAM seams
+     - a routed partition DEF with the backs of the pairs abutted, from
+       before the seams
+     - both seams missed: 0.00 um against the 1.26 um planned
    * - floorplan check, top utilisation
      - a copy of the placed top DEF with one more keep-out of 100 x 500 um
        in the spine (``build/checks/bad/birch_sau_placed_blocked.def``)
