@@ -655,8 +655,9 @@ Results on the current layout
 
 The results on the layouts of the release 1.3 candidate, which whole
 sign-off runs of both levels passed at commit 6ae17cb, are in run record
-"Sign-off of the release 1.3 candidate". Every item passes but three of the
-port loads check, where the top's fastest input edges at the fast corner of
+"Sign-off of the release 1.3 candidate", in a working build and in a clean
+clone's release run, which gave the same results. Every item passes but
+three of the port loads check, where the top's fastest input edges at the fast corner of
 ``load_kind``, ``load_valid`` and ``op_window`` are up to 13% sharper than
 the partition's constraints model. They stand in ``signoff/pending``.
 

@@ -13,7 +13,9 @@ The figures below were measured on the layouts of the release 1.3
 candidate, which whole sign-off runs of both levels passed at commit
 6ae17cb (run record "Sign-off of the release 1.3 candidate"), and in the
 hand-off set made from that build at commit dd74b29, which changes only
-documents. No release run of 1.3 exists yet.
+documents. A clean clone at 6ae17cb built the same layouts and passed
+sign-off at both levels with the release bars, but one own check missed,
+so release 1.3 is not made yet.
 Each hand-off set carries them for its own layout in
 ``integration_figures.rst``, and the tables here are copied from that file,
 so they are refreshed from it when the layout changes.

@@ -9,12 +9,13 @@ Release 1.3 is the Birch-SAU slot on an outline of 3,159.84 x 2,215.08 um
 as a hardened block left open: the DRC of the merged GDS where the SRAMs
 meet, the partition's inputs timed at the edges that the top gives them,
 and the supply-entry check held to the top's share. It is not made yet.
-Whole sign-off runs of both levels passed at commit 6ae17cb in a working
-build, and every own check but the port loads check passed (run record
-"Sign-off of the release 1.3 candidate"). No clean clone has run ``make
-signoff SIGNOFF_ARGS=--release`` to its end at that commit, and no
-hand-off set was made from it. Release 1.2 stays buildable from its
-commit, ac6d5db.
+A clean clone at commit 6ae17cb ran ``make signoff SIGNOFF_ARGS=--release``
+with an empty build folder: both levels ended in ``SIGNOFF PASS`` with the
+release bars, and every own check passed but the port loads check, which
+missed three input edges at the fast corner (run record "Sign-off of the
+release 1.3 candidate"). A working build of the same commit gave the same
+layouts, and ``make handoff`` made a set from it at dd74b29. Release 1.2
+stays buildable from its commit, ac6d5db.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
@@ -102,8 +103,10 @@ State
        come from the candidate's runs, since no release run exists
      - Birch-SAU integration notes
    * - release run, hand-off set, pictures
-     - open: not made
-     - this section
+     - open: the clean clone's run passed sign-off at both levels and
+       ended on the port loads miss; the set and the pictures come from
+       the working build of the same commit
+     - run record "Sign-off of the release 1.3 candidate"
 
 Release 1.2
 -----------

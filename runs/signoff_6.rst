@@ -5,7 +5,8 @@ The changes for release 1.3 were signed off in a working build whose
 layouts ``make`` had built from the files committed at d63b039: a whole
 sign-off run of the partition and then of the top, each with
 ``--record``, which wrote ``runs/signoff.csv`` (committed as 6ae17cb), and
-then every own check on those layouts. Both levels ended in ``SIGNOFF
+then every own check on those layouts. A clean clone at 6ae17cb then ran
+the release target, below. Both levels ended in ``SIGNOFF
 PASS``, and every own check passed but the port loads check, which missed
 three input edges at the fast corner. The release bars were not applied in
 these runs, since sign-off writes no record under them.
@@ -87,10 +88,32 @@ from this top, with its worse figures kept, gave a partition of 63.4%
 utilisation and 0.008 ns of setup slack at the flow's final stage, so it
 was not taken. The miss stays open.
 
+Clean clone
+-----------
+
+A clean clone at 6ae17cb then ran ``make signoff SIGNOFF_ARGS=--release``
+with an empty build folder. It built the same final DEFs of both levels as
+the working build, byte for byte, and ended in ``SIGNOFF PASS`` at both
+levels with the release bars. The record check compared every figure with
+``runs/signoff.csv`` and passed. The own checks gave the same results as in
+the working build, with the same three misses of the port loads check, so
+``make signoff`` exited with an error after them.
+
+::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS sau_part: 30 passed; not applicable: lock, frozen, rebuilt, levels
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS birch_sau: 31 passed; not applicable: lock, frozen, rebuilt
+  MISS  input edges: load_kind at least 0.039 ns at fast (u_part2/load_kind[0]), include 0.044 ns (sg13g2_buf_1)
+
+The clone stood outside the folder that holds the lock of the testbench and
+the limits, so its lock check had nothing to compare. The working build's
+runs compared them and passed (3 of 3 items).
+
 Not run
 -------
 
-No clean clone ran ``make signoff SIGNOFF_ARGS=--release`` at 6ae17cb to
-its end, ``make handoff`` was not run on this build, and the layout pictures
-were not redrawn. The antenna check, the scan shift, the four-state reset
-and the partition boundary runs passed on these layouts.
+``make handoff`` was run on the working build at dd74b29, which changes
+only documents, and passed its 92 checks. It was not run on the clone. The
+layout pictures were drawn from the working build.
