@@ -13,9 +13,10 @@ The figures below were measured on the layouts of the release 1.3
 candidate, which whole sign-off runs of both levels passed at commit
 6ae17cb (run record "Sign-off of the release 1.3 candidate"), and in the
 hand-off set made from that build at commit dd74b29, which changes only
-documents. A clean clone at 6ae17cb built the same layouts and passed
-sign-off at both levels with the release bars, but one own check missed,
-so release 1.3 is not made yet.
+documents. Release 1.3 was made from a clean clone at 2c23f56, which built
+the same layouts byte for byte, passed sign-off at both levels with the
+release bars, missed one own check (the port loads check, which stays
+open) and made its own hand-off set (that record, section Release run).
 Each hand-off set carries them for its own layout in
 ``integration_figures.rst``, and the tables here are copied from that file,
 so they are refreshed from it when the layout changes.

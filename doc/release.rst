@@ -8,13 +8,19 @@ Release 1.3 is the Birch-SAU slot on an outline of 3,159.84 x 2,215.08 um
 (6.999 mm2, 1.43 to 1). It closes the points that a reading of release 1.2
 as a hardened block left open: the DRC of the merged GDS where the SRAMs
 meet, the partition's inputs timed at the edges that the top gives them,
-and the supply-entry check held to the top's share. It is not made yet.
-A clean clone at commit 6ae17cb ran ``make signoff SIGNOFF_ARGS=--release``
-with an empty build folder: both levels ended in ``SIGNOFF PASS`` with the
-release bars, and every own check passed but the port loads check, which
-missed three input edges at the fast corner (run record "Sign-off of the
-release 1.3 candidate"). A working build of the same commit gave the same
-layouts, and ``make handoff`` made a set from it at dd74b29. Release 1.2
+and the supply-entry check held to the top's share. It is made from commit
+2c23f56 with one item open. A clean clone at that commit, placed beside the
+lock of the testbench and limits, ran ``make signoff SIGNOFF_ARGS=--release``
+with an empty build folder and then ``make handoff`` in the same folder.
+Both levels ended in ``SIGNOFF PASS`` with the release bars and the lock
+compared, the record check passed at both levels, and every own check
+passed but the port loads check, which missed three input edges at the
+fast corner, so ``make signoff`` ended with an error after the own checks.
+That miss stands in ``signoff/pending`` and in the state below. ``make
+handoff`` passed its 92 checks. The final DEFs of both levels were the same,
+byte for byte, as those of the working build of the candidate at 6ae17cb,
+so the figures of the run record "Sign-off of the release 1.3 candidate"
+are those of the release (that record, section Release run). Release 1.2
 stays buildable from its commit, ac6d5db.
 
 Changes since 1.2
@@ -99,14 +105,17 @@ State
      - run record "Sign-off of the release 1.3 candidate"
    * - documents
      - the integration notes read the ``rst_n`` arcs from the candidate's
-       views and state which view the top reads in shift mode; figures
-       come from the candidate's runs, since no release run exists
+       views and state which view the top reads in shift mode; the
+       figures come from the candidate's runs, whose layouts the release
+       run rebuilt byte for byte
      - Birch-SAU integration notes
    * - release run, hand-off set, pictures
-     - open: the clean clone's run passed sign-off at both levels and
-       ended on the port loads miss; the set and the pictures come from
-       the working build of the same commit
-     - run record "Sign-off of the release 1.3 candidate"
+     - made with the port loads miss open: the clean clone's run passed
+       sign-off at both levels with the lock compared, ended on that miss,
+       and made the hand-off set (92 checks); the pictures come from the
+       working build of the candidate, whose layouts are the same
+     - run record "Sign-off of the release 1.3 candidate", section
+       Release run
 
 Release 1.2
 -----------

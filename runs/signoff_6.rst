@@ -111,9 +111,39 @@ The clone stood outside the folder that holds the lock of the testbench and
 the limits, so its lock check had nothing to compare. The working build's
 runs compared them and passed (3 of 3 items).
 
+Release run
+-----------
+
+A second clean clone, at 2c23f56, which changes only the reason of the
+port loads row in ``signoff/pending``, stood beside the lock of the
+testbench and limits and ran ``make signoff SIGNOFF_ARGS=--release`` with
+an empty build folder, then ``make handoff`` in the same folder, with no
+other make in it. Its final DEFs of both levels were the same, byte for
+byte, as those of the working build above, so every figure of this record
+holds for the release.
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS sau_part: 31 passed; not applicable: frozen, rebuilt, levels
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS birch_sau: 32 passed; not applicable: frozen, rebuilt
+  MISS  input edges: load_kind at least 0.039 ns at fast (u_part2/load_kind[0]), include 0.044 ns (sg13g2_buf_1)
+  MISS  input edges: load_valid at least 0.032 ns at fast (u_part0/load_valid), include 0.037 ns (sg13g2_buf_1)
+  MISS  input edges: op_window at least 0.045 ns at fast (u_part2/op_window[0]), include 0.048 ns (sg13g2_buf_1)
+  ok    31 antenna rules, 0 items in all, 0 rules with items
+  ok    SRAM seams: 85 rules of 14 tables, 24 SRAMs in 14 clips, 0 markers
+
+The own checks ended with an error on the three misses of the port loads
+check alone, so ``make signoff`` exited with an error, and ``make
+handoff`` then passed its 92 checks. The set's clock report gives ``clk`` a
+mean arrival of 2.894 ns at slow over the 18,331 flops of the slot, from
+2.603 to 3.265 ns.
+
 Not run
 -------
 
-``make handoff`` was run on the working build at dd74b29, which changes
-only documents, and passed its 92 checks. It was not run on the clone. The
-layout pictures were drawn from the working build.
+The layout pictures were drawn from the working build, whose layouts are
+the same as the release's.
