@@ -6,8 +6,9 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# clock transition
-set_max_transition 0.15 -clock_path [all_clocks]
+# clock transition: an edge slower than this costs a flop more clock-to-output and setup than the hold uncertainty, at
+# slow and at fast (Slew limits, Clock edges)
+set_max_transition 0.18 -clock_path [all_clocks]
 # data transition: an edge slower than this costs a gate more than the setup uncertainty at slow (Slew limits, Data edges)
 set_max_transition 0.64 [current_design]
 

@@ -1,6 +1,6 @@
-# written by flow/port_environment.py from the routed top (final.def sha256 f6783f1d3625) and its sign-off
+# written by flow/port_environment.py from the routed top (final.def sha256 935df8d333e8) and its sign-off
 # parasitics. Regenerate it with make port-environment.
-# Each load and edge is the worse of that measurement and the include it replaced (final.def sha256 ef18a4f29a6b).
+# Each load and edge is the worse of that measurement and the include it replaced (final.def sha256 f6783f1d3625).
 
 # outputs: the top's wire and pins, the worst instance at slow with max RC and the least at fast with min RC;
 # each maximum with 30% added and each minimum with 30% taken off, since the top's wires
@@ -10,7 +10,7 @@ set_load -max 0.1872 [get_ports {rd_data*}]
 set_load -min 0.0045 [get_ports {rd_data*}]
 set_load -max 0.1426 [get_ports rd_valid]
 set_load -min 0.0039 [get_ports rd_valid]
-set_load -max 0.2195 [get_ports {res_i*}]
+set_load -max 0.2342 [get_ports {res_i*}]
 set_load -min 0.0035 [get_ports {res_i*}]
 set_load -max 0.1784 [get_ports {res_pixel*}]
 set_load -min 0.0063 [get_ports {res_pixel*}]
@@ -20,96 +20,96 @@ set_load -max 0.1749 [get_ports {res_valid*}]
 set_load -min 0.0253 [get_ports {res_valid*}]
 set_load -max 0.4049 [get_ports {scan_out*}]
 set_load -min 0.0055 [get_ports {scan_out*}]
-set_load -max 0.1242 [get_ports wr_done]
-set_load -min 0.0279 [get_ports wr_done]
+set_load -max 0.1351 [get_ports wr_done]
+set_load -min 0.0269 [get_ports wr_done]
 
 # inputs: the slowest edge over the four instances at slow with max RC, with 30% added and at most
 # the top's data limit of 0.64 ns, and the fastest at fast with min RC, with 30% taken off
-# cfg_pitch: measured 0.354 ns at slow and 0.029 ns at fast, modelled 0.640 and 0.021 ns
+# cfg_pitch: measured 0.341 ns at slow and 0.028 ns at fast, modelled 0.640 and 0.020 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {cfg_pitch*}]
-set_load -max 0.0907 [get_ports {cfg_pitch*}]
+set_load -max 0.0909 [get_ports {cfg_pitch*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {cfg_pitch*}]
-set_load -min 0.0032 [get_ports {cfg_pitch*}]
-# load_data: measured 0.368 ns at slow and 0.023 ns at fast, modelled 0.640 and 0.016 ns
+set_load -min 0.0027 [get_ports {cfg_pitch*}]
+# load_data: measured 0.353 ns at slow and 0.020 ns at fast, modelled 0.640 and 0.014 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {load_data*}]
-set_load -max 0.0861 [get_ports {load_data*}]
+set_load -max 0.0865 [get_ports {load_data*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {load_data*}]
-set_load -min 0.0010 [get_ports {load_data*}]
-# load_kind: measured 0.278 ns at slow and 0.064 ns at fast, modelled 0.640 and 0.045 ns
+set_load -min 0.0000 [get_ports {load_data*}]
+# load_kind: measured 0.242 ns at slow and 0.056 ns at fast, modelled 0.640 and 0.039 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {load_kind*}]
-set_load -max 0.0928 [get_ports {load_kind*}]
+set_load -max 0.0900 [get_ports {load_kind*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {load_kind*}]
-set_load -min 0.0148 [get_ports {load_kind*}]
-# load_lane: measured 0.287 ns at slow and 0.058 ns at fast, modelled 0.640 and 0.041 ns
+set_load -min 0.0126 [get_ports {load_kind*}]
+# load_lane: measured 0.284 ns at slow and 0.049 ns at fast, modelled 0.640 and 0.034 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {load_lane*}]
-set_load -max 0.0908 [get_ports {load_lane*}]
+set_load -max 0.0919 [get_ports {load_lane*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {load_lane*}]
-set_load -min 0.0108 [get_ports {load_lane*}]
-# load_valid: measured 0.270 ns at slow and 0.047 ns at fast, modelled 0.640 and 0.033 ns
+set_load -min 0.0086 [get_ports {load_lane*}]
+# load_valid: measured 0.231 ns at slow and 0.036 ns at fast, modelled 0.640 and 0.025 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports load_valid]
 set_load -max 0.0935 [get_ports load_valid]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports load_valid]
-set_load -min 0.0090 [get_ports load_valid]
-# load_window: measured 0.360 ns at slow and 0.070 ns at fast, modelled 0.640 and 0.049 ns
+set_load -min 0.0051 [get_ports load_valid]
+# load_window: measured 0.284 ns at slow and 0.055 ns at fast, modelled 0.640 and 0.039 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports load_window]
-set_load -max 0.0926 [get_ports load_window]
+set_load -max 0.0937 [get_ports load_window]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports load_window]
-set_load -min 0.0162 [get_ports load_window]
-# load_word: measured 0.352 ns at slow and 0.050 ns at fast, modelled 0.640 and 0.035 ns
+set_load -min 0.0118 [get_ports load_window]
+# load_word: measured 0.347 ns at slow and 0.050 ns at fast, modelled 0.640 and 0.035 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {load_word*}]
-set_load -max 0.0886 [get_ports {load_word*}]
+set_load -max 0.0893 [get_ports {load_word*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {load_word*}]
 set_load -min 0.0097 [get_ports {load_word*}]
-# op_pixel: measured 0.283 ns at slow and 0.025 ns at fast, modelled 0.640 and 0.018 ns
+# op_pixel: measured 0.262 ns at slow and 0.040 ns at fast, modelled 0.640 and 0.018 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {op_pixel*}]
-set_load -max 0.0893 [get_ports {op_pixel*}]
+set_load -max 0.0873 [get_ports {op_pixel*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {op_pixel*}]
-set_load -min 0.0015 [get_ports {op_pixel*}]
-# op_valid: measured 0.300 ns at slow and 0.063 ns at fast, modelled 0.640 and 0.044 ns
+set_load -min 0.0017 [get_ports {op_pixel*}]
+# op_valid: measured 0.243 ns at slow and 0.046 ns at fast, modelled 0.640 and 0.032 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {op_valid*}]
-set_load -max 0.0907 [get_ports {op_valid*}]
+set_load -max 0.0932 [get_ports {op_valid*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {op_valid*}]
-set_load -min 0.0144 [get_ports {op_valid*}]
-# op_window: measured 0.298 ns at slow and 0.062 ns at fast, modelled 0.640 and 0.044 ns
+set_load -min 0.0084 [get_ports {op_valid*}]
+# op_window: measured 0.193 ns at slow and 0.043 ns at fast, modelled 0.640 and 0.030 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {op_window*}]
-set_load -max 0.0923 [get_ports {op_window*}]
+set_load -max 0.0928 [get_ports {op_window*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {op_window*}]
-set_load -min 0.0144 [get_ports {op_window*}]
-# rst_n: measured 0.236 ns at slow and 0.056 ns at fast, modelled 0.640 and 0.039 ns
+set_load -min 0.0078 [get_ports {op_window*}]
+# rst_n: measured 0.284 ns at slow and 0.056 ns at fast, modelled 0.640 and 0.039 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports rst_n]
-set_load -max 0.0937 [get_ports rst_n]
+set_load -max 0.0922 [get_ports rst_n]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports rst_n]
-set_load -min 0.0121 [get_ports rst_n]
-# scan_in: measured 0.337 ns at slow and 0.039 ns at fast, modelled 0.640 and 0.027 ns
+set_load -min 0.0109 [get_ports rst_n]
+# scan_in: measured 0.295 ns at slow and 0.042 ns at fast, modelled 0.640 and 0.027 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {scan_in*}]
 set_load -max 0.0911 [get_ports {scan_in*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {scan_in*}]
-set_load -min 0.0053 [get_ports {scan_in*}]
-# upd_addr: measured 0.348 ns at slow and 0.031 ns at fast, modelled 0.640 and 0.018 ns
+set_load -min 0.0056 [get_ports {scan_in*}]
+# upd_addr: measured 0.201 ns at slow and 0.028 ns at fast, modelled 0.640 and 0.018 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {upd_addr*}]
-set_load -max 0.0890 [get_ports {upd_addr*}]
+set_load -max 0.0902 [get_ports {upd_addr*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {upd_addr*}]
-set_load -min 0.0000 [get_ports {upd_addr*}]
-# upd_clear: measured 0.275 ns at slow and 0.042 ns at fast, modelled 0.640 and 0.029 ns
+set_load -min 0.0017 [get_ports {upd_addr*}]
+# upd_clear: measured 0.168 ns at slow and 0.041 ns at fast, modelled 0.640 and 0.029 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports upd_clear]
-set_load -max 0.0911 [get_ports upd_clear]
+set_load -max 0.0895 [get_ports upd_clear]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports upd_clear]
-set_load -min 0.0052 [get_ports upd_clear]
-# upd_i: measured 0.374 ns at slow and 0.022 ns at fast, modelled 0.640 and 0.016 ns
+set_load -min 0.0036 [get_ports upd_clear]
+# upd_i: measured 0.327 ns at slow and 0.018 ns at fast, modelled 0.640 and 0.014 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {upd_i*}]
-set_load -max 0.0890 [get_ports {upd_i*}]
+set_load -max 0.0902 [get_ports {upd_i*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {upd_i*}]
-set_load -min 0.0004 [get_ports {upd_i*}]
-# upd_q: measured 0.362 ns at slow and 0.022 ns at fast, modelled 0.640 and 0.015 ns
+set_load -min 0.0000 [get_ports {upd_i*}]
+# upd_q: measured 0.311 ns at slow and 0.020 ns at fast, modelled 0.640 and 0.015 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {upd_q*}]
-set_load -max 0.0897 [get_ports {upd_q*}]
+set_load -max 0.0903 [get_ports {upd_q*}]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports {upd_q*}]
-set_load -min 0.0002 [get_ports {upd_q*}]
-# upd_valid: measured 0.237 ns at slow and 0.042 ns at fast, modelled 0.309 and 0.023 ns
+set_load -min 0.0000 [get_ports {upd_q*}]
+# upd_valid: measured 0.260 ns at slow and 0.032 ns at fast, modelled 0.338 and 0.022 ns
 set_driving_cell -max -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports upd_valid]
-set_load -max 0.0349 [get_ports upd_valid]
+set_load -max 0.0446 [get_ports upd_valid]
 set_driving_cell -min -lib_cell sg13g2_buf_1 -pin X -input_transition_rise 0.0186 -input_transition_fall 0.0186 [get_ports upd_valid]
-set_load -min 0.0000 [get_ports upd_valid]
+set_load -min 0.0035 [get_ports upd_valid]
 
 # the fast models' own delay, which the minimum input delays take off so that hold keeps the budget at the pin
-set fast_drive_delay 0.073
+set fast_drive_delay 0.064

@@ -3,8 +3,9 @@ create_clock -name clk -period 20.0 [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# clock transition
-set_max_transition 0.15 -clock_path [all_clocks]
+# clock transition: an edge slower than this costs a flop more clock-to-output and setup than the hold uncertainty, at
+# slow and at fast (Slew limits, Clock edges)
+set_max_transition 0.18 -clock_path [all_clocks]
 # data transition: an edge slower than this costs a gate more than the setup uncertainty at slow (Slew limits, Data edges)
 set_max_transition 0.64 [current_design]
 

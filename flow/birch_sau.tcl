@@ -61,9 +61,10 @@ set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0
 
 # clock tree
 set port_buffer sg13g2_buf_4
-# buffers alone, so that rising and falling edges take the same cells
+# buffers alone, so that rising and falling edges take the same cells; sg13g2_buf_2 serves the tree's leaves, though
+# the repairs leave it out (below): at the tree stage the top's clock network drew 4.84 mW with it and 5.37 mW without
 set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the top's repairs drive wires of hundreds of um: buffers of the weakest drive left slews of 0.9 to 1.1 ns on them,
 # which sign-off's parasitics read up to 0.5 ns slower than the router's estimate, and put a boundary path 0.335 ns
 # past the top's share of its budget. With the data transition limit, chains of sg13g2_buf_2 across the spine took
@@ -73,21 +74,19 @@ set weak_cells {sg13g2_buf_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_inv_2}
 # clock-path limit of 0.15 ns, and an sg13g2_buf_8 in every place left the next level's inputs at up to 0.170 ns
 set gate_buffer_sizes {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
-# um: the widest leaf cluster
-set cts_cluster_diameter 100
+# um: the widest leaf cluster; 100, 150 and 250 um drew 5.31, 5.42 and 4.84 mW at the tree stage
+set cts_cluster_diameter 250
 # vertical runs up the spine on Metal4 and TopMetal1
 set cts_trunk_layers Metal4-TopMetal1
 set cts_max_skew 0.15
-# ns: the tree aimed at 0.1155 ns on register pins from the 0.15 ns clock-path limit, and its inner pins reached up to
-# 0.156 ns at the slow corner with sign-off's parasitics, a different pin at each rebuild
-set cts_aim_slew 0.09
 # axi_clk reaches the AXI slave about 1.7 ns ahead of the clk registers that it exchanges data with
 set post_tree_script flow/top_clock_balance.tcl
 set clock_balance {clk axi_clk}
 # delay cells for the bulk of the delay and buffers to trim it, to within about half a buffer's delay
 set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
 set clock_balance_tolerance 0.06
-set clock_balance_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+# no sg13g2_buf_1 on a clock path, and the trims take only drives that the repairs may use
+set clock_balance_trim_cells {sg13g2_buf_4 sg13g2_buf_8}
 
 # repair after the tree
 set setup_margin 0.1

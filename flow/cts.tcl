@@ -6,7 +6,18 @@ read_db $out/placed.odb
 read_sdc $sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # delay cells are free for hold repair, which pads the srams' inputs inside their crowded bands
-set_dont_use [concat {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp} $weak_cells]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+# a level's weak cells are kept from its repairs, which drive long data wires with them; those that the level lists
+# for its clock tree stay free until the tree is built, since a leaf drives eight registers close by
+set tree_weak_cells {}
+foreach cell $weak_cells {
+  if {$cell ni $cts_buffers} {
+    lappend tree_weak_cells $cell
+  }
+}
+if {[llength $tree_weak_cells]} {
+  set_dont_use $tree_weak_cells
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -73,6 +84,10 @@ if {$early_pins ne {}} {
 # a level's own trim of its trees, such as a delay that lines one clock up with another
 if {[info exists post_tree_script]} {
   source $post_tree_script
+}
+
+if {[llength $weak_cells]} {
+  set_dont_use $weak_cells
 }
 
 # a clock gate has a weak output, so the buffers of its branch are placed beside it, inside the gate's fence if it has

@@ -22,9 +22,10 @@ set band_height 89.3
 # of each seam comes out of each band. The GDS joins the wells across the seam (NW.b1), and a seam of 2.52 um, which
 # would need no joins, brought a band's rail and its via stack within 0.8 um of an SRAM pin and shut it in.
 set sram_seam_gap 1.26
-# routed cells over the netlist's with scan, 512,871 over 453,629 um2 (1.131) with the data transition limit
-# (run record "Partition inputs at the top's edges")
-set cell_growth 1.131
+# routed cells over the netlist's with scan: 512,871 over 453,629 um2 (1.131) with the data transition limit (run
+# record "Partition inputs at the top's edges"), and 503,429 over 455,514 um2 (1.105) with the shorter clock tree and
+# the smaller hold margin below (run record "Clock trees at the derived slew limit")
+set cell_growth 1.105
 # the widest partition that keeps the slot within 7.0 mm2 at 291 rows: the slot is two partitions and their 5 um
 # channels beside the 560.64 um spine, by 2,215.08 um. A netlist that asks for more is held here, and the targets
 # check then reports the utilisation over 62%.
@@ -63,20 +64,25 @@ set output_buffer_sizes {0.1 sg13g2_buf_8 0.0 sg13g2_buf_4}
 set input_buffer_sizes {0.02 sg13g2_buf_4 0.0 sg13g2_buf_2}
 set unbuffered_inputs {clk scan_en test_mode}
 
-# buffers alone, so that rising and falling edges take the same cells
+# buffers alone, so that rising and falling edges take the same cells. The tree is built from sg13g2_buf_2 up: a leaf
+# of eight registers needs no more (Slew limits, Clock tree cells), and at the tree stage the list without
+# sg13g2_buf_16 drew 5.44 mW against 5.82 mW with it, for 0.25 ns more insertion at slow (run record "Clock trees at
+# the derived slew limit")
 set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # repairs may use every drive strength
 set weak_cells {}
 set cts_cluster_size 8
-# um: the widest leaf cluster
-set cts_cluster_diameter 100
+# um: the widest leaf cluster. At the tree stage 100 um left leaves of five registers on average, and 250 um filled
+# them nearer the fanout limit of eight with the least power of 100, 250 and 400 um; an sg13g2_buf_4 leaf reaches the
+# tree's aim with eight registers and 367 um of clock wire
+set cts_cluster_diameter 250
 set cts_trunk_layers Metal3-Metal5
 set cts_max_skew 0.15
-# um: the longest trunk wire between the tree's buffers. Aimed at the 0.15 ns clock-path limit, the tree met it on
-# placement's wires, but after routing one gated trunk of five buffers up to 610 um from its root reached 0.246 ns
-# at slow with sign-off's parasitics, and a 0.09 ns aim left it at 0.18 ns at global route.
-set cts_buffer_distance 300
+# um: the longest trunk wire between the tree's buffers. 300 um, set when the limit was 0.15 ns, gave a tree of
+# twelve levels of mostly single loads, 1.96 ns of insertion at slow; 1,000 um gave eight levels and 1.62 ns, and
+# an sg13g2_buf_8 reaches the aim through about 900 um of clock wire
+set cts_buffer_distance 1000
 # the srams take their clock from the port on a branch of their own, ahead of the registers in their bands, for the read data and the hold at their inputs
 set early_clock_masters RM_IHPSG13_2P_256x32_c2_bm_bist
 set early_clock_pins {A_CLK B_CLK}
@@ -85,7 +91,9 @@ set early_clock_band 56
 
 # repair after the tree
 set setup_margin 0.2
-set hold_margin 0.1
+# ns: behind the tree of 1.96 ns at slow, 0.1 left 0.089 ns at sign-off's fast corner with 1,068 hold buffers; behind
+# the tree of 1.6 ns, 0.05 left 0.049 ns with 512 hold buffers against 1,190, and the partition drew 0.28 mW less
+set hold_margin 0.05
 
 # global route
 set antenna_diode sg13g2_antennanp

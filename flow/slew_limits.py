@@ -13,7 +13,9 @@ HOLD_UNCERTAINTY = 0.05
 SHARPEST = 0.0186
 FLOP_CLOCK_SLEW = 0.1
 FLOP_DATA_SLEW = 0.1
-CLOCK_PROBES = (0.09, 0.15)
+# the clock limit of the constraints before this derivation was taken, and the slew at register pins that the tree
+# stage aims at under the derived limit of 0.18 ns
+CLOCK_PROBES = (0.15, 0.139)
 CORNERS = (
     ("slow", "sg13g2_stdcell_slow_1p08V_125C.lib"),
     ("typ", "sg13g2_stdcell_typ_1p20V_25C.lib"),
@@ -270,6 +272,36 @@ def solve(curve, target, index, label):
     return math.floor(low * 100 + 1e-9) / 100
 
 
+TREE_CELLS = ("sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16")
+
+
+def clock_wire_capacitance(path):
+    if not os.path.isfile(path):
+        raise Missing(f"no wire values {path}")
+    for line in open(path):
+        found = re.match(r"\s*set_wire_rc\s+-clock\s.*-capacitance\s+(\S+)", line)
+        if found:
+            # pF per um
+            return float(found.group(1))
+    raise Missing(f"{path}: no set_wire_rc -clock with a capacitance")
+
+
+def solve_load(tables, target):
+    def edge(load):
+        return max(t.at({SLEW_VARIABLES: FLOP_DATA_SLEW, LOAD_VARIABLE: load}) for t in tables)
+    index = tables[0].indices[tables[0].index([LOAD_VARIABLE])]
+    low, high = index[0], index[-1]
+    if edge(low) >= target or edge(high) < target:
+        raise Missing(f"{tables[0].owner}: the edge does not cross {target} ns within the load index")
+    while high - low > 1e-7:
+        middle = (low + high) / 2
+        if edge(middle) < target:
+            low = middle
+        else:
+            high = middle
+    return low
+
+
 # design cell counts
 
 def instances(path):
@@ -336,6 +368,8 @@ def main():
                                                           "platforms/ihp-sg13g2/lib"))
     parser.add_argument("--part-netlist", default="build/sau_part/layout/final.v")
     parser.add_argument("--top-netlist", default="build/birch_sau/layout/final.v")
+    parser.add_argument("--setrc", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                        "platforms/ihp-sg13g2/setRC.tcl"), help="the platform's wire values")
     parser.add_argument("--doc", help="reStructuredText to write")
     parser.add_argument("--run", default="the current build", help="the run whose netlists are read, as the document names it")
     args = parser.parse_args()
@@ -416,6 +450,26 @@ def main():
     clock_limit = min(solve(lambda s: clock_cost(corner, s), HOLD_UNCERTAINTY, index, f"clock slew at {corner}")
                       for corner in ("slow", "fast"))
 
+    # clock tree cells: the load at which each reaches the tree's aim and the limit at slow, and the clock wire that
+    # a leaf drives beside eight register clock pins
+    clock_wire = clock_wire_capacitance(args.setrc)
+    register_pin = max(float(slow.cell(f).one("pin", "CLK", f).attrs["capacitance"]) for f in flops)
+    reach_rows = []
+    for master in sorted(set(clock_buffers) | set(TREE_CELLS), key=lambda m: int(m.rsplit("_", 1)[1])):
+        cell = slow.cell(master)
+        output = [p for p in pins(cell, "output") if p.find("timing")][0]
+        related = pins(cell, "input")[0].args[0]
+        tables_ = []
+        for timing in arcs(cell, output, related, ("combinational",)):
+            for kind in ("rise_transition", "fall_transition"):
+                tables_.append(slow.table(timing, kind, master))
+        loads = [solve_load(tables_, target) for target in (CLOCK_PROBES[1], clock_limit)]
+        leaf = [(load - 8 * register_pin) / clock_wire for load in loads]
+        reach_rows.append([master, f"{1000 * float(pins(cell, 'input')[0].attrs['capacitance']):.2f}"]
+                          + [f"{1000 * load:.1f}" for load in loads] + [f"{max(0.0, w):.0f}" for w in leaf])
+    reach_header = ["cell", "input fF", f"load at {CLOCK_PROBES[1]} ns, fF", f"load at {clock_limit:.2f} ns, fF",
+                    f"leaf wire at {CLOCK_PROBES[1]} ns, um", f"leaf wire at {clock_limit:.2f} ns, um"]
+
     # tables
     corners = [c for c, _ in CORNERS]
     points = sorted(set(index + [data_limit]))
@@ -458,10 +512,13 @@ def main():
         (f"Gate delay cost at the data limit of {data_limit:.2f} ns, ns", worst_header, worst_rows),
         ("Flop cost against clock slew, ns", flop_header, flop_rows),
         ("Clock tree cell delay cost against input slew, ns", tree_header, tree_rows),
+        (f"Clock tree cells at slow: the load that brings the edge to the tree's aim and to the limit, from a "
+         f"{FLOP_DATA_SLEW} ns input edge, and the clock wire that a leaf then drives beside eight register clock pins of "
+         f"{1000 * register_pin:.2f} fF at {1000 * clock_wire:.4f} fF/um", reach_header, reach_rows),
     ]
     for table in tables:
         print(text_table(*table))
-    probes = {p: (clock_cost("slow", p), clock_cost("fast", p)) for p in CLOCK_PROBES}
+    probes = {p: (clock_cost("slow", p), clock_cost("fast", p)) for p in CLOCK_PROBES + (clock_limit,)}
     for probe, (at_slow, at_fast) in probes.items():
         print(f"clock slew {probe:.2f} ns: clk->Q + setup cost slow {at_slow:.3f} ns, fast {at_fast:.3f} ns")
 
@@ -472,6 +529,9 @@ def main():
 
 
 def write_doc(path, run, tables, data_limit, clock_limit, probes, copies, flops, gates, clock_buffers, logic):
+    def clock_cost_at(slew):
+        return probes[slew]
+
     def names(masters):
         quoted = [f"``{m}``" for m in masters]
         return " and ".join([", ".join(quoted[:-1]), quoted[-1]] if len(quoted) > 1 else quoted)
@@ -509,10 +569,13 @@ def write_doc(path, run, tables, data_limit, clock_limit, probes, copies, flops,
         text += rst_table(caption, header, rows) + "\n"
     text += "Clock edges\n-----------\n\n"
     text += paragraph(f"""The clock gates ({names(gates)}) and the buffers of the clock trees
-        ({names(clock_buffers)}) are listed with their delay cost at a fanout-of-four load. At 0.15 ns, the
-        clock limit of the present constraints, the clock-to-output plus setup cost is {probes[0.15][0]:.3f} ns
-        at slow and {probes[0.15][1]:.3f} ns at fast. At 0.09 ns, the slew aimed at in the clock tree of the
-        top, it is {probes[0.09][0]:.3f} ns and {probes[0.09][1]:.3f} ns.""")
+        ({names(clock_buffers)}) are listed with their delay cost at a fanout-of-four load. At the derived
+        clock limit of {clock_limit:.2f} ns, which the constraints of both levels and both modes set, the
+        clock-to-output plus setup cost is {clock_cost_at(clock_limit)[0]:.3f} ns at slow and
+        {clock_cost_at(clock_limit)[1]:.3f} ns at fast. At 0.139 ns, the slew at register pins that the tree
+        stage aims at under that limit, it is {probes[0.139][0]:.3f} ns and {probes[0.139][1]:.3f} ns. At
+        0.15 ns, the clock limit that the constraints set before this derivation, it is {probes[0.15][0]:.3f}
+        ns and {probes[0.15][1]:.3f} ns.""")
     for caption, header, rows in tables[3:]:
         text += rst_table(caption, header, rows) + "\n"
     text += "Limits\n------\n\n"
