@@ -12,7 +12,7 @@ TOP_FINAL := build/birch_sau/final
 TOP_VIEWS := build/birch_sau/views
 HANDOFF := build/handoff/birch_sau
 
-.PHONY: port-environment floorplan-part place-part cts-part route-part gds-part views-part views-top handoff clock-report signoff-part floorplan-top place-top cts-top route-top gds-top signoff-top check-part check-top pictures
+.PHONY: clock-stages port-environment floorplan-part place-part cts-part route-part gds-part views-part views-top handoff clock-report signoff-part floorplan-top place-top cts-top route-top gds-top signoff-top check-part check-top pictures
 
 floorplan-part: $(PART_LAYOUT)/floorplan.odb
 place-part: $(PART_LAYOUT)/placed.odb
@@ -263,4 +263,20 @@ clock-report:
 	    $(LAYPNR) flow/clock_report.tcl > $(CLOCK_REPORT)/clocks_$$corner.log 2>&1 \
 	    || { tail -5 $(CLOCK_REPORT)/clocks_$$corner.log; exit 1; }; \
 	  grep -h "^clock " $(CLOCK_REPORT)/clocks_$$corner.log; \
+	done
+
+# clock figures of the tree and global-route stages of both levels: cells, depth, arrival at each corner and, at
+# typical, the power with the activity of the last whole sign-off run of the level, where there is one
+CLOCK_STAGES ?= cts groute
+clock-stages:
+	for level in sau_part birch_sau; do \
+	  activity=build/signoff/$$level/activity/activity.tcl; [ -f $$activity ] || activity=; \
+	  for stage in $(CLOCK_STAGES); do \
+	    for corner in typ slow fast; do \
+	      LEVEL=$$level STAGE=$$stage CORNER=$$corner ACTIVITY=$$activity OUT=build/$$level/layout/reports/clock_$${stage}_$$corner.txt \
+	        $(LAYPNR) flow/clock_power.tcl > build/$$level/layout/clock_$${stage}_$$corner.log 2>&1 \
+	        || { tail -5 build/$$level/layout/clock_$${stage}_$$corner.log; exit 1; }; \
+	      grep -h "^clock cells\|arrival\|^power" build/$$level/layout/reports/clock_$${stage}_$$corner.txt | sed "s|^|$$level $$stage  |"; \
+	    done; \
+	  done; \
 	done
