@@ -107,10 +107,13 @@ check-lock-design-bench:
 	exit $$status
 
 # whole sign-off, partition first since the top reads its run, then the own checks
+# every step runs, so that a level that ends open or failing still leaves the other's verdict and the own checks
 signoff:
-	$(MAKE) signoff-part
-	$(MAKE) signoff-top
-	$(MAKE) own-checks
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # continuous integration: every step runs, and the last line counts them
 CI_FUNCTION = --only lock,design,bench,coverage,mutants

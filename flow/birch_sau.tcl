@@ -107,4 +107,7 @@ set route_iterations 64
 # repair after routing times sign-off's parasitics (flow/extraction.tcl), so it aims at the partition's margin less
 # what the boundary paths leave to the partition
 set route_setup_margin 0.3
+# ns under the clock-path limit: the first route's tree pins over it get a larger driver. The tree met its 0.139 ns
+# aim on placement's wires, and a few pins inside it read up to 0.182 ns at slow with sign-off's parasitics
+set clock_slew_margin 0.015
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -23,6 +23,9 @@ extract_for_corners $out/reports/route_first.def $out/reports/route_first.spef
 source flow/stage_report.tcl
 stage_report route_first
 global_route -start_incremental
+# tree drivers whose pins read over the clock-path limit less the level's margin on this extraction take a larger drive
+source flow/clock_slew_repair.tcl
+repair_clock_slews [clock_path_limit_of $sdc] $clock_slew_margin [concat $cts_buffers $cts_root_buffer]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # delay cells from hold repair can drive their loads slower than the data transition limit
