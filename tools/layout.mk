@@ -49,7 +49,7 @@ $(PART_LAYOUT)/groute.odb: $(PART_LAYOUT)/cts.odb flow/groute.tcl flow/trim_rail
 	LEVEL=sau_part $(LAYPNR) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }
 	grep -h "^groute \|GRT-9016\|GRT-1288\|ANT-000" $(@D)/groute.log
 
-$(PART_LAYOUT)/routed.odb: $(PART_LAYOUT)/groute.odb flow/route.tcl flow/route_eco.tcl flow/extraction.tcl flow/extract_openroad.tcl $(PART_FLOW)
+$(PART_LAYOUT)/routed.odb: $(PART_LAYOUT)/groute.odb flow/route.tcl flow/clock_slew_repair.tcl flow/route_eco.tcl flow/extraction.tcl flow/extract_openroad.tcl $(PART_FLOW)
 	LEVEL=sau_part $(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	grep -h "Number of violations\|DRT-9910\|ANT-000" $(@D)/route.log | tail -4
 
@@ -132,7 +132,7 @@ $(TOP_LAYOUT)/groute.odb: $(TOP_LAYOUT)/cts.odb flow/groute.tcl flow/top_diodes.
 	LEVEL=birch_sau $(LAYPNR) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }
 	grep -h "^groute \|partition diodes\|GRT-9010\|ANT-000" $(@D)/groute.log
 
-$(TOP_LAYOUT)/routed.odb: $(TOP_LAYOUT)/groute.odb flow/route.tcl flow/route_eco.tcl flow/extraction.tcl flow/extract_openroad.tcl $(TOP_FLOW)
+$(TOP_LAYOUT)/routed.odb: $(TOP_LAYOUT)/groute.odb flow/route.tcl flow/clock_slew_repair.tcl flow/route_eco.tcl flow/extraction.tcl flow/extract_openroad.tcl $(TOP_FLOW)
 	LEVEL=birch_sau $(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	grep -h "Number of violations\|DRT-9910\|ANT-000" $(@D)/route.log | tail -4
 
