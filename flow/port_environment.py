@@ -35,6 +35,10 @@ parser.add_argument("--limit-sdc", required=True, help="the top's constraints, w
 parser.add_argument("--previous", help="an include from an earlier top, whose loads are kept where they are worse")
 parser.add_argument("--margin", type=float, default=0.3,
                     help="share added to each measured maximum load and taken off each minimum, for the top's next layout (default 0.3)")
+# the fastest input edges moved most between successive tops: load_kind's by 39% (0.064 and 0.039 ns), load_valid's by
+# 14% after 30% had been taken off, which left the include 3% slower than the next top
+parser.add_argument("--fast-margin", type=float, default=0.45,
+                    help="share taken off each input group's fastest measured edge at the fast corner (default 0.45)")
 args = parser.parse_args()
 
 # the parasitics must be those of the layout measured, or the nets would carry another layout's wires
@@ -139,7 +143,7 @@ def drive_model(corner, target, own, slowest):
 
 
 lines += ["", f"# inputs: the slowest edge over the four instances at slow with max RC, with {args.margin:.0%} added and at most",
-          f"# the top's data limit of {limit} ns, and the fastest at fast with min RC, with {args.margin:.0%} taken off"]
+          f"# the top's data limit of {limit} ns, and the fastest at fast with min RC, with {args.fast_margin:.0%} taken off"]
 fast_delay = 0.0
 for (group, direction), corners in sorted(loads.items()):
     if direction != "input":
@@ -153,7 +157,7 @@ for (group, direction), corners in sorted(loads.items()):
     # layout's port nets stay within the limit, and the fast one at its lightest pin
     heaviest = max(pins["slow"][name] for name in members) + libraries["slow"].pin_capacitance(PORT_BUFFER_LIMIT, "A")
     slow_target = min(max([slow_edge * (1 + args.margin)] + [previous[(group, "slow_edge")]] * ((group, "slow_edge") in previous)), limit)
-    fast_target = min([fast_edge * (1 - args.margin)] + [previous[(group, "fast_edge")]] * ((group, "fast_edge") in previous))
+    fast_target = min([fast_edge * (1 - args.fast_margin)] + [previous[(group, "fast_edge")]] * ((group, "fast_edge") in previous))
     slow = drive_model("slow", slow_target, heaviest, True)
     fast = drive_model("fast", fast_target, min(pins["fast"][name] for name in members), False)
     fast_delay = max(fast_delay, fast[3])
