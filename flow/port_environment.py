@@ -35,10 +35,16 @@ parser.add_argument("--limit-sdc", required=True, help="the top's constraints, w
 parser.add_argument("--previous", help="an include from an earlier top, whose loads are kept where they are worse")
 parser.add_argument("--margin", type=float, default=0.3,
                     help="share added to each measured maximum load and taken off each minimum, for the top's next layout (default 0.3)")
-# the fastest input edges moved most between successive tops: load_kind's by 39% (0.064 and 0.039 ns), load_valid's by
-# 14% after 30% had been taken off, which left the include 3% slower than the next top
-parser.add_argument("--fast-margin", type=float, default=0.45,
-                    help="share taken off each input group's fastest measured edge at the fast corner (default 0.45)")
+# the fastest input edges moved most between successive tops: load_kind's by 39% (0.064 and 0.039 ns) and then by 61%
+# (0.054 and 0.021 ns), so by default the fast models take the driving cell's own edge, with no outside load, the
+# sharpest that the model can give
+parser.add_argument("--fast-margin", type=float, default=1.0,
+                    help="share taken off each input group's fastest measured edge at the fast corner; 1 leaves the "
+                         "driving cell with no outside load (default 1)")
+# the slow models stand this share under the data limit: the wire from the partition's pin to its port buffer moves
+# with each layout, and a model at the limit itself gave load_lane[1] 0.6433 ns against 0.64 ns on the next partition
+parser.add_argument("--limit-margin", type=float, default=0.02,
+                    help="share of the data limit that the slow models stay under (default 0.02)")
 args = parser.parse_args()
 
 # the parasitics must be those of the layout measured, or the nets would carry another layout's wires
@@ -143,7 +149,8 @@ def drive_model(corner, target, own, slowest):
 
 
 lines += ["", f"# inputs: the slowest edge over the four instances at slow with max RC, with {args.margin:.0%} added and at most",
-          f"# the top's data limit of {limit} ns, and the fastest at fast with min RC, with {args.fast_margin:.0%} taken off"]
+          f"# {1 - args.limit_margin:.0%} of the top's data limit of {limit} ns, and the fastest at fast with min RC, with",
+          f"# {args.fast_margin:.0%} taken off" + (", which leaves the driving cell with no outside load" if args.fast_margin >= 1 else "")]
 fast_delay = 0.0
 for (group, direction), corners in sorted(loads.items()):
     if direction != "input":
@@ -156,7 +163,8 @@ for (group, direction), corners in sorted(loads.items()):
     # the slow model is solved at the group's heaviest pin with a larger port buffer's input added, so that the next
     # layout's port nets stay within the limit, and the fast one at its lightest pin
     heaviest = max(pins["slow"][name] for name in members) + libraries["slow"].pin_capacitance(PORT_BUFFER_LIMIT, "A")
-    slow_target = min(max([slow_edge * (1 + args.margin)] + [previous[(group, "slow_edge")]] * ((group, "slow_edge") in previous)), limit)
+    slow_target = min(max([slow_edge * (1 + args.margin)] + [previous[(group, "slow_edge")]] * ((group, "slow_edge") in previous)),
+                      limit * (1 - args.limit_margin))
     fast_target = min([fast_edge * (1 - args.fast_margin)] + [previous[(group, "fast_edge")]] * ((group, "fast_edge") in previous))
     slow = drive_model("slow", slow_target, heaviest, True)
     fast = drive_model("fast", fast_target, min(pins["fast"][name] for name in members), False)
