@@ -98,20 +98,20 @@ section Port loads, holds the release top inside them).
      - 178.4
      - 6.3
    * - ``res_i*``
-     - 219.5
+     - 234.2
      - 3.5
    * - ``res_q*``
      - 286.8
      - 7.7
    * - ``rd_data*``
      - 187.2
-     - 4.5
+     - 4.4
    * - ``rd_valid``
      - 142.6
      - 3.9
    * - ``wr_done``
-     - 124.2
-     - 27.9
+     - 135.1
+     - 26.9
    * - ``scan_out*``
      - 404.9
      - 5.5
@@ -119,11 +119,14 @@ section Port loads, holds the release top inside them).
 Each group of inputs is driven by ``sg13g2_buf_1`` on both sides, with an
 outside load that brings its edge, at the group's heaviest pin plus the
 input of an ``sg13g2_buf_4``, to the slowest edge measured at the slow
-corner with 30% added, and at the group's lightest pin to the fastest edge
-at the fast corner with 30% taken off. The slow edge is at most the data
-transition limit of 0.64 ns, which the top's repair meets at every partition
-pin, and each figure is kept where an earlier include was worse, so the
-slow edges stand at the limit. The timer takes an input's edge from its
+corner with 30% added, and at the group's lightest pin to the sharpest edge
+that the driving cell gives, with no outside load, since the fastest edges
+of successive tops moved by up to 61% on one group. The slow edge is at most 98% of the
+data transition limit of 0.64 ns, which the top's repair meets at every
+partition pin, since the wire from a pin to its port buffer, which each
+layout of the partition moves, adds to the model's edge there; each figure
+is kept where an earlier include was worse, so the slow edges stand at
+0.627 ns. The timer takes an input's edge from its
 driving cell alone, so no input transition is set. The driving model adds
 its own delay to the input delay, 0.4 to 0.5 ns at slow for a 0.64 ns
 edge, which the partition's input paths carry as margin. The partition's
@@ -139,89 +142,89 @@ input port buffers are sized by the pin capacitance behind them, at least
      - outside load at slow, fF
      - outside load at fast, fF
    * - ``cfg_pitch*``
-     - 0.640
-     - 0.021
-     - 90.7
-     - 3.2
+     - 0.627
+     - 0.014
+     - 89.5
+     - 0.0
    * - ``load_data*``
-     - 0.640
-     - 0.016
-     - 86.1
-     - 1.0
+     - 0.627
+     - 0.014
+     - 86.0
+     - 0.0
    * - ``load_kind*``
-     - 0.640
-     - 0.045
-     - 92.8
-     - 14.8
+     - 0.627
+     - 0.022
+     - 86.8
+     - 0.0
    * - ``load_lane*``
-     - 0.640
-     - 0.041
-     - 90.8
-     - 10.8
+     - 0.627
+     - 0.018
+     - 89.4
+     - 0.0
    * - ``load_valid``
-     - 0.640
-     - 0.033
-     - 93.5
-     - 9.0
+     - 0.627
+     - 0.017
+     - 90.5
+     - 0.0
    * - ``load_window``
-     - 0.640
-     - 0.049
-     - 92.6
-     - 16.2
+     - 0.627
+     - 0.019
+     - 88.8
+     - 0.0
    * - ``load_word*``
-     - 0.640
-     - 0.035
-     - 88.6
-     - 9.7
-   * - ``op_pixel*``
-     - 0.640
-     - 0.018
+     - 0.627
+     - 0.014
      - 89.3
-     - 1.5
+     - 0.0
+   * - ``op_pixel*``
+     - 0.627
+     - 0.015
+     - 86.7
+     - 0.0
    * - ``op_valid*``
-     - 0.640
-     - 0.044
-     - 90.7
-     - 14.4
+     - 0.627
+     - 0.020
+     - 88.1
+     - 0.0
    * - ``op_window*``
-     - 0.640
-     - 0.044
-     - 92.3
-     - 14.4
+     - 0.627
+     - 0.015
+     - 90.6
+     - 0.0
    * - ``rst_n``
-     - 0.640
-     - 0.039
-     - 93.7
-     - 12.1
+     - 0.627
+     - 0.016
+     - 90.7
+     - 0.0
    * - ``scan_in*``
-     - 0.640
-     - 0.027
-     - 91.1
-     - 5.3
+     - 0.627
+     - 0.016
+     - 89.5
+     - 0.0
    * - ``upd_addr*``
-     - 0.640
-     - 0.018
-     - 89.0
+     - 0.627
+     - 0.014
+     - 88.9
      - 0.0
    * - ``upd_clear``
-     - 0.640
-     - 0.029
-     - 91.1
-     - 5.2
+     - 0.627
+     - 0.020
+     - 88.2
+     - 0.0
    * - ``upd_i*``
-     - 0.640
-     - 0.016
-     - 89.0
-     - 0.4
-   * - ``upd_q*``
-     - 0.640
+     - 0.627
      - 0.015
-     - 89.7
-     - 0.2
+     - 85.9
+     - 0.0
+   * - ``upd_q*``
+     - 0.627
+     - 0.014
+     - 85.2
+     - 0.0
    * - ``upd_valid``
-     - 0.309
-     - 0.023
-     - 34.9
+     - 0.339
+     - 0.020
+     - 42.1
      - 0.0
 
 Split of a boundary path

@@ -267,14 +267,17 @@ A missing sign-off report or slew measurement is a miss, and so is a slew
 file without its count of measured pins. Vias and pin shapes on TopMetal2
 are not measured, because they lie inside the straps that they join.
 
-Every mode's SDC of both levels limits the clock network to 0.15 ns of
-transition. The limit binds at the slow corner, where edges are slowest.
-It lies below the third slew point of the cell library's delay tables
-(0.174 ns), and at 0.15 ns the clock-to-output delay of the scan flop
-``sg13g2_sdfrbpq_1`` at the slow corner and a 23 fF load is 0.066 ns over
-its value at the tables' sharpest edge (0.019 ns), about a third of the
-0.2 ns setup uncertainty. It is also the figure of sign-off's own clock
-slew check, which holds the sinks alone, at the typical corner.
+Every mode's SDC of both levels limits the clock network to 0.18 ns of
+transition, the limit that the Slew limits document derives from the
+kit's tables: the largest clock slew at which the worst flop's
+clock-to-output plus setup cost stays within the 0.05 ns hold uncertainty,
+at slow (0.049 ns) and at fast (0.033 ns). The limit binds at the slow
+corner, where edges are slowest. Sign-off's own clock slew check holds the
+sinks alone, at the typical corner, to a figure of its own. On a bad input,
+the top's netlist with one leaf buffer of ``clk`` changed from
+``sg13g2_buf_2`` to ``sg13g2_buf_1``, the item failed at the slow corner in
+both modes with 26 pins over the limit and a worst of 0.200 ns (run record
+"Clock trees at the derived slew limit").
 
 Floorplan check
 ---------------

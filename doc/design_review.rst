@@ -355,3 +355,38 @@ Later findings
      - The check holds the top's drop to 1%, and the sum of it and the
        partition's own drop from its sign-off run to 2%.
      - ``make check-ir-edges``
+   * - L9
+     - The clock-path transition limit of 0.15 ns in every SDC and the top
+       tree's aim of 0.09 ns were set figures, not derived ones. Under them
+       the partition's tree had twelve levels of mostly single loads and
+       1.96 ns of insertion at slow, and drew 7.5 mW at the workload, more
+       than release 1.2's 6.6 mW.
+     - major
+     - The limit is derived from the kit's tables (Slew limits, Clock
+       edges): 0.18 ns, where the worst flop's clock-to-output plus setup
+       cost reaches the hold uncertainty. The trees are planned to it: leaf
+       clusters up to 250 um, trunk wires up to 1,000 um, leaves from
+       ``sg13g2_buf_2``, no aim below the limit at the top (run record
+       "Clock trees at the derived slew limit").
+     - Flat timing's clock slew items at the limit, seen to fail on a leaf
+       buffer made weaker; sign-off's power group at both levels
+   * - L10
+     - The tree is built on placement's wires at an aim on register pins.
+       Pins inside the tree, where a buffer drives other buffers or a clock
+       gate over a long trunk, are not aimed at, and 17 of them read 0.180
+       to 0.182 ns at slow after routing against the 0.18 ns limit.
+     - major
+     - The route stage sizes up each tree driver whose pins read over the
+       limit less 0.015 ns on the first route's extraction, before the
+       changed nets are routed again.
+     - Flat timing's clock slew items on the release layouts
+   * - L11
+     - The port include took 30% off each input group's fastest edge at the
+       fast corner, but successive tops moved those edges by up to 39%
+       (``load_kind``, 0.064 and 0.039 ns), so release 1.3's top was up to
+       13% sharper than the include on three groups, and a later top 3% on
+       ``load_valid``.
+     - minor
+     - The fast edges take a margin of 45% of their own, and the include is
+       regenerated from a top built on the current partition.
+     - ``make check-port-loads`` on the release top
