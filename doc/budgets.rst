@@ -260,12 +260,12 @@ Derivation on the routed top
 ----------------------------
 
 The figures below come from the flat timing check (``make check-flat``) of
-the layouts at commit 6ae17cb that whole sign-off runs of both levels
-passed (run record "Sign-off of the release 1.3 candidate"). The die is
-3,159.84 by 2,215.08 um and the partitions are 1,294.56 by 1,099.98 um. The
-check read the routed netlists that sign-off timed, with sign-off's
-parasitics of both levels. Setup is timed at the slow corner (1.08 V,
-125 C) and hold at the fast corner (1.32 V, -40 C).
+the layouts at commit 40a1abc that whole sign-off runs of both levels
+passed but for their power goals (run record "Sign-off of the release 1.4
+candidate"). The die is 3,138.72 by 2,215.08 um and the partitions are
+1,284.00 by 1,099.98 um. The check read the routed netlists that sign-off
+timed, with sign-off's parasitics of both levels. Setup is timed at the
+slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C).
 For each port group the figures give the binding port of each side over the
 four instances. Data inputs are ``op_*``, ``load_*``, ``upd_*``, ``cfg_*``
 and ``rst_n``, and data outputs are ``res_valid*``, ``res_pixel*``,
@@ -284,45 +284,45 @@ path plus the skew.
      - top margin
      - binding port
    * - data inputs
-     - 1.721
-     - 0.745
-     - ``u_part0/upd_valid``
-     - 1.808
-     - 0.270
-     - 1.922
-     - ``u_part1/cfg_pitch[10]``
+     - 1.318
+     - 1.148
+     - ``u_part3/load_word[3]``
+     - 1.770
+     - 0.217
+     - 2.013
+     - ``u_part1/cfg_pitch[7]``
    * - data outputs
-     - 1.880
-     - 0.586
-     - ``u_part3/rd_data[52]``
-     - 2.617
-     - -0.003
-     - 1.386
+     - 1.734
+     - 0.732
+     - ``u_part1/rd_data[25]``
+     - 2.626
+     - -0.022
+     - 1.396
      - ``u_part3/wr_done``
    * - ``rd_valid``
-     - 1.251
-     - 0.415
+     - 1.105
+     - 0.561
      - ``u_part3/rd_valid``
-     - 2.202
-     - 0.604
-     - 1.994
-     - ``u_part0/rd_valid``
+     - 1.948
+     - 0.585
+     - 2.267
+     - ``u_part1/rd_valid``
    * - ``scan_in*``
-     - 1.095
-     - 0.871
-     - ``u_part1/scan_in[1]``
-     - 4.281
+     - 1.041
+     - 0.925
+     - ``u_part3/scan_in[3]``
+     - 4.160
      - port
-     - 0.219
-     - ``u_part3/scan_in[0]``
+     - 0.340
+     - ``u_part3/scan_in[3]``
    * - ``scan_out*``
-     - 1.560
-     - 0.406
-     - ``u_part3/scan_out[3]``
-     - 4.229
+     - 1.383
+     - 0.583
+     - ``u_part1/scan_out[3]``
+     - 3.973
      - port
-     - 0.271
-     - ``u_part1/scan_out[2]``
+     - 0.527
+     - ``u_part3/scan_out[0]``
 
 For a scan port the top path runs to or from the slot's own scan port and
 holds the 3.0 ns that the top's constraints keep outside the slot, so no
@@ -337,42 +337,48 @@ skew is given.
      - top margin
      - binding port
    * - data inputs
-     - 0.192
-     - ``u_part2/load_word[6]``
-     - 0.165
-     - ``u_part1/upd_q[3]``
-   * - data outputs
-     - 0.109
-     - ``u_part0/res_pixel[17]``
-     - 0.056
-     - ``u_part0/res_pixel[0]``, ``u_part0/res_pixel[9]``,
-       ``u_part2/res_i[31]``
-   * - ``rd_valid``
-     - 0.229
-     - ``u_part0/rd_valid``
+     - 0.136
+     - ``u_part2/op_pixel[10]``
      - 0.145
-     - ``u_part2/rd_valid``
+     - ``u_part1/upd_q[9]``
+   * - data outputs
+     - 0.115
+     - ``u_part0/res_pixel[1]``
+     - 0.074
+     - ``u_part2/res_i[9]``
+   * - ``rd_valid``
+     - 0.208
+     - ``u_part1/rd_valid``
+     - 0.159
+     - ``u_part0/rd_valid``
    * - ``scan_in*``
-     - 0.174
-     - ``u_part0/scan_in[0]``
-     - 0.061
-     - ``u_part0/scan_in[0]``
+     - 0.149
+     - ``u_part0/scan_in[3]``
+     - 0.056
+     - ``u_part0/scan_in[2]``
    * - ``scan_out*``
-     - 0.242
-     - ``u_part0/scan_out[0]``
-     - 0.007
+     - 0.250
+     - ``u_part0/scan_out[1]``
+     - 0.082
      - ``u_part0/scan_out[3]``
 
 Every side of every port of every instance stays inside its share at both
-corners. The top's side of ``scan_out`` at the fast corner keeps the least,
-7 ps. Flat timing closes with worst slacks of 0.243 ns for setup at the
-slow corner and 0.052 ns for hold at the fast corner, and the worst paths
-across a partition edge have 0.832 ns of setup slack and 0.235 ns of hold
-slack. Every one of the 29,557 clock-network pins stays within the 0.15 ns
-transition limit (0.138 ns at the slow corner).
+corners. The top's side of ``scan_in`` at the fast corner keeps the least,
+56 ps. Flat timing closes with worst slacks of 0.341 ns for setup at the
+slow corner and 0.077 ns for hold at the fast corner, and the worst paths
+across a partition edge have 1.205 ns of setup slack and 0.221 ns of hold
+slack. Every one of the 27,601 clock-network pins stays within the 0.18 ns
+transition limit (0.173 ns at the slow corner).
 
 Worst boundary path
 -------------------
+
+On the candidate at 40a1abc the worst setup path across a partition edge
+runs from ``u_part3/u_bank.p1_i[18]$_DFF_P_`` out of ``u_part3``'s scan
+output ``scan_out[2]`` to the slot's port ``scan_out[14]``, with a slack of
+1.205 ns; the partition's side takes 1.352 of its 1.966 ns and the top's
+3.910 of its 4.5 ns. The account below was read on the release 1.3
+candidate at 6ae17cb and was not read again.
 
 The worst setup path across a partition edge runs from
 ``u_part1/g_lane[0].u_lane.result_q_q[0]$_DFF_P_`` out of ``u_part1``'s
