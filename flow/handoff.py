@@ -49,11 +49,41 @@ def read(path):
         return file.read()
 
 
-# sign-off ended in a pass on exactly the files that the set is made from
+# the power goals of release 1.4, which may stand open on the pending list while every other check passes
+POWER_GOALS = {"power_mw", "clock_power_mw"}
+
+
+def open_power_goals(run):
+    """The power goals that alone keep a run from a pass, each with a pending row, or None where anything else fails."""
+    if run["verdict"] == "PASS" or run["not_run"]:
+        return None
+    opened = []
+    for name, check in run["checks"].items():
+        if check["status"] in ("pass", "n/a"):
+            continue
+        for entry in check["items"]:
+            if entry["status"] == "pass":
+                continue
+            if name == "goals" and entry["name"] in POWER_GOALS and entry.get("pending"):
+                opened.append(f"{entry['name']} {entry['text']}")
+            elif name == "levels" and entry.get("pending"):
+                opened.append(f"{entry['name']} open at its own level")
+            else:
+                return None
+    return opened or None
+
+
+# sign-off ended in a pass on exactly the files that the set is made from; a run whose only misses are power goals on
+# the pending list is reported as open, not as a pass, and the set is still made
 def inputs(args):
     for level in LEVELS:
         run = report(args.signoff, level)
-        item(run["verdict"] == "PASS" and not run["not_run"], f"{level}: sign-off verdict {run['verdict']}")
+        opened = open_power_goals(run)
+        if opened:
+            print(f"open  {level}: sign-off verdict {run['verdict']}, not signed off: every check passed but "
+                  f"{'; '.join(opened)}, each on the pending list")
+        else:
+            item(run["verdict"] == "PASS" and not run["not_run"], f"{level}: sign-off verdict {run['verdict']}")
         changed = [path for path, sha in run["inputs"].items()
                    if path.startswith("build/") and (not os.path.exists(path) or digest(path) != sha)]
         count = sum(path.startswith("build/") for path in run["inputs"])
