@@ -53,8 +53,9 @@ def read(path):
 POWER_GOALS = {"power_mw", "clock_power_mw"}
 
 
-def open_power_goals(run):
-    """The power goals that alone keep a run from a pass, each with a pending row, or None where anything else fails."""
+def open_power_goals(run, signoff=None):
+    """The power goals that alone keep a run from a pass, each with a pending row, or None where anything else fails.
+    A level check that fails only because its block's run misses such goals counts with them."""
     if run["verdict"] == "PASS" or run["not_run"]:
         return None
     opened = []
@@ -66,8 +67,9 @@ def open_power_goals(run):
                 continue
             if name == "goals" and entry["name"] in POWER_GOALS and entry.get("pending"):
                 opened.append(f"{entry['name']} {entry['text']}")
-            elif name == "levels" and entry.get("pending"):
-                opened.append(f"{entry['name']} open at its own level")
+            elif name == "levels" and (entry.get("pending") or (
+                    signoff and entry["name"] in LEVELS and open_power_goals(report(signoff, entry["name"])))):
+                opened.append(f"{entry['name']} not passed at its own level on its power goals")
             else:
                 return None
     return opened or None
@@ -78,7 +80,7 @@ def open_power_goals(run):
 def inputs(args):
     for level in LEVELS:
         run = report(args.signoff, level)
-        opened = open_power_goals(run)
+        opened = open_power_goals(run, args.signoff)
         if opened:
             print(f"open  {level}: sign-off verdict {run['verdict']}, not signed off: every check passed but "
                   f"{'; '.join(opened)}, each on the pending list")
