@@ -656,13 +656,19 @@ caught that at once, on every simulator tried.
 Results on the current layout
 -----------------------------
 
+The results on the layouts of the release 1.4 candidate, whose whole
+sign-off runs at commit 40a1abc ended open on their power goals alone, are
+in run record "Sign-off of the release 1.4 candidate", section Own checks:
+every item passes, the port loads check included. The release run of a
+clean clone gave the same results (that record, section Clean clone).
+
 The results on the layouts of the release 1.3 candidate, which whole
 sign-off runs of both levels passed at commit 6ae17cb, are in run record
 "Sign-off of the release 1.3 candidate", in a working build and in a clean
-clone's release run, which gave the same results. Every item passes but
-three of the port loads check, where the top's fastest input edges at the fast corner of
-``load_kind``, ``load_valid`` and ``op_window`` are up to 13% sharper than
-the partition's constraints model. They stand in ``signoff/pending``.
+clone's release run, which gave the same results. Every item passed but
+three of the port loads check, where the top's fastest input edges at the
+fast corner of ``load_kind``, ``load_valid`` and ``op_window`` were up to 13%
+sharper than the partition's constraints model.
 
 The results on the release 1.2 layout of both levels, from the release
 run of ``make signoff`` at commit ac6d5db, are in run record

@@ -9,14 +9,13 @@ abutment. The pin order and positions are given in the Birch-SAU interface
 placement reads is generated from it. The ports and registers are specified
 in the Birch-SAU interface.
 
-The figures below were measured on the layouts of the release 1.3
+The figures below were measured on the layouts of the release 1.4
 candidate, which whole sign-off runs of both levels passed at commit
-6ae17cb (run record "Sign-off of the release 1.3 candidate"), and in the
-hand-off set made from that build at commit dd74b29, which changes only
-documents. Release 1.3 was made from a clean clone at 2c23f56, which built
-the same layouts byte for byte, passed sign-off at both levels with the
-release bars, missed one own check (the port loads check, which stays
-open) and made its own hand-off set (that record, section Release run).
+40a1abc but for their power goals, which stay open (run record "Sign-off of
+the release 1.4 candidate"), and in the hand-off set made from that build
+at commit 059ed79, which changes only the set's check of the sign-off
+verdict and documents. Figures that were not read again on that layout say
+so.
 Each hand-off set carries them for its own layout in
 ``integration_figures.rst``, and the tables here are copied from that file,
 so they are refreshed from it when the layout changes.
@@ -43,8 +42,8 @@ synchroniser, so ``axi_clk`` must come from the same source as ``clk``, and
 the chip's tree must hold the phase of the two pins within the window at
 every corner. The top's constraints model the window as uncertainty between
 the two clocks. The slack of the slot's paths between the clocks is what the
-phase may still move beyond the window, 0.240 ns for an earlier ``axi_clk``
-and 0.263 ns for a later one, both at the fast corner's hold.
+phase may still move beyond the window, 0.207 ns for an earlier ``axi_clk``
+and 0.248 ns for a later one, both at the fast corner's hold.
 
 .. list-table:: Worst slack between the clocks, ns
    :header-rows: 1
@@ -57,19 +56,19 @@ and 0.263 ns for a later one, both at the fast corner's hold.
      - fast setup
      - fast hold
    * - ``clk`` to ``axi_clk``
-     - 0.872
-     - 0.827
-     - 2.215
-     - 0.478
-     - 2.648
-     - 0.263
+     - 0.763
+     - 0.711
+     - 2.256
+     - 0.424
+     - 2.655
+     - 0.248
    * - ``axi_clk`` to ``clk``
-     - 1.316
-     - 0.779
-     - 2.127
-     - 0.413
-     - 2.554
-     - 0.240
+     - 1.890
+     - 0.774
+     - 2.499
+     - 0.405
+     - 2.816
+     - 0.207
 
 The port delays of the constraints count from the mean clock arrival at the
 top's own registers, with the partitions timed by their views. The chip's
@@ -84,13 +83,13 @@ insertion delay, and ``axi_clk`` to the AXI master's at its own.
      - typ
      - fast
    * - ``clk``
-     - 3.001
-     - 1.889
-     - 1.265
+     - 2.466
+     - 1.574
+     - 1.066
    * - ``axi_clk``
-     - 3.029
-     - 1.899
-     - 1.288
+     - 2.598
+     - 1.625
+     - 1.099
 
 The insertion delay and skew below come from flat timing of the routed
 levels with sign-off's parasitics, one corner a session. Min is the earliest
@@ -114,45 +113,45 @@ in each partition.
      - earliest SRAM clock pin
    * - ``clk``
      - slow
-     - 2.792 / 2.976 / 3.265
-     - 0.171
-     - 2.603 / 3.265
-     - 0.369
-     - 1.515
+     - 2.255 / 2.425 / 2.613
+     - 0.115
+     - 2.016 / 2.698
+     - 0.448
+     - 1.495
    * - ``clk``
      - typ
-     - 1.760 / 1.874 / 2.050
-     - 0.100
-     - 1.639 / 2.050
-     - 0.227
-     - 0.970
+     - 1.434 / 1.544 / 1.665
+     - 0.076
+     - 1.300 / 1.724
+     - 0.273
+     - 0.965
    * - ``clk``
      - fast
-     - 1.179 / 1.256 / 1.371
-     - 0.065
-     - 1.094 / 1.374
-     - 0.158
-     - 0.656
+     - 0.970 / 1.045 / 1.139
+     - 0.064
+     - 0.899 / 1.188
+     - 0.185
+     - 0.663
    * - ``axi_clk``
      - slow
-     - 2.868 / 3.029 / 3.196
-     - 0.025
-     - 2.868 / 3.196
-     - 0.025
+     - 2.462 / 2.597 / 2.732
+     - 0.011
+     - 2.462 / 2.732
+     - 0.011
      -
    * - ``axi_clk``
      - typ
-     - 1.797 / 1.899 / 2.003
-     - 0.016
-     - 1.797 / 2.003
-     - 0.016
+     - 1.539 / 1.625 / 1.710
+     - 0.009
+     - 1.539 / 1.710
+     - 0.009
      -
    * - ``axi_clk``
      - fast
-     - 1.219 / 1.288 / 1.359
-     - 0.011
-     - 1.219 / 1.359
-     - 0.011
+     - 1.039 / 1.099 / 1.158
+     - 0.009
+     - 1.039 / 1.158
+     - 0.009
      -
 
 In shift mode both clock pins carry the 50 MHz tester clock.
@@ -160,36 +159,42 @@ In shift mode both clock pins carry the 50 MHz tester clock.
 Clock trees inside the slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each level builds its own trees from buffers alone, ``sg13g2_buf_16`` at
-the root and ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``
-below, so that rising and falling edges pass the same cells. A leaf buffer
-drives at most eight sinks, the cell library's fanout limit. The trunk
-nets, which drive tree buffers only, are routed at twice the layer's width
-and spacing, and are kept to Metal3 to Metal5 in the partition and to
-Metal4 to TopMetal1 at the top, where the ``clk`` trunk runs up the spine
-on Metal4 and Metal5. The first
-buffer of each gated branch is placed beside its clock gate, and at the top
-it is an ``sg13g2_buf_8`` or ``sg13g2_buf_16``, whichever gives the lower
-worst transition at the gate and at the buffer's loads. Leaf clusters are at
-most 100 um wide, and the top's tree aims at 0.09 ns on register pins. The
-SRAM clock pins keep their early branch, from an ``sg13g2_buf_16`` beside
-the partition's clock pin.
+Each level builds its own trees from buffers alone, so that rising and
+falling edges pass the same cells: ``sg13g2_buf_16`` at the root, and
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` below in the
+partition, ``sg13g2_buf_2`` to ``sg13g2_buf_16`` at the top. A leaf buffer
+drives at most eight sinks, the cell library's fanout limit, within a
+cluster at most 250 um wide, and the partition's trunk wires run up to
+1,000 um between buffers. The trunk nets, which drive tree buffers only,
+are routed at twice the layer's width and spacing, and are kept to Metal3
+to Metal5 in the partition and to Metal4 to TopMetal1 at the top, where the
+``clk`` trunk runs up the spine on Metal4 and Metal5. The first buffer of
+each gated branch is placed beside its clock gate, and at the top it is an
+``sg13g2_buf_8`` or ``sg13g2_buf_16``, whichever gives the lower worst
+transition at the gate and at the buffer's loads. Neither tree aims below
+the clock-path limit of 0.18 ns, which the Slew limits document derives
+from the kit's tables. After the first route each level sizes up any tree
+driver whose pins read over 0.165 ns at slow on that route's extraction.
+The SRAM clock pins keep their early branch, from an ``sg13g2_buf_16``
+beside the partition's clock pin.
 
 ``axi_clk`` is brought to the mean arrival of the top's ``clk`` registers
 by a planned delay at the root of its tree: one ``sg13g2_buf_4`` next to
 the tree, ``sg13g2_dlygate4sd3_1`` delay cells for the bulk of the delay
-and ``sg13g2_buf_4`` cells for the rest, counted from the delay of one
-cell of each kind measured in place, to within 0.06 ns. Timing repair
-leaves these cells as they are. Every pin of the clock network inside the
-slot must stay within 0.15 ns of transition at every corner (the Birch-SAU
-own checks, section Targets).
+and ``sg13g2_buf_4`` or ``sg13g2_buf_8`` cells for the rest, counted from
+the delay of one cell of each kind measured in place, to within 0.06 ns.
+No ``sg13g2_buf_1`` stands on a clock path. Timing repair leaves these
+cells as they are. Every pin of the clock network inside the slot must stay
+within 0.18 ns of transition at every corner (the Birch-SAU own checks,
+section Targets).
 
-The tables above were measured on the candidate's layout. In flat timing
-every one of its 29,557 clock-network pins stays within 0.15 ns: the worst
-is 0.138 ns at the slow corner and 0.075 ns at the fast corner (run record
-"Sign-off of the release 1.3 candidate"). The partition's tree buffers its
-trunk wires every 300 um at most, and the registers of the slot now see
-about 0.6 ns more insertion delay than in release 1.2.
+In flat timing of the candidate every one of its 27,601 clock-network pins
+stays within 0.18 ns: the worst is 0.173 ns at the slow corner and 0.098 ns
+at the fast corner (run record "Sign-off of the release 1.4 candidate").
+The slot's registers see their clock 2.35 ns after the pin at slow on
+average, 0.55 ns earlier than in release 1.3, and the slot's clock networks
+draw 27.0 mW at the workload against 36.6 mW (run record "Clock trees at the
+derived slew limit").
 
 Clock phase window
 ------------------
@@ -373,8 +378,9 @@ west and east edges and cannot drop vias onto them from above.
 The static IR drop inside the slot is at most 2% of the supply, of which 1%
 is the top grid's and 1% each partition's. Sign-off measured it with ideal
 supplies at the top's TopMetal2 pins and at the partition's TopMetal1 pins.
-Its power figure for the slot at the testbench's workload is 238.1 mW, of
-which each partition draws 53.7 mW.
+Its power figure for the slot at the testbench's workload is 228.4 mW, of
+which each partition draws 51.5 mW, 5.3 of it in the clock network, and the
+top's own cells 22.4 mW, 5.6 of it in the clock network.
 
 .. list-table:: Static IR drop, sign-off
    :header-rows: 1
@@ -383,16 +389,16 @@ which each partition draws 53.7 mW.
      - VDD
      - VSS
    * - ``birch_sau``
-     - 0.103% (1.24 mV)
-     - 0.041% (0.497 mV)
+     - 0.073% (0.882 mV)
+     - 0.046% (0.555 mV)
    * - ``sau_part``
-     - 0.114% (1.37 mV)
-     - 0.060% (0.719 mV)
+     - 0.083% (0.991 mV)
+     - 0.051% (0.607 mV)
 
 Outline and layers
 ------------------
 
-The slot is one rectangle of 3,159.84 x 2,215.08 um (6.999 mm2). Its
+The slot is one rectangle of 3,138.72 x 2,215.08 um (6.953 mm2). Its
 abstract blocks every routing layer, Metal1 to TopMetal2, over the whole
 outline, so no wire of the chip crosses the slot. The signal pins are on Metal4 at the south
 edge, all of them under the spine between the two pairs of partitions.
@@ -510,14 +516,14 @@ and serves both.
      - cells
      - capacitance
    * - ``sau_part``, each
-     - 14,019
-     - 438.3 pF
+     - 13,567
+     - 426.2 pF
    * - ``birch_sau``, own rows
-     - 8,009
-     - 253.4 pF
+     - 8,166
+     - 258.4 pF
    * - slot, four partitions included
-     - 64,085
-     - 2,007 pF
+     - 62,434
+     - 1,963 pF
 
 The chip feeds the straps only at their west and east ends, while sign-off
 takes every strap over its whole length as an ideal source. With one source
@@ -525,8 +531,8 @@ of the strap's width at each end of every strap (74 a net), the slot's
 powers from the workload and each partition drawing its own total at its
 pins, the top's grid drops as below (``make check-ir-edges``). That is
 within the top's 1% share of the specification's 2%. With the partition's
-own drop from its sign-off run added (0.114% on VDD), the candidate's slot
-drops 0.700%, within the whole 2%.
+own drop from its sign-off run added (0.083%), the candidate's slot drops
+0.568%, within the whole 2%.
 
 .. list-table:: Static IR drop, fed at the strap ends
    :header-rows: 1
@@ -534,7 +540,10 @@ drops 0.700%, within the whole 2%.
    * - layout
      - VDD
      - VSS
-   * - release 1.3 candidate
+   * - release 1.4 candidate
+     - 0.442% (5.298 mV)
+     - 0.485% (5.820 mV)
+   * - release 1.3
      - 0.586% (7.036 mV)
      - 0.511% (6.130 mV)
    * - release 1.2
@@ -547,7 +556,7 @@ drops 0.700%, within the whole 2%.
 A feed from the west ends only was not analysed on the candidate's layout.
 The analysis takes each partition as a block with its total power, as
 sign-off's top run does. It does not solve the partitions' own grids from
-the strap ends, so a partition's own drop (0.114% on VDD in sign-off, with
+the strap ends, so a partition's own drop (0.083% on VDD in sign-off, with
 ideal sources at its TopMetal1 pins) adds to these figures, and the check
 holds that sum to 2%.
 
@@ -651,7 +660,7 @@ own checks.
 Of the partition's 331 pins, only ``rst_n`` has arcs that differ by more
 than 2 ps between the slow views of the two modes. In the functional view
 ``rst_n`` is captured by a register next to its pin, and in the shift view
-it drives every reset pin directly, with no hold check. On the candidate's
+it drives every reset pin directly, with no hold check. On release 1.3's
 views, at the least transitions of their tables, the functional arc is
 setup -0.338 ns and hold 0.583 ns at the slow corner (-0.161 and 0.264 ns at
 the fast corner), and the shift arc is setup 1.456 ns at slow and 0.508 ns
@@ -678,13 +687,13 @@ Every other port has the same arcs in both views.
      - typ min / max
      - fast min / max
    * - ``clk``
-     - 1.521 / 3.031
-     - 0.980 / 1.907
-     - 0.668 / 1.283
+     - 1.500 / 2.489
+     - 0.974 / 1.596
+     - 0.674 / 1.105
    * - ``axi_clk``
-     - 2.986 / 3.011
-     - 1.873 / 1.889
-     - 1.273 / 1.284
+     - 2.555 / 2.566
+     - 1.600 / 1.608
+     - 1.082 / 1.091
 
 Timing inside the slot with the integrating core should use the netlists,
 the parasitics and the set's constraints, as the flat timing check does.
@@ -695,7 +704,11 @@ Checks of the set
 ``make handoff`` prints one line for every item, starting with ``ok`` or
 ``MISS``, and stops at the first check with a miss. Each check missed as it
 should on the bad input in the last column, made on the earlier outline's
-set. The set made from the release 1.3 candidate's build passed every
+set. The set made from the release 1.4 candidate's build at 059ed79 passed
+every check (90 items) but the sign-off verdict of both levels, which it
+reports as open on the power goals alone, as its rule allows; a report
+with another group failed gave a miss there. The set made from the release
+1.3 candidate's build passed every
 check (92 items) at commit dd74b29. The set of the release 1.2 run passed
 every check (92 items) at its release commit ac6d5db. The set of the release 1.1 run passed every check
 (92 items) at commit 3112598; the first two attempts on that run stopped in the hand-off rules,

@@ -1,6 +1,123 @@
 Birch-SAU releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 is the Birch-SAU slot on an outline of 3,138.72 x 2,215.08 um
+(6.953 mm2, 1.42 to 1). It plans the clock trees of both levels to a
+clock-path limit derived from the kit's tables, and cuts the slot's clock
+networks from 36.6 to 27.0 mW at the workload. Of its four targets none is
+met, each after three attempts, and each stands in ``signoff/pending`` and
+in the README with its figure and what limits it. A clean clone at 8f98296 ran ``make signoff SIGNOFF_ARGS=--release`` with
+an empty build folder: it rebuilt the candidate's layouts byte for byte,
+every check of both levels passed but the power goals, which under the
+release bars count as failures, so both levels ended in ``SIGNOFF FAIL``,
+and every own check passed. ``make handoff`` in the same folder, at
+4995dfe, which changes only the set's check of the sign-off verdict and
+documents, made the hand-off set with both levels reported open on their
+power goals (run record "Sign-off of the release 1.4 candidate", section
+Clean clone). Release 1.4 is therefore made, but not signed off. Release 1.3
+stays buildable from its commit, 2c23f56.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+     - target
+     - release 1.4
+   * - slot ``power_mw`` at the workload
+     - 232.5 mW
+     - 238.1 mW
+     - at most 221 mW
+     - 228.4 mW, missed
+   * - ``clock_power_mw``, partition
+     - 6.6 mW
+     - 7.51 mW
+     - at most 4.62 mW
+     - 5.35 mW, missed
+   * - ``clock_power_mw``, top
+     - 6.5 mW
+     - 6.53 mW
+     - at most 4.55 mW
+     - 5.63 mW, missed
+   * - insertion of ``clk`` at slow, mean over the slot's registers
+     - 2.27 ns
+     - 2.89 ns
+     - at most 1.6 ns
+     - 2.35 ns, missed
+
+The first three are sign-off's figures from the whole runs, where they
+stand as goals of the levels' configurations; the last is the hand-off
+set's clock report on flat timing of both levels. The figures before and
+after at each level, with clock cells, levels, insertion and skew, every
+power group, hold buffers and slack, are in run record "Sign-off of the
+release 1.4 candidate", section Before and after, and the attempts in run
+record "Clock trees at the derived slew limit".
+
+Everything else holds as in release 1.3: sign-off passes every other check
+at both levels, flat timing in both modes at both corners, the partition
+budgets, the partition utilisation within half a point of 62%, every own
+check, and the locked testbench, which was not touched.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - area
+     - change
+     - reason
+   * - clock-path limit
+     - 0.18 ns in every mode at both levels, derived in the Slew limits
+       document; no aim below it at the top.
+     - 0.15 ns and the top's aim of 0.09 ns were set figures (design
+       review row L9).
+   * - partition tree
+     - Leaves from ``sg13g2_buf_2`` up to ``sg13g2_buf_8`` under an
+       ``sg13g2_buf_16`` root, leaf clusters up to 250 um, trunk wires up
+       to 1,000 um: eight levels where there were twelve.
+     - 7.51 to 5.35 mW, insertion at slow 1.96 to 1.54 ns.
+   * - top tree
+     - ``sg13g2_buf_2`` leaves, freed from the repairs' list until the
+       tree is built, and 250 um clusters; ``axi_clk`` trimmed without
+       ``sg13g2_buf_1``.
+     - 6.53 to 5.63 mW, insertion at slow 3.00 to 2.47 ns.
+   * - tree pins after routing
+     - The route stage sizes up tree drivers whose pins read over 0.165 ns
+       at slow on the first route's extraction.
+     - Tree pins inside the trees read up to 0.182 ns against 0.18 ns
+       (design review row L10).
+   * - hold margin, outline
+     - The partition's hold margin is 0.05 ns, and its outline's growth
+       factor 1.105: 1,284.00 um wide where it was 1,294.56.
+     - 0.1 ns put in 1,190 hold buffers behind the shorter tree; with fewer
+       cells the old outline read 61.2%.
+   * - port include
+     - Slow input models at 98% of the data limit, fast ones at the
+       driving cell's own edge; regenerated from a top built on the new
+       partition.
+     - The fast edges moved by up to 61% between tops, and a model at the
+       limit let the partition's own pin wire pass it (design review row
+       L11). The port loads check passes, which closes release 1.3's open
+       item.
+   * - sign-off
+     - The power goals of both levels stand in their configurations, and
+       ``make signoff`` runs both levels and the own checks before it
+       fails.
+     - Sign-off judges the targets.
+   * - RTL
+     - None. A change that left out bank SRAM accesses whose data the
+       forwarding replaces saved 0.02 mW and was not taken.
+     - The power report showed no access worth more.
+
 Release 1.3
 -----------
 

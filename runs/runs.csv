@@ -38,3 +38,5 @@ sau_part_seams_1,2026-12-25,a7c3c67,sau_part,sign-off electrical slack constrain
 birch_sau_inputs_1,2026-12-25,aee48d8,birch_sau,sign-off electrical slack constraints,0.460,0.000,0.117,,,,
 sau_part_signoff_6,2026-12-25,d63b039,sau_part,sign-off,0.244,0.000,0.089,,0,513952,35317
 birch_sau_signoff_6,2026-12-25,d63b039,birch_sau,sign-off,0.505,0.000,0.098,,0,820303,46728
+sau_part_signoff_7,2026-12-25,40a1abc,sau_part,sign-off,0.305,0.000,0.043,,0,507108,35208
+birch_sau_signoff_7,2026-12-25,40a1abc,birch_sau,sign-off,0.750,0.000,0.114,,0,815442,46583
