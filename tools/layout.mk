@@ -153,6 +153,35 @@ signoff-top: $(TOP_LAYOUT)/final.def $(TOP_FINAL)/birch_sau.gds
 	ln -sf ../final/sau_part.gds $(PART_LAYOUT)/final.gds
 	signoff run signoff/birch_sau.toml $(SIGNOFF_ARGS)
 
+# release 1.6: the metal-only change on release 1.5's routed top, with the same partitions
+ECO := build/birch_sau-eco
+ECO_LAYOUT := $(ECO)/layout
+ECO_FINAL := $(ECO)/final
+ECO_EDITS := eco/top_spares.tcl
+
+.PHONY: eco-top signoff-eco
+
+eco-top: $(ECO_FINAL)/birch_sau.gds
+
+$(ECO_LAYOUT)/final.odb: $(TOP_LAYOUT)/final.odb $(ECO_EDITS) flow/eco.tcl $(TOP_FLOW) constraints/birch_sau_func.sdc
+	mkdir -p $(@D)
+	LEVEL=birch_sau ECO_OUT=$(@D) ECO_EDITS=$(ECO_EDITS) $(LAYPNR) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	    || { tail -20 $(@D)/eco.log; exit 1; }
+	grep -h "^eco: \|Number of violations" $(@D)/eco.log | tail -2
+
+$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb ;
+
+$(ECO_FINAL)/birch_sau.gds: $(ECO_LAYOUT)/final.def $(PART_FINAL)/sau_part.gds $(PART_VIEWS)/sau_part.lef flow/gds.py
+	mkdir -p $(@D)
+	python3 flow/gds.py $< $@ --top birch_sau --lef $(PART_VIEWS)/sau_part.lef --cells $(PART_FINAL)/sau_part.gds \
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+# the change's configuration reads the patched copy, its synthesis and the partitions' release 1.5 run
+signoff-eco: $(ECO_LAYOUT)/final.def $(ECO_FINAL)/birch_sau.gds eco-src $(ECO)/syn/birch_sau.v
+	ln -sf ../final/birch_sau.gds $(ECO_LAYOUT)/final.gds
+	ln -sf ../final/sau_part.gds $(PART_LAYOUT)/final.gds
+	signoff run signoff/birch_sau-eco.toml $(SIGNOFF_ARGS)
+
 runs/birch_sau_routed.png: $(TOP_LAYOUT)/final.def flow/picture.tcl
 	BLOCK_LEFS=$(PART_VIEWS)/sau_part.lef DEF=$< PICTURE=$@ RESOLUTION=3.7 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture_routed.log 2>&1
