@@ -12,6 +12,8 @@ parser = argparse.ArgumentParser(description="hold a placed level to its floorpl
 parser.add_argument("level", choices=["sau_part", "birch_sau"])
 parser.add_argument("--def", dest="def_file", help="default: the level's placed.def")
 parser.add_argument("--chains", help="default: the level's scan_chains.txt")
+parser.add_argument("--scan-only", action="store_true", help="the scan targets alone, as on a routed DEF")
+parser.add_argument("--out-of-scan", help="spare flops that a metal-only change uses, each with its function and reason")
 args = parser.parse_args()
 
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
@@ -20,9 +22,12 @@ TOP_UTILISATION = 0.61
 TURNS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
          "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
 misses = []
+section = "floorplan"
 
 
 def check(ok, text):
+    if args.scan_only and section == "floorplan":
+        return
     print(("ok    " if ok else "MISS  ") + text)
     if not ok:
         misses.append(text)
@@ -274,6 +279,7 @@ else:
           f"bundle pins from {min(bundle):.0f} to {max(bundle):.0f} um, under the spine from {spine_low:.0f} to {spine_high:.0f}")
 
 # scan chains
+section = "scan"
 domains = dict(zip(config["scan_domains"][0::2], (int(n) for n in config["scan_domains"][1::2])))
 first = int(config["scan_first_port"])
 most = int(config["scan_max_chain"])
@@ -303,6 +309,28 @@ check(len(stitched) == len(set(stitched)) and set(stitched) == flops,
 check(not spares & set(stitched), f"{len(spares & set(stitched))} of {len(spares)} spare flops stitched")
 plain = [c[0] for c in cells if re.fullmatch(r"sg13g2_dfrbpq?_\d", c[1])]
 check(not plain, f"{len(plain)} flops without scan")
+
+# a spare flop in use has its clock off its group's tie, and stands out of scan only with a listed reason
+text = open(def_file).read()
+nets = text[text.index("\nNETS"):text.index("END NETS")]
+clocks = {}
+for match in re.finditer(r"- (\S+)((?:\s+\( \S+ \S+ \))+)", nets):
+    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2)):
+        if pin == "CLK" and inst.replace("\\", "") in spares:
+            clocks[inst.replace("\\", "")] = match.group(1)
+used = sorted(name for name in spares if not clocks.get(name, "spare_").startswith("spare_"))
+listed = {}
+if args.out_of_scan:
+    for line in open(args.out_of_scan):
+        if line.strip() and not line.startswith("#"):
+            name, function, reason = line.split(None, 2)
+            listed[name] = (function, reason.strip())
+check(set(used) == set(listed), f"{len(used)} spare flops in use, {len(listed)} listed out of scan"
+      + "".join(f", {name} not listed" for name in used if name not in listed)
+      + "".join(f", {name} listed but not in use" for name in listed if name not in used))
+for name in used:
+    if name in listed:
+        check(name not in stitched, f"out of scan: {name} ({listed[name][0]}): {listed[name][1]}")
 
 print(f"{len(misses)} misses")
 sys.exit(1 if misses else 0)
