@@ -9,7 +9,7 @@ TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/birch_sau/layout/final.v build
 PART_CHAINS ?= build/sau_part/layout/scan_chains.txt
 TOP_CHAINS ?= build/birch_sau/layout/scan_chains.txt
 
-.PHONY: check-scan check-xprop check-flat check-targets check-boundary check-spares own-checks
+.PHONY: check-scan check-scan-eco check-xprop check-flat check-targets check-boundary check-spares own-checks
 
 # $(1) log without .log, $(2) bench, $(3) sources and plusargs, $(4) the bench's pass line
 define simulate
@@ -26,6 +26,18 @@ check-scan: $(SCAN_BENCH) tests/scan/sau_part_scan_tb.sv tests/scan/birch_sau_sc
 	$(call simulate,$(CHECKS)/scan/birch_sau,birch_sau_scan_tb,rtl/birch_sau_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) \
 	    $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(SCAN_BENCH) tests/scan/birch_sau_scan_tb.sv \
 	    +chains=$(TOP_CHAINS) +part_chains=$(PART_CHAINS),SCAN SHIFT PASS) \
+	exit $$status
+
+# the metal-only change's top: its spare flops out of scan with their reasons, and the shift through release 1.5's chains
+ECO_CHECK_DEF ?= build/birch_sau-eco/layout/final.def
+ECO_CHECK_NETLIST ?= build/birch_sau-eco/layout/final.v
+check-scan-eco: flow/check_floorplan.py eco/out_of_scan.txt
+	mkdir -p $(CHECKS)/eco
+	status=0; \
+	python3 flow/check_floorplan.py birch_sau --def $(ECO_CHECK_DEF) --chains $(TOP_CHAINS) --scan-only \
+	    --out-of-scan eco/out_of_scan.txt > $(CHECKS)/eco/scan_targets.txt || status=1; \
+	grep -h "^MISS \|spare flops\|out of scan\|misses" $(CHECKS)/eco/scan_targets.txt; \
+	$(MAKE) --no-print-directory check-scan TOP_CHECK_NETLIST=$(ECO_CHECK_NETLIST) CHECKS=$(CHECKS)/eco || status=1; \
 	exit $$status
 
 # spare cells of every stage's database against the map that placement wrote
