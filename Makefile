@@ -45,21 +45,24 @@ early-top: build/birch_sau/syn/birch_sau.v
 
 # the kit's antenna deck made strict at run time, on the merged top GDS, partitions included
 ANTENNA_GDS ?= build/birch_sau/final/birch_sau.gds
+ANTENNA_OUT ?= build/checks/antenna
 check-antenna: checks/antenna_strict.py
-	python3 checks/antenna_strict.py $(ANTENNA_GDS) --top birch_sau --out build/checks/antenna
+	python3 checks/antenna_strict.py $(ANTENNA_GDS) --top birch_sau --out $(ANTENNA_OUT)
 
 # shapes of both levels' merged GDS inside their outlines
 OUTLINE_GDS ?= build/sau_part/final/sau_part.gds build/birch_sau/final/birch_sau.gds
+OUTLINE_OUT ?= build/checks/outline
 check-outline: checks/outline_shapes.py
-	mkdir -p build/checks/outline
-	python3 checks/outline_shapes.py $(OUTLINE_GDS) | tee build/checks/outline/outline.txt
+	mkdir -p $(OUTLINE_OUT)
+	python3 checks/outline_shapes.py $(OUTLINE_GDS) | tee $(OUTLINE_OUT)/outline.txt
 
 # the kit's DRC tables of the SRAM's edge layers on the merged top GDS, in windows around the 24 SRAMs
 SRAM_DRC_GDS ?= build/birch_sau/final/birch_sau.gds
 SRAM_DRC_COUNT ?= 24
+SRAM_DRC_OUT ?= build/checks/sram_drc
 check-sram-drc: checks/sram_drc.py
-	mkdir -p build/checks/sram_drc
-	python3 checks/sram_drc.py $(SRAM_DRC_GDS) --srams $(SRAM_DRC_COUNT) --out build/checks/sram_drc | tee build/checks/sram_drc/sram_drc.txt
+	mkdir -p $(SRAM_DRC_OUT)
+	python3 checks/sram_drc.py $(SRAM_DRC_GDS) --srams $(SRAM_DRC_COUNT) --out $(SRAM_DRC_OUT) | tee $(SRAM_DRC_OUT)/sram_drc.txt
 
 # the kit's main and extra rule decks on the whole merged top GDS, partitions and SRAMs included
 MERGED_DRC_GDS ?= build/birch_sau/final/birch_sau.gds
@@ -132,14 +135,17 @@ check-lock-design-bench:
 	signoff run signoff/birch_sau.toml --only lock,design,bench --out build/signoff-ci/birch_sau || status=1; \
 	exit $$status
 
-# whole sign-off, partition first since the top reads its run, then the power job and the own checks
-# every step runs, so that a level that ends open or failing still leaves the other's verdict and the own checks
+# whole sign-off, partition first since the top reads its run, then the metal-only change on release 1.5's top, the
+# power job and the own checks of both tops. Every step runs, so that a level that ends open or failing still leaves
+# the other's verdict and the own checks
 signoff:
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) signoff-power || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 # the power job's goals, judged on the levels' final layouts by the checks that measure them and the top's locked goals, after
@@ -187,3 +193,9 @@ equiv-final-part: build/sau_part/layout/final.v
 
 equiv-final-top: build/birch_sau/layout/final.v
 	$(MAKE) --no-print-directory equiv-top TOP_EQUIV_NETLIST=$<
+
+# the metal-only change's top with its cells and the nets on their pins marked, whole and about the change
+runs/birch_sau_eco.png runs/birch_sau_eco_zoom.png &: build/birch_sau-eco/layout/final.def eco/top_spares.tcl flow/eco_picture.tcl
+	BLOCK_LEFS=build/sau_part/views/sau_part.lef DEF=$< ECO_EDITS=eco/top_spares.tcl PICTURE=runs/birch_sau_eco.png RESOLUTION=3.7 \
+	    ZOOM_PICTURE=runs/birch_sau_eco_zoom.png ZOOM_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -gui -exit flow/eco_picture.tcl > build/birch_sau-eco/layout/picture.log 2>&1
