@@ -9,7 +9,7 @@ TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/birch_sau/layout/final.v build
 PART_CHAINS ?= build/sau_part/layout/scan_chains.txt
 TOP_CHAINS ?= build/birch_sau/layout/scan_chains.txt
 
-.PHONY: check-scan check-scan-eco check-xprop check-flat check-targets check-boundary check-spares own-checks
+.PHONY: check-scan check-scan-eco check-flat-eco own-checks-eco check-xprop check-flat check-targets check-boundary check-spares own-checks
 
 # $(1) log without .log, $(2) bench, $(3) sources and plusargs, $(4) the bench's pass line
 define simulate
@@ -135,4 +135,24 @@ own-checks:
 	for target in check-scan check-xprop check-boundary check-flat check-targets check-outline check-ir-edges check-port-loads check-antenna check-sram-drc check-spares; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	exit $$status
+
+# the metal-only change's top, flat with release 1.5's partition, each level on its sign-off netlist and parasitics
+check-flat-eco:
+	$(MAKE) --no-print-directory check-flat FLAT_OUT=$(CHECKS)/eco/flat \
+	    FLAT_TOP_NETLIST=build/signoff/birch_sau-eco/layout/final.v FLAT_TOP_SPEF=build/signoff/birch_sau-eco/parasitics/CORNER.spef \
+	    FLAT_PART_NETLIST=build/signoff/sau_part/layout/final.v FLAT_PART_SPEF=build/signoff/sau_part/parasitics/CORNER.spef
+
+# the own checks that read the top's layout, again on the metal-only change's, with the masks against the base's
+ECO_GDS := build/birch_sau-eco/final/birch_sau.gds
+own-checks-eco:
+	status=0; \
+	$(MAKE) --no-print-directory check-masks || status=1; \
+	$(MAKE) --no-print-directory check-scan-eco || status=1; \
+	$(MAKE) --no-print-directory check-flat-eco || status=1; \
+	$(MAKE) --no-print-directory check-outline OUTLINE_GDS="build/sau_part/final/sau_part.gds $(ECO_GDS)" OUTLINE_OUT=$(CHECKS)/eco/outline || status=1; \
+	$(MAKE) --no-print-directory check-port-loads PORT_LOADS_LAYOUT=build/birch_sau-eco/layout PORT_LOADS_RUN=build/signoff/birch_sau-eco \
+	    PORT_LOADS_OUT=$(CHECKS)/eco/port_loads || status=1; \
+	$(MAKE) --no-print-directory check-sram-drc SRAM_DRC_GDS=$(ECO_GDS) SRAM_DRC_OUT=$(CHECKS)/eco/sram_drc || status=1; \
+	$(MAKE) --no-print-directory check-antenna ANTENNA_GDS=$(ECO_GDS) ANTENNA_OUT=$(CHECKS)/eco/antenna || status=1; \
 	exit $$status
