@@ -159,7 +159,7 @@ ECO_LAYOUT := $(ECO)/layout
 ECO_FINAL := $(ECO)/final
 ECO_EDITS := eco/top_spares.tcl
 
-.PHONY: eco-top signoff-eco
+.PHONY: eco-top eco-paths signoff-eco
 
 eco-top: $(ECO_FINAL)/birch_sau.gds
 
@@ -175,6 +175,17 @@ $(ECO_FINAL)/birch_sau.gds: $(ECO_LAYOUT)/final.def $(PART_FINAL)/sau_part.gds $
 	mkdir -p $(@D)
 	python3 flow/gds.py $< $@ --top birch_sau --lef $(PART_VIEWS)/sau_part.lef --cells $(PART_FINAL)/sau_part.gds \
 	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+# the worst paths through the change's cells at slow and fast, on the parasitics of its last sign-off run
+ECO_PATHS_RUN ?= build/signoff/birch_sau-eco
+eco-paths: $(ECO_LAYOUT)/final.odb flow/eco_paths.tcl
+	mkdir -p $(ECO_LAYOUT)/reports
+	for corner in slow fast; do \
+	  spef=$$(ls $(ECO_PATHS_RUN)/parasitics/$${corner}_*.spef); \
+	  LEVEL=birch_sau CORNER=$$corner DB=$< SPEF=$$spef ECO_EDITS=$(ECO_EDITS) OUT=$(ECO_LAYOUT)/reports/eco_paths_$$corner.txt \
+	    $(LAYPNR) flow/eco_paths.tcl > $(ECO_LAYOUT)/eco_paths_$$corner.log 2>&1 || { tail -5 $(ECO_LAYOUT)/eco_paths_$$corner.log; exit 1; }; \
+	  echo "$$corner"; cat $(ECO_LAYOUT)/reports/eco_paths_$$corner.txt; \
+	done
 
 # the change's configuration reads the patched copy, its synthesis and the partitions' release 1.5 run
 signoff-eco: $(ECO_LAYOUT)/final.def $(ECO_FINAL)/birch_sau.gds eco-src $(ECO)/syn/birch_sau.v
