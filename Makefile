@@ -16,7 +16,7 @@ TOP_PLACED ?= build/birch_sau/layout/placed.def
 .PHONY: all lint model-test cases bench synth-part synth-top equiv-part equiv-top
 .PHONY: early-part early-top check-antenna check-lock-design-bench signoff signoff-power ci ci-function-part ci-function-top
 .PHONY: ci-layout-part ci-layout-top equiv-final-part equiv-final-top check-outline check-ir-edges check-port-loads
-.PHONY: check-sram-drc check-merged-drc check-density
+.PHONY: check-sram-drc check-merged-drc check-density check-masks
 
 all: synth-part synth-top
 
@@ -85,6 +85,18 @@ check-density: checks/merged_drc.py
 	mkdir -p $(DENSITY_OUT)
 	python3 checks/merged_drc.py $(DENSITY_GDS) --density --timeout $(DENSITY_MINUTES) --out $(DENSITY_OUT) \
 	  | tee $(DENSITY_OUT)/density.txt
+
+# the metal-only change's merged top GDS against release 1.5's, layer by layer, passing when only metal and via
+# layers differ
+MASKS_BASE ?= build/birch_sau/final/birch_sau.gds
+MASKS_CHANGED ?= build/birch_sau-eco/final/birch_sau.gds
+MASKS_THREADS ?= 2
+MASKS_MINUTES ?= 30
+MASKS_OUT ?= build/checks/masks
+check-masks: checks/mask_compare.py
+	mkdir -p $(MASKS_OUT)
+	python3 checks/mask_compare.py $(MASKS_BASE) $(MASKS_CHANGED) --threads $(MASKS_THREADS) --timeout $(MASKS_MINUTES) \
+	  --out $(MASKS_OUT) | tee $(MASKS_OUT)/masks.txt
 
 # the final top's loads and input edges at the partition pins, with the top's sign-off parasitics, held to the
 # partition's include
