@@ -2,7 +2,7 @@ Birch-SAU own checks
 ====================
 
 Sign-off judges timing, layout, power and the benches of each level on its
-own. Thirteen checks of the project cover what it does not: the scan chains
+own. Fourteen checks of the project cover what it does not: the scan chains
 shifted end to end, the control outputs after reset from an unknown start,
 the partition boundary rules in the top's bench, timing of both levels flat
 with the partition budgets unchanged, the specification's floorplan and
@@ -11,16 +11,18 @@ inside their outlines, the top's static drop with the chip's supply entry,
 the top's loads and edges on the partition pins against those the partition
 is signed off with, antennas on nets across the partitions' edges in the
 merged GDS, the kit's DRC where the SRAMs meet, the spare cells at every
-stage, and the kit's main and extra rules and its density deck on the whole
-merged GDS. Each prints one line for every item, starting with ``ok`` or
+stage, the kit's main and extra rules and its density deck on the whole
+merged GDS, and the masks of a metal-only change against the release's.
+Each prints one line for every item, starting with ``ok`` or
 ``MISS``, and exits non-zero on any miss or when it cannot run. The make
 targets are ``check-scan``, ``check-xprop``, ``check-boundary``,
 ``check-flat``, ``check-targets``, ``check-outline``, ``check-ir-edges``,
 ``check-port-loads``, ``check-antenna``, ``check-sram-drc`` and
 ``check-spares``, which ``own-checks`` runs whatever each gives, and
-``check-merged-drc`` and ``check-density``, which run on their own, since
-the first takes about eight core-hours on the slot and cannot finish within
-a release run, and the second is a half-hour report of the chip's fill work.
+``check-merged-drc``, ``check-density`` and ``check-masks``, which run on
+their own, since the first takes about eight core-hours on the slot and
+cannot finish within a release run, the second is a half-hour report of the
+chip's fill work, and the third compares two releases.
 They read what the layout flow left in ``build/``
 and never start the flow themselves. By default they take each level's
 latest layout (final, then routed, then placed), and make variables name
@@ -857,6 +859,83 @@ database is missing, a map without a cell count and a name outside the
 scheme are misses. It failed as it should on the first build, whose flops'
 clock pins were left open, and on a database with ``dont_touch`` cleared on
 one cell, an input moved off its tie and a flop removed.
+
+Masks of a metal-only change
+----------------------------
+
+A metal-only change may redraw the metal and via masks and no other.
+``checks/mask_compare.py`` (``make check-masks``) compares release 1.5's
+merged top GDS (``MASKS_BASE``, by default
+``build/birch_sau/final/birch_sau.gds``) with the change's
+(``MASKS_CHANGED``, by default ``build/birch_sau-eco/final/birch_sau.gds``),
+partitions and SRAMs included, on every layer and datatype that either file
+draws under ``birch_sau``. Layers are named from the kit's layer properties.
+The metal and via layers are those that the kit's stream layer map gives to
+Metal1 to Metal5, TopMetal1, TopMetal2, Via1 to Via4, TopVia1 and TopVia2,
+with all their datatypes, such as drawing, pin, text, fill and no-fill. Every
+other layer is a base layer.
+
+The flattened shapes of the two files are XORed in tiles of 200 um on two
+threads (``MASKS_THREADS``) with KLayout's tiling processor. A top instance
+that stands at the same place and orientation in both files, with a cell
+that KLayout's layout comparison finds identical down to its leaves, adds
+the same shapes to both files. The check therefore XORs the rest, which is
+the top's own shapes and every other instance, and takes the shapes of the
+instances placed alike off that XOR where it is not empty. The result equals
+the XOR of the flattened files. Texts are compared by string and place in
+the top's coordinates.
+
+The check prints a table with a row for each layer: its name, layer and
+datatype, class, the flattened shape count of each file, the XOR area in
+um2, the texts that differ, the box that holds the differences and its
+state. It keeps the table as ``masks.txt`` and the XOR as
+``differences.gds`` in ``build/checks/masks`` (``MASKS_OUT``). The verdict
+is one line. It is ``ok`` when only metal and via layers differ, with their
+names, or with none when the files are identical, and ``MISS`` naming the
+base layers that differ. A layer that only one file draws, a missing or
+unreadable file, a file without ``birch_sau``, a crash and a run over
+``MASKS_MINUTES`` (30 minutes) are misses.
+
+On the release 1.5 GDS against itself the check ran in 28 s on two cores
+and 0.7 GB, of which the XOR took 4 s. ``--flat`` XORs every shape of both
+files instead. On the moved cell below it took 914 s, of which the XOR took
+680 s, and gave the same table and the same differences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - changed GDS, a copy of release 1.5's
+     - result
+   * - identical
+     - ok, none of 38 layers differ
+   * - one Metal2 bar of 0.2 x 2 um added in free space
+       (``tests/faults/moved_cell_gds.py --metal2``)
+     - ok, Metal2.drawing differs by 0.400 um2
+   * - one ``VIA_Via1_XY`` instance of the top removed
+     - ok, Metal1.drawing, Metal2.drawing and Via1.drawing differ
+   * - ``_30931_`` (``sg13g2_inv_4``) moved three sites east
+       (``tests/faults/moved_cell_gds.py``)
+     - MISS on Activ, GatPoly, Cont, pSD and NWell, within
+       (1826.47, 1107.95) to (1830.475, 1111.14)
+   * - the same instance swapped for ``sg13g2_inv_2``
+       (``--swap sg13g2_inv_2``)
+     - MISS on the same five base layers
+   * - one GatPoly square added to a cell inside the SRAM
+       (``RM_IHPSG13_2P_COLCTRL2_end``)
+     - MISS on GatPoly, 0.811 um2 in the 24 SRAMs. The four partitions
+       were XORed whole, and the run took 851 s
+   * - one ThickGateOx square added at the top
+     - MISS, ThickGateOx.drawing only in the changed file
+   * - cut short at 20 MB, a missing file, ``--top`` naming no cell
+     - MISS, unreadable, missing and no cell
+   * - ``--timeout 0.1``
+     - MISS, no verdict within 0.1 minutes
+
+The change's sign-off configuration (``birch_sau-eco``) plants the moved
+cell as its fault ``moved_cell``. The fault's script writes the moved copy
+over the change's merged GDS in a copy of the project, and ``make
+check-masks`` must pass before and report ``MISS  masks: base layer``
+after.
 
 Seen to fail
 ------------
