@@ -20,3 +20,10 @@ build = "tests/faults/eco_flop_unlisted.sh"
 command = "make check-scan-eco"
 says = "MISS  2 spare flops in use, 1 listed out of scan, spare_2_sdfrbp_1_0 not listed"
 needs = ["build/birch_sau-eco/layout/final.def", "build/birch_sau-eco/layout/final.v", "build/birch_sau/layout/scan_chains.txt", "build/sau_part/layout/final.v", "build/sau_part/layout/scan_chains.txt"]
+
+[[fault]]
+name = "moved_cell"
+build = "python3 tests/faults/moved_cell_gds.py build/birch_sau-eco/final/birch_sau.gds build/birch_sau-eco/final/birch_sau.gds"
+command = "make check-masks"
+says = "MISS  masks: base layer"
+needs = ["build/birch_sau/final/birch_sau.gds", "build/birch_sau-eco/final/birch_sau.gds"]
