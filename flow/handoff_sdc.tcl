@@ -3,7 +3,12 @@ set mode $::env(MODE)
 set corners {slow typ fast}
 set_thread_count 4
 source flow/libraries.tcl
-read_db $out/final.odb
+# another final database of the level, such as a metal-only change's
+set database $out/final.odb
+if {[info exists ::env(DB)]} {
+  set database $::env(DB)
+}
+read_db $database
 
 # the database written out again, for comparison with the DEF that sign-off read
 write_def $::env(DEF)

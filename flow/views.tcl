@@ -9,7 +9,12 @@ if {$mode ne "func"} {
 }
 set_thread_count 4
 source flow/libraries.tcl
-read_db $out/final.odb
+# another final database of the level, such as a metal-only change's
+set database $out/final.odb
+if {[info exists ::env(DB)]} {
+  set database $::env(DB)
+}
+read_db $database
 
 # a driving cell on a port would be counted into every arc of the view, so the constraints and the ports include
 # that they source are copied without them
