@@ -49,28 +49,39 @@ def read(path):
         return file.read()
 
 
+# the top may be another layout of birch_sau, such as a metal-only change, with a sign-off configuration of its own
+def run_name(args, level):
+    return args.top_run if level == "birch_sau" else level
+
+
+def layout_folder(args, level):
+    return args.top_layout if level == "birch_sau" else f"build/{level}/layout"
+
+
 # sign-off ended in a pass on exactly the files that the set is made from
 def inputs(args):
     for level in LEVELS:
-        run = report(args.signoff, level)
-        item(run["verdict"] == "PASS" and not run["not_run"], f"{level}: sign-off verdict {run['verdict']}")
+        name = run_name(args, level)
+        run = report(args.signoff, name)
+        item(run["verdict"] == "PASS" and not run["not_run"], f"{name}: sign-off verdict {run['verdict']}")
         changed = [path for path, sha in run["inputs"].items()
                    if path.startswith("build/") and (not os.path.exists(path) or digest(path) != sha)]
         count = sum(path.startswith("build/") for path in run["inputs"])
-        item(not changed, f"{level}: {count - len(changed)} of {count} build files as sign-off read them"
+        item(not changed, f"{name}: {count - len(changed)} of {count} build files as sign-off read them"
              + (f", not {changed[0]}" if changed else ""))
-        signed = run["inputs"].get(f"build/{level}/layout/final.def")
+        folder = layout_folder(args, level)
+        signed = run["inputs"].get(f"{folder}/final.def")
         for mode in MODES:
             written = os.path.join(args.work, f"{level}_{mode}.def")
             item(os.path.exists(written) and digest(written) == signed,
-                 f"{level}: the final database of the {mode} session writes the DEF that sign-off read")
-        netlist = f"build/{level}/layout/final.v"
-        exported = os.path.join(args.signoff, level, "layout", "final.v")
+                 f"{name}: the final database of the {mode} session writes the DEF that sign-off read")
+        netlist = f"{folder}/final.v"
+        exported = os.path.join(args.signoff, name, "layout", "final.v")
         if not os.path.exists(netlist) or not os.path.exists(exported):
-            item(False, f"{level}: no {netlist} or {exported}")
+            item(False, f"{name}: no {netlist} or {exported}")
             continue
         mine, theirs = connections(netlist), connections(exported)
-        item(mine == theirs, f"{level}: routed netlist connected as the one sign-off timed, {len(mine)} statements"
+        item(mine == theirs, f"{name}: routed netlist connected as the one sign-off timed, {len(mine)} statements"
              + (f"; differs at {sorted(mine ^ theirs)[0][:2]}" if mine != theirs else ""))
 
 
@@ -112,7 +123,7 @@ def normalised(text, capacitance_scale):
 
 def sdc(args):
     for level in LEVELS:
-        run = report(args.signoff, level)
+        run = report(args.signoff, run_name(args, level))
         for mode in MODES:
             path = os.path.join(args.set, f"{level}_{mode}.sdc")
             if not os.path.exists(path):
@@ -127,7 +138,7 @@ def sdc(args):
             item(bool(re.match(r"# .*commit [0-9a-f]{40}", text)), f"{level}_{mode}.sdc: commit note on its first line")
             mine = normalised(text, 1000.0)
             for corner in CORNERS.values():
-                effective = os.path.join(args.signoff, level, "timing", mode, corner, "effective.sdc")
+                effective = os.path.join(args.signoff, run_name(args, level), "timing", mode, corner, "effective.sdc")
                 if not os.path.exists(effective):
                     item(False, f"{level}_{mode}.sdc: no {effective} to compare with")
                     continue
@@ -152,7 +163,7 @@ def sdc(args):
 
 def readback(args):
     for level in LEVELS:
-        run = report(args.signoff, level)
+        run = report(args.signoff, run_name(args, level))
         for mode in MODES:
             for short, corner in CORNERS.items():
                 path = os.path.join(args.work, f"readback_{level}_{mode}_{short}.log")
@@ -196,7 +207,7 @@ def views(args):
             mode, corner = ("shift", view[6:]) if view.startswith("shift_") else ("func", view)
             log = os.path.join(folder, f"views_{view}.log")
             used = re.findall(rf"^views: {mode} {corner} from (\S+)$", read(log), re.M) if os.path.exists(log) else []
-            signed = os.path.join(args.signoff, level, "parasitics", f"{CORNERS[corner]}.spef")
+            signed = os.path.join(args.signoff, run_name(args, level), "parasitics", f"{CORNERS[corner]}.spef")
             if len(used) != 1 or not os.path.exists(used[0]) or not os.path.exists(signed):
                 item(False, f"{level}_{view}.lib: no sign-off parasitics named in {log}")
                 continue
@@ -223,6 +234,52 @@ def pins(args):
     item(same and size is not None, f"south_edge_pins.txt: {len(listed)} pins, the abstract has {len(order)} on the "
          "south edge" + ("" if same else f", first apart at position {first}: {order[first] if first is not None else '-'} "
                          f"in the abstract, {listed[first] if first is not None else '-'} in the file"))
+
+
+# a metal-only change keeps the top's abstract; where it does not, the parts that differ are named with the first word
+# of each line that differs in them
+PIN_BLOCK = r"^\s*PIN (\S+)\n(.*?)^\s*END \1[ \t]*$"
+OBSTRUCTION_BLOCK = r"^\s*OBS\b(.*?)^\s*END[ \t]*$"
+
+
+def abstract_parts(text):
+    parts = {f"pin {match.group(1)}": match.group(2) for match in re.finditer(PIN_BLOCK, text, re.S | re.M)}
+    obstruction = re.search(OBSTRUCTION_BLOCK, text, re.S | re.M)
+    if obstruction:
+        parts["obstructions"] = obstruction.group(1)
+    parts["macro"] = re.sub(OBSTRUCTION_BLOCK, "", re.sub(PIN_BLOCK, "", text, flags=re.S | re.M), flags=re.S | re.M)
+    return parts
+
+
+def abstract_changes(mine, base):
+    ours, theirs = abstract_parts(read(mine)), abstract_parts(read(base))
+    changes = []
+    for name in sorted(set(ours) | set(theirs)):
+        if name not in theirs:
+            changes.append(f"{name} added")
+        elif name not in ours:
+            changes.append(f"{name} removed")
+        elif ours[name] != theirs[name]:
+            lines = set(ours[name].splitlines()) ^ set(theirs[name].splitlines())
+            words = sorted({line.split()[0] for line in lines if line.split()})
+            changes.append(f"{name} in {', '.join(words) or 'the order of its lines'}")
+    return changes or ["white space alone"]
+
+
+def abstract_note(args):
+    mine = os.path.join(args.set, "birch_sau.lef")
+    if not args.base_lef or not os.path.exists(args.base_lef) or not os.path.exists(mine):
+        return None, f"no {mine} or base abstract '{args.base_lef}' to compare"
+    if digest(mine) == digest(args.base_lef):
+        return True, f"equal to the base's abstract byte for byte, SHA-256 {digest(mine)}"
+    changes = abstract_changes(mine, args.base_lef)
+    parts = f"{len(changes)} part" + ("s" if len(changes) > 1 else "")
+    return False, f"differs from the base's abstract in {parts}: {'; '.join(changes[:6])}"
+
+
+def abstract(args):
+    same, note = abstract_note(args)
+    item(bool(same), f"birch_sau.lef: {note}" + (f" ({args.base_lef})" if same is not None else ""))
 
 
 def table(title, header, rows):
@@ -471,11 +528,11 @@ def figures(args):
     text.append(table("Supply pins of the abstract", ["net", "layer", "shapes", "edges reached", "straps"], rows))
     rows = []
     for level in LEVELS:
-        run = report(args.signoff, level)
+        run = report(args.signoff, run_name(args, level))
         for entry in run["checks"]["ir"]["items"]:
-            rows.append([level, entry["name"], entry["status"], entry["text"]])
+            rows.append([run_name(args, level), entry["name"], entry["status"], entry["text"]])
     text += ["", table("Static IR drop, sign-off", ["level", "item", "status", "result"], rows)]
-    run = report(args.signoff, "birch_sau")
+    run = report(args.signoff, args.top_run)
     text += [f"Power of the slot at the testbench workload: {figure(run, 'power_mw'):.1f} mW (top sign-off).", ""]
 
     text += ["Outline", "-------", ""]
@@ -537,7 +594,8 @@ def readme(args):
     corners = [[short, corner, f"``*_{short}.lib``, ``*_shift_{short}.lib``, ``*_{corner}.spef``"]
                for short, corner in CORNERS.items()]
     verdicts = []
-    for name in LEVELS + [f"{level}-power" for level in LEVELS]:
+    for name in [run_name(args, level) for level in LEVELS] + [f"{level}-power" for level in LEVELS
+                                                                if run_name(args, level) == level]:
         path = os.path.join(args.signoff, name, "report.json")
         if not os.path.exists(path):
             item(False, f"no sign-off report {path}")
@@ -546,11 +604,26 @@ def readme(args):
         missed = [f"``{entry['name']}`` {entry['text']}" for check in run["checks"].values()
                   if check["status"] not in ("pass", "n/a") for entry in check["items"] if entry["status"] != "pass"]
         verdicts.append([f"``{name}``", run["verdict"], "; ".join(missed) or "none"])
+    change = []
+    if args.change:
+        same, note = abstract_note(args)
+        if same is None:
+            item(False, f"birch_sau.lef: {note}")
+            return
+        top = report(args.signoff, args.top_run)
+        frozen = top["checks"].get("frozen", {}).get("status", "not run")
+        change = [f"This set is {args.change}. The top's layout, netlist, parasitics, constraints and timing views "
+                  f"are the change's, from its final layout and the whole sign-off run of its own configuration "
+                  f"``{args.top_run}``, which ended in {top['verdict']}. That run's frozen check, which holds the "
+                  f"base layers, pins, pin order, outline and clock tree to the base's routed top, reads {frozen}. "
+                  "The partition's files are the base's, unchanged. The top's power job ran on the base's top, "
+                  "not on this change, and is not listed.", "",
+                  f"The top's abstract ``birch_sau.lef`` is {note}.", ""]
     text = ["Birch-SAU hand-off set", "======================", "",
             "These are the views of Birch-SAU (``birch_sau``) and of its hardened partition (``sau_part``, "
             f"instances ``u_part0`` to ``u_part3``) for chip integration, made at {args.commit}. They come from "
             "the layouts that the last whole sign-off run of each level passed, and ``SHA256SUMS`` lists the "
-            "checksum of every file.", "",
+            "checksum of every file.", ""] + change + [
             "Sign-off", "--------", "",
             "Each level's configuration holds the specification's targets and limits, and the set is made only "
             "from a pass of both. The power job's configurations add the power goals of release 1.4 to their level's, "
@@ -581,7 +654,7 @@ def readme(args):
 
 parser = argparse.ArgumentParser(description="checks and documents of the hand-off set")
 commands = parser.add_subparsers(dest="command", required=True)
-for name in ("inputs", "sdc", "readback", "views", "pins", "figures", "readme"):
+for name in ("inputs", "sdc", "readback", "views", "abstract", "pins", "figures", "readme"):
     command = commands.add_parser(name)
     command.add_argument("--set", default="build/handoff/birch_sau")
     command.add_argument("--work", default="build/handoff/work")
@@ -590,7 +663,11 @@ for name in ("inputs", "sdc", "readback", "views", "pins", "figures", "readme"):
     command.add_argument("--out", default="")
     command.add_argument("--band", type=float, default=20.0)
     command.add_argument("--views", default="build/birch_sau/views,build/sau_part/views")
+    command.add_argument("--top-run", default="birch_sau")
+    command.add_argument("--top-layout", default="build/birch_sau/layout")
+    command.add_argument("--change", default="")
+    command.add_argument("--base-lef", default="")
 args = parser.parse_args()
-{"inputs": inputs, "sdc": sdc, "readback": readback, "views": views, "pins": pins, "figures": figures,
- "readme": readme}[args.command](args)
+{"inputs": inputs, "sdc": sdc, "readback": readback, "views": views, "abstract": abstract, "pins": pins,
+ "figures": figures, "readme": readme}[args.command](args)
 sys.exit(1 if misses else 0)
