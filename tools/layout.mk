@@ -12,7 +12,7 @@ TOP_FINAL := build/birch_sau/final
 TOP_VIEWS := build/birch_sau/views
 HANDOFF := build/handoff/birch_sau
 
-.PHONY: clock-stages hold-classes port-environment floorplan-part place-part cts-part route-part gds-part views-part views-top handoff clock-report signoff-part floorplan-top place-top cts-top route-top gds-top signoff-top check-part check-top pictures
+.PHONY: clock-stages hold-classes port-environment floorplan-part place-part cts-part route-part gds-part views-part views-top handoff handoff-eco clock-report signoff-part floorplan-top place-top cts-top route-top gds-top signoff-top check-part check-top pictures
 
 floorplan-part: $(PART_LAYOUT)/floorplan.odb
 place-part: $(PART_LAYOUT)/placed.odb
@@ -210,28 +210,39 @@ pictures: $(PART_LAYOUT)/placed.def $(TOP_LAYOUT)/placed.def
 	BLOCK_LEFS=$(PART_VIEWS)/sau_part.lef DEF=$(TOP_LAYOUT)/placed.def PICTURE=runs/birch_sau_placed.png RESOLUTION=3.7 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1
 
-# the top's views for integration, one corner a session as for the partition
+# the top's views for integration, one corner a session as for the partition; TOP_VIEW_LAYOUT and TOP_VIEWS name
+# another final layout of the top and its views' folder
+TOP_VIEW_LAYOUT ?= $(TOP_LAYOUT)
 views-top: $(TOP_VIEWS)/birch_sau.lef $(foreach view,$(VIEW_NAMES),$(TOP_VIEWS)/birch_sau_$(view).lib)
 
-$(TOP_VIEWS)/birch_sau_%.lib: $(TOP_LAYOUT)/final.odb $(PART_VIEWS)/sau_part_%.lib $(call view_spef,$(TOP_VIEW_SPEF)) \
+$(TOP_VIEWS)/birch_sau_%.lib: $(TOP_VIEW_LAYOUT)/final.odb $(PART_VIEWS)/sau_part_%.lib $(call view_spef,$(TOP_VIEW_SPEF)) \
     constraints/birch_sau_func.sdc constraints/birch_sau_shift.sdc flow/views.tcl
 	mkdir -p $(@D)
-	LEVEL=birch_sau MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) SPEF=$(TOP_VIEW_SPEF) VIEWS=$(@D) \
+	LEVEL=birch_sau MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) DB=$< SPEF=$(TOP_VIEW_SPEF) VIEWS=$(@D) \
 	    $(LAYPNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 $(TOP_VIEWS)/birch_sau.lef: $(TOP_VIEWS)/birch_sau_slow.lib
 
 # hand-off set, from the layouts that both levels' whole sign-off runs passed; it never starts the flow, and a missing
-# file or a miss in its checks stops it
+# file or a miss in its checks stops it. The HANDOFF_TOP_ variables name another layout of the top with its own
+# sign-off run, as handoff-eco does.
 HANDOFF_WORK := $(dir $(HANDOFF))work
+HANDOFF_TOP_LAYOUT := $(TOP_LAYOUT)
+HANDOFF_TOP_FINAL := $(TOP_FINAL)
+HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
+HANDOFF_TOP_RUN := birch_sau
+HANDOFF_CHANGE :=
+HANDOFF_BASE_LEF :=
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SOURCES := constraints doc/budgets.rst floorplan/south_edge_pins.txt tools/layout.mk flow/libraries.tcl \
     flow/sau_part.tcl flow/birch_sau.tcl flow/views.tcl flow/handoff_sdc.tcl flow/sdc_readback.tcl flow/clock_report.tcl \
     flow/handoff.py flow/budgets.py flow/port_buffers.tcl flow/port_environment.tcl flow/port_environment.py
 # the layouts stay as signed off; the partition's shift views, which the top's layout does not wait for, are made here
-HANDOFF_KEEP := $(TOP_LAYOUT)/final.odb $(PART_LAYOUT)/final.odb
+HANDOFF_KEEP := $(sort $(TOP_LAYOUT)/final.odb $(HANDOFF_TOP_LAYOUT)/final.odb $(PART_LAYOUT)/final.odb)
+# level, final layout and sign-off run
+HANDOFF_LEVELS := sau_part,$(PART_LAYOUT),sau_part birch_sau,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN)
 handoff_check = python3 flow/handoff.py $(1) --set $(HANDOFF) --work $(HANDOFF_WORK) --signoff build/signoff \
-    --views $(TOP_VIEWS),$(PART_VIEWS)
+    --views $(HANDOFF_TOP_VIEWS),$(PART_VIEWS) --top-run $(HANDOFF_TOP_RUN) --top-layout $(HANDOFF_TOP_LAYOUT)
 
 handoff:
 	mkdir -p $(HANDOFF_WORK)
@@ -243,25 +254,29 @@ handoff:
 	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_KEEP)) views-part
 # the top's views from the whole run's parasitics, so that the set starts no extraction
 	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_KEEP)) $(addprefix -o ,$(PART_VIEWS)/sau_part.lef $(foreach view,$(VIEW_NAMES),$(PART_VIEWS)/sau_part_$(view).lib)) \
-	    views-top TOP_VIEW_SPEF=build/signoff/birch_sau/parasitics/CORNER.spef
+	    views-top TOP_VIEWS=$(HANDOFF_TOP_VIEWS) TOP_VIEW_LAYOUT=$(HANDOFF_TOP_LAYOUT) \
+	    TOP_VIEW_SPEF=build/signoff/$(HANDOFF_TOP_RUN)/parasitics/CORNER.spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for level in sau_part birch_sau; do \
+	for entry in $(HANDOFF_LEVELS); do \
+	  IFS=, read level layout run <<< "$$entry"; \
 	  for mode in func shift; do \
-	    LEVEL=$$level MODE=$$mode CONSTRAINTS=constraints/$${level}_$$mode.sdc SPEF=build/signoff/$$level/parasitics/CORNER.spef \
-	    OUT=$(HANDOFF)/$${level}_$$mode.sdc DEF=$(HANDOFF_WORK)/$${level}_$$mode.def COMMIT="$$(cat $(HANDOFF_WORK)/commit.txt)" \
+	    LEVEL=$$level MODE=$$mode DB=$$layout/final.odb CONSTRAINTS=constraints/$${level}_$$mode.sdc \
+	    SPEF=build/signoff/$$run/parasitics/CORNER.spef OUT=$(HANDOFF)/$${level}_$$mode.sdc DEF=$(HANDOFF_WORK)/$${level}_$$mode.def \
+	    COMMIT="$$(cat $(HANDOFF_WORK)/commit.txt)" \
 	      $(LAYPNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$${level}_$$mode.log 2>&1 \
 	      || { tail -5 $(HANDOFF_WORK)/sdc_$${level}_$$mode.log; exit 1; }; \
 	  done; \
 	done
 	$(call handoff_check,inputs)
-	cp $(TOP_FINAL)/birch_sau.gds $(PART_FINAL)/sau_part.gds $(TOP_VIEWS)/birch_sau.lef $(PART_VIEWS)/sau_part.lef $(HANDOFF)/
-	for view in $(VIEW_NAMES); do cp $(TOP_VIEWS)/birch_sau_$$view.lib $(PART_VIEWS)/sau_part_$$view.lib $(HANDOFF)/; done
+	cp $(HANDOFF_TOP_FINAL)/birch_sau.gds $(PART_FINAL)/sau_part.gds $(HANDOFF_TOP_VIEWS)/birch_sau.lef $(PART_VIEWS)/sau_part.lef $(HANDOFF)/
+	for view in $(VIEW_NAMES); do cp $(HANDOFF_TOP_VIEWS)/birch_sau_$$view.lib $(PART_VIEWS)/sau_part_$$view.lib $(HANDOFF)/; done
 	$(call handoff_check,views)
-	cp $(TOP_LAYOUT)/final.v $(HANDOFF)/birch_sau.v
-	cp $(PART_LAYOUT)/final.v $(HANDOFF)/sau_part.v
-	for level in birch_sau sau_part; do \
+	$(if $(HANDOFF_BASE_LEF),$(call handoff_check,abstract) --base-lef $(HANDOFF_BASE_LEF))
+	for entry in $(HANDOFF_LEVELS); do \
+	  IFS=, read level layout run <<< "$$entry"; \
+	  cp $$layout/final.v $(HANDOFF)/$$level.v; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; \
+	    cp build/signoff/$$run/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; \
 	  done; \
 	done
 	$(call handoff_check,sdc)
@@ -283,9 +298,19 @@ handoff:
 	    CLOCK_TOP_NETLIST=$(HANDOFF)/birch_sau.v CLOCK_PART_NETLIST=$(HANDOFF)/sau_part.v \
 	    CLOCK_TOP_SPEF=$(HANDOFF)/birch_sau_CORNER.spef CLOCK_PART_SPEF=$(HANDOFF)/sau_part_CORNER.spef
 	$(call handoff_check,figures) --commit "$$(cat $(HANDOFF_WORK)/commit.txt)" --out $(HANDOFF)/integration_figures.rst
-	$(call handoff_check,readme) --commit "$$(cat $(HANDOFF_WORK)/commit.txt)"
+	$(call handoff_check,readme) --commit "$$(cat $(HANDOFF_WORK)/commit.txt)" \
+	    $(if $(HANDOFF_CHANGE),--change "$(HANDOFF_CHANGE)" --base-lef $(HANDOFF_BASE_LEF))
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@echo "hand-off set in $(HANDOFF):"; ls -l $(HANDOFF)
+
+# the metal-only change's set: its top from the change's final layout and whole sign-off run, the partition as in
+# release 1.5's set, and the top's abstract compared with release 1.5's set
+HANDOFF_ECO ?= build/handoff/birch_sau-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_ECO) HANDOFF_WORK=$(dir $(HANDOFF_ECO))work-eco \
+	    HANDOFF_TOP_LAYOUT=$(ECO_LAYOUT) HANDOFF_TOP_FINAL=$(ECO_FINAL) HANDOFF_TOP_VIEWS=$(ECO)/views \
+	    HANDOFF_TOP_RUN=birch_sau-eco HANDOFF_BASE_LEF=$(HANDOFF)/birch_sau.lef \
+	    HANDOFF_CHANGE="release 1.6's metal-only change of the top on release 1.5's base layers"
 
 # insertion delay and skew of the top's clocks at each corner, flat with sign-off's parasitics, one corner a session
 CLOCK_REPORT ?= build/handoff/work
