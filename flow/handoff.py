@@ -44,6 +44,12 @@ def figure(run, name):
     return run["figures"][name]
 
 
+def check_items(run, name):
+    if name not in run["checks"]:
+        raise SystemExit(f"MISS  sign-off report of {run['name']} has no check {name}")
+    return run["checks"][name]["items"]
+
+
 def read(path):
     with open(path) as file:
         return file.read()
@@ -529,7 +535,7 @@ def figures(args):
     rows = []
     for level in LEVELS:
         run = report(args.signoff, run_name(args, level))
-        for entry in run["checks"]["ir"]["items"]:
+        for entry in check_items(run, "ir"):
             rows.append([run_name(args, level), entry["name"], entry["status"], entry["text"]])
     text += ["", table("Static IR drop, sign-off", ["level", "item", "status", "result"], rows)]
     run = report(args.signoff, args.top_run)
@@ -611,11 +617,11 @@ def readme(args):
             item(False, f"birch_sau.lef: {note}")
             return
         top = report(args.signoff, args.top_run)
-        frozen = top["checks"].get("frozen", {}).get("status", "not run")
+        frozen = {"pass": "passed", "fail": "failed", "open": "is open", "n/a": "had nothing to judge"}.get(top["checks"].get("frozen", {}).get("status"), "did not run")
         change = [f"This set is {args.change}. The top's layout, netlist, parasitics, constraints and timing views "
                   f"are the change's, from its final layout and the whole sign-off run of its own configuration "
-                  f"``{args.top_run}``, which ended in {top['verdict']}. That run's frozen check, which holds the "
-                  f"base layers, pins, pin order, outline and clock tree to the base's routed top, reads {frozen}. "
+                  f"``{args.top_run}``, which ended in SIGNOFF {top['verdict']}. The frozen check of that run, which "
+                  f"holds the base layers, pins, pin order, outline and clock tree to the base's routed top, {frozen}. "
                   "The partition's files are the base's, unchanged. The top's power job ran on the base's top, "
                   "not on this change, and is not listed.", "",
                   f"The top's abstract ``birch_sau.lef`` is {note}.", ""]
