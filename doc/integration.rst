@@ -988,6 +988,11 @@ extraction of their own layout.
        that equals them but for the date
      - views of a layout other than the signed-off one, a view log that
        names a missing parasitics file
+   * - abstract
+     - the top's abstract of a metal-only change equals the one of the
+       base's set byte for byte, or the parts that differ are named
+     - an abstract with one rectangle of ``bundle_ready`` moved by 0.01 um,
+       a base abstract that does not exist
    * - clocks
      - the clock report has every clock, corner and group of sinks, and
        paths between the clocks
@@ -995,3 +1000,59 @@ extraction of their own layout.
    * - files
      - every file of the set present and described
      - a timing view missing, an extra file
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+``make handoff-eco`` makes the set of release 1.6's metal-only change in
+``build/handoff/birch_sau-eco/`` by the rules and checks of ``make
+handoff``. The top's files come from the change's final layout in
+``build/birch_sau-eco/`` and from the whole run of the change's own
+sign-off configuration, ``birch_sau-eco``. These are the merged GDS, the
+routed netlist, the parasitics at the three corners, the constraints of
+both modes resolved on the change's final database, and the timing views of
+both modes at the three corners written from that database in
+``build/birch_sau-eco/views/``. The partition's files are made as for
+release 1.5's set, from its unchanged layout and sign-off run. The checks
+judge the top with the change's run, so the set is made only when that run
+and the partition's have passed, and the set's ``README.rst`` names the
+change and its configuration's verdict.
+
+A metal-only change keeps the top's abstract. The set's ``birch_sau.lef`` is
+written from the change's database and compared with the abstract of
+release 1.5's set in ``build/handoff/birch_sau/``, which ``make handoff``
+makes first. The abstract check misses when they differ, and names each
+pin, the obstructions or the macro's own lines that differ.
+
+The change's configuration has had no whole run yet. On a partial run of
+its parasitics and constraints checks, ``make handoff-eco`` wrote the
+change's timing views and resolved constraints and stopped at the inputs
+check, which missed on the verdict SIGNOFF PARTIAL and passed its other nine
+items. The later steps, run by hand on that partial run, passed the views,
+abstract, budgets and pin order checks, and every resolved constraint
+equalled what that run applied. The mean arrivals of the constraints check,
+the slacks of the read-back check, the figures and the README need the
+figures and the IR drop check of a whole run.
+
+.. list-table:: The change's top against release 1.5's at the slow corner
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - change
+   * - ``clk`` clock tree path, min / max, ns
+     - 1.354 / 2.409
+     - 1.354 / 2.408
+   * - ``axi_clk`` clock tree path, min / max, ns
+     - 2.515 / 2.543
+     - 2.516 / 2.552
+   * - read-back setup / hold slack, func, ns
+     - 0.239 / 0.419
+     - 0.239 / 0.419
+   * - read-back setup / hold slack, shift, ns
+     - 7.602 / 0.420
+     - 7.082 / 0.420
+   * - registers on ``clk`` / ``axi_clk`` in the clock report
+     - 18,331 / 80
+     - 18,332 / 81
+
