@@ -990,9 +990,11 @@ extraction of their own layout.
        names a missing parasitics file
    * - abstract
      - the top's abstract of a metal-only change equals the one of the
-       base's set byte for byte, or the parts that differ are named
+       base's set byte for byte, or the parts that differ are named; the
+       base's abstract is as its set's checksums list it
      - an abstract with one rectangle of ``bundle_ready`` moved by 0.01 um,
-       a base abstract that does not exist
+       a base abstract that does not exist, a base abstract with one line
+       added after its set's checksums
    * - clocks
      - the clock report has every clock, corner and group of sinks, and
        paths between the clocks

@@ -276,6 +276,12 @@ def abstract_note(args):
     mine = os.path.join(args.set, "birch_sau.lef")
     if not args.base_lef or not os.path.exists(args.base_lef) or not os.path.exists(mine):
         return None, f"no {mine} or base abstract '{args.base_lef}' to compare"
+    # the base's abstract as its own set delivered it, where it stands in a set
+    sums = os.path.join(os.path.dirname(args.base_lef), "SHA256SUMS")
+    if os.path.exists(sums):
+        listed = {line.split()[1].lstrip("*"): line.split()[0] for line in read(sums).splitlines() if len(line.split()) == 2}
+        if listed.get(os.path.basename(args.base_lef)) != digest(args.base_lef):
+            return None, f"base abstract '{args.base_lef}' not as its set's SHA256SUMS lists it"
     if digest(mine) == digest(args.base_lef):
         return True, f"equal to the base's abstract byte for byte, SHA-256 {digest(mine)}"
     changes = abstract_changes(mine, args.base_lef)
