@@ -242,8 +242,8 @@ def pins(args):
                          f"in the abstract, {listed[first] if first is not None else '-'} in the file"))
 
 
-# a metal-only change keeps the top's abstract; where it does not, the parts that differ are named with the first word
-# of each line that differs in them
+# a metal-only change keeps the top's abstract. Where it does not, each part that differs is named with the first word
+# of every line that differs in it
 PIN_BLOCK = r"^\s*PIN (\S+)\n(.*?)^\s*END \1[ \t]*$"
 OBSTRUCTION_BLOCK = r"^\s*OBS\b(.*?)^\s*END[ \t]*$"
 
