@@ -15,7 +15,7 @@ TOP_PLACED ?= build/birch_sau/layout/placed.def
 
 .PHONY: all lint model-test cases bench synth-part synth-top equiv-part equiv-top
 .PHONY: early-part early-top check-antenna check-lock-design-bench signoff signoff-power ci ci-function-part ci-function-top
-.PHONY: ci-layout-part ci-layout-top equiv-final-part equiv-final-top check-outline check-ir-edges check-port-loads
+.PHONY: ci-function-eco ci-logic-eco ci-layout-part ci-layout-top equiv-final-part equiv-final-top check-outline check-ir-edges check-port-loads
 .PHONY: check-sram-drc check-merged-drc check-density check-masks
 
 all: synth-part synth-top
@@ -177,7 +177,8 @@ CI_FUNCTION = --only lock,design,bench,coverage,mutants
 CI_LAYOUT = --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack,electrical
 CI_STEPS = lint model-test ci-function-part ci-function-top \
     route-part check-part early-part gds-part views-part ci-layout-part equiv-final-part \
-    route-top check-top early-top gds-top check-outline ci-layout-top equiv-final-top check-scan check-xprop check-boundary check-flat
+    route-top check-top early-top gds-top check-outline ci-layout-top equiv-final-top check-scan check-xprop check-boundary check-flat \
+    eco-top check-masks check-scan-eco ci-function-eco ci-logic-eco
 
 ci:
 	@passed=0; failed=0; \
@@ -193,6 +194,13 @@ ci-function-part:
 
 ci-function-top:
 	signoff run signoff/birch_sau.toml $(CI_FUNCTION) --out build/signoff-ci/birch_sau-function
+
+# the metal-only change: the patched bench on the patched copy, and its final netlist against the copy and its synthesis
+ci-function-eco: eco-src
+	signoff run signoff/birch_sau-eco.toml $(CI_FUNCTION) --out build/signoff-ci/birch_sau-eco-function
+
+ci-logic-eco: eco-src build/birch_sau-eco/syn/birch_sau.v build/birch_sau-eco/layout/final.def
+	signoff run signoff/birch_sau-eco.toml --only size,equiv,rtl,structure,crossings,frozen --out build/signoff-ci/birch_sau-eco-logic
 
 ci-layout-part: build/sau_part/layout/final.def
 	signoff run signoff/sau_part.toml $(CI_LAYOUT) --out build/signoff-ci/sau_part-layout
