@@ -21,3 +21,15 @@ build/sau_part/syn/sau_part.v build/birch_sau/syn/birch_sau.v: tools/synth.tcl $
 lint-rtl:
 	gatesyn lint --rules chip --top birch_sau --ours tests/models/sg13g2_slgcp_1.sv $(addprefix --ours ,$(SRAM_MODEL)) \
 	    $(RTL)
+
+# the metal-only change's top, from the patched copy of the sources with the base's script and settings
+ECO_SYNTH_RTL := build/birch_sau-eco/src/rtl
+
+.PHONY: synth-eco
+synth-eco: build/birch_sau-eco/syn/birch_sau.v
+
+build/birch_sau-eco/syn/birch_sau.v: tools/synth.tcl constraints/birch_sau_func.sdc $(ECO_SYNTH_RTL)/.patched
+	rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_RTL=$(ECO_SYNTH_RTL) gatesyn --run-record $(@D)/run.json tools/synth.tcl birch_sau constraints/birch_sau_func.sdc \
+	    $(@D) 2> $(@D)/synth.log || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040\|Warning" $(@D)/synth.log || true

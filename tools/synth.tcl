@@ -20,13 +20,18 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-set sources [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/birch_sau_pkg.sv]
+# sources from rtl, or from the folder that SYNTH_RTL names
+set rtl rtl
+if {[info exists ::env(SYNTH_RTL)] && $::env(SYNTH_RTL) ne ""} {
+    set rtl $::env(SYNTH_RTL)
+}
+set sources [lsearch -all -inline -not [lsort [glob $rtl/*.sv]] $rtl/birch_sau_pkg.sv]
 if {$top eq "birch_sau"} {
     set_reset_inputs {rst_n axi_rst_n}
-    read_rtl -top $top -blackbox sau_part rtl/birch_sau_pkg.sv {*}$sources
+    read_rtl -top $top -blackbox sau_part $rtl/birch_sau_pkg.sv {*}$sources
 } else {
     set_reset_inputs rst_n
-    read_rtl -top $top rtl/birch_sau_pkg.sv {*}$sources
+    read_rtl -top $top $rtl/birch_sau_pkg.sv {*}$sources
 }
 
 read_sdc -read_dir /opt/signoff $sdc
