@@ -398,8 +398,8 @@ changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0xB15A_0000 + ``LANES``
-     - 7:0 lanes, 31:8 block code
+     - 0xB15A_0100 + ``LANES``
+     - 7:0 lanes, 15:8 metal revision (0x01), 31:16 block code (0xB15A)
    * - 0x004
      - ``CMD``
      - WO, reads 0
@@ -409,7 +409,7 @@ changes nothing.
      - ``STATUS``
      - RO and W1C
      - 0
-     - 0 ``UNLOADING`` (RO), 1 ``TILE_DONE``, 2 ``PULSE_ERR``
+     - 0 ``UNLOADING`` (RO), 1 ``TILE_DONE``, 2 ``PULSE_ERR``, 3 ``STALLED``
    * - 0x010
      - ``TILE_X0``
      - RW
@@ -468,6 +468,18 @@ at an edge is the value that the edge itself writes, so
 passes without waiting. ``PERF_CLEAR`` zeroes the counters other than
 ``PERF_CYCLE`` and re-arms the two first-event captures; an event at the same
 edge as the clear is counted after it.
+
+The metal revision is raised by each metal-only change. It is 0x01 from
+release 1.6, whose change added ``STALLED``.
+
+``STATUS.STALLED`` is set at every ``clk`` edge at which ``bundle_valid`` is 1
+and ``bundle_ready`` is 0, that is, the core offered a bundle and the slot held
+it off. A transfer does not set it, nor does an edge with ``bundle_valid`` at 0.
+It counts whatever holds ``bundle_ready`` low: a full buffer, an unload from
+its command until pixel 1023 has been cleared, and the 256-cycle clear after
+``rst_n`` is released, so a bundle offered from the first cycle after the
+release sets it. While ``rst_n`` holds the ``clk`` domain in reset it is 0,
+and ``axi_rst_n`` alone keeps it.
 
 A 1 written to a W1C bit clears it, except that an event at the same edge
 sets it again, so an event is never lost. ``CMD`` acts once for each write.
