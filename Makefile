@@ -13,7 +13,7 @@ include tools/checks.mk
 PART_PLACED ?= build/sau_part/layout/placed.def
 TOP_PLACED ?= build/birch_sau/layout/placed.def
 
-.PHONY: all lint model-test cases bench synth-part synth-top equiv-part equiv-top
+.PHONY: all lint model-test cases bench eco-src synth-part synth-top equiv-part equiv-top
 .PHONY: early-part early-top check-antenna check-lock-design-bench signoff signoff-power ci ci-function-part ci-function-top
 .PHONY: ci-layout-part ci-layout-top equiv-final-part equiv-final-top check-outline check-ir-edges check-port-loads
 .PHONY: check-sram-drc check-merged-drc check-density
@@ -31,6 +31,23 @@ cases:
 
 bench:
 	tb/run.sh
+
+# release 1.6's metal-only change: copies of rtl and tb with the change's patches applied, rtl first. Each copy is
+# patched in a scratch folder and moved into place whole, so a patch that does not apply leaves no half-made copy.
+ECO_SRC := build/birch_sau-eco/src
+
+eco-src: $(ECO_SRC)/rtl/.patched $(ECO_SRC)/tb/.patched
+
+$(ECO_SRC)/rtl/.patched: eco/rtl.patch $(wildcard rtl/*)
+$(ECO_SRC)/tb/.patched: eco/tb.patch $(wildcard tb/*) $(ECO_SRC)/rtl/.patched
+
+$(ECO_SRC)/%/.patched:
+	rm -rf $(ECO_SRC)/scratch-$* && mkdir -p $(ECO_SRC)/scratch-$*
+	cp -r $* $(ECO_SRC)/scratch-$*/$*
+	patch -d $(ECO_SRC)/scratch-$* -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -i $(CURDIR)/eco/$*.patch \
+	  || { rm -rf $(ECO_SRC)/scratch-$*; echo "eco/$*.patch does not apply to $*/"; exit 1; }
+	rm -rf $(ECO_SRC)/$* && mv $(ECO_SRC)/scratch-$*/$* $(ECO_SRC)/$* && rm -rf $(ECO_SRC)/scratch-$*
+	touch $@
 
 # the top's south-edge pin file, from the interface's pin order
 floorplan/south_edge_pins.txt: doc/interface.rst floorplan/pin_order.py
