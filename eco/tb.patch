@@ -147,7 +147,7 @@
    endtask
  
    task automatic test_spread();
-@@ -1255,10 +1335,24 @@
+@@ -1255,10 +1335,28 @@
      stream_together(20000);
      step(100);
      reg_read(REG_STATUS, status);
@@ -163,6 +163,10 @@
 +    check_status(STATUS_PULSE_ERR, "after a write of 0");
 +    reg_write(REG_STATUS, 32'hFFFF_FFFF, 4'b1110);
 +    check_status(STATUS_PULSE_ERR, "after a write of ones without byte 0");
++    reg_write(REG_CMD, STATUS_STALLED | STATUS_PULSE_ERR);
++    check_status(STATUS_PULSE_ERR, "after a write of STALLED's and PULSE_ERR's bits to CMD");
++    expect_response(12'h00C, 32'hFFFF_FFFF, 4'hF, SLVERR);
++    check_status(STATUS_PULSE_ERR, "after a write of ones to an unmapped address");
      reg_write(REG_STATUS, STATUS_PULSE_ERR);
      check_status(0, "PULSE_ERR after its clear");
 +    if (!stalled_seen())
@@ -174,7 +178,7 @@
      finish_tile(case_updates, case_bundles, 1'b0, 1'b0, 1'b0, PIXELS + 400);
    endtask
  
-@@ -1363,7 +1457,22 @@
+@@ -1363,7 +1461,22 @@
      streams_from_start();
      pulse_run = 1'b1;
      bundle_run = 1'b1;
@@ -197,7 +201,7 @@
      clear_status(STATUS_TILE_DONE);
  
      // a final pulse-parallel bundle, unloaded at once
-@@ -1400,8 +1509,9 @@
+@@ -1400,8 +1513,9 @@
          fail("bundle_ready is high while the unload waits for an accepted bundle");
      end
      reg_read(REG_STATUS, status);
@@ -209,7 +213,7 @@
      beat_limit = beat_total;
      wait_tile(2 * PIXELS + 400, "held record");
      pulse_run = 1'b0;
-@@ -1835,6 +1945,7 @@
+@@ -1835,6 +1949,7 @@
      logic [31:0] write_at;
      int offset;
      int updates;
@@ -217,7 +221,7 @@
      logic hit;
      case_name = "live counters";
      u_tile_checker.expect_zero();
-@@ -1855,6 +1966,9 @@
+@@ -1855,6 +1970,9 @@
      pulse_run = 1'b1;
      wait_streams_done(1000, "own records");
      step(60);
@@ -227,7 +231,7 @@
      bundle_limit = bundle_total;
      bundle_run = 1'b1;
      step(60);
-@@ -1888,6 +2002,11 @@
+@@ -1888,6 +2006,11 @@
      pulse_run = 1'b0;
      step(60);
  
@@ -239,7 +243,7 @@
      // each bundle is written 38 edges after its accept, one of them at the clear
      hit = 1'b0;
      updates = 0;
-@@ -1950,8 +2069,9 @@
+@@ -1950,8 +2073,9 @@
      unload_at_once();
      response_hold = 0;
      reg_read(REG_STATUS, status);
@@ -251,7 +255,7 @@
      step(200);
      begin
        logic [31:0] command_stamp = unload_stamp;
-@@ -1968,8 +2088,8 @@
+@@ -1968,8 +2092,8 @@
        wait_tile(PIXELS + 400, "second unload");
      end
      reg_read(REG_STATUS, status);
@@ -262,7 +266,7 @@
    endtask
  
    // one trial: the last beat transfers near the edge where a W1C of TILE_DONE acts
-@@ -2034,6 +2154,104 @@
+@@ -2034,6 +2158,104 @@
      reg_write(REG_STATUS, STATUS_TILE_DONE);
    endtask
  
@@ -367,7 +371,7 @@
    task automatic test_axi();
      power_up();
      response_delay = 2;
-@@ -2045,6 +2263,7 @@
+@@ -2045,6 +2267,7 @@
      axi_live_counters();
      axi_unload_once();
      axi_w1c_sweep();
@@ -375,7 +379,7 @@
    endtask
  
    // a short case from configuration to tile
-@@ -2394,6 +2613,7 @@
+@@ -2394,6 +2617,7 @@
    // bundle, pulse and AXI master each start in the first cycle after rst_n's release; with
    // unload_first the first access is CMD.UNLOAD, which gives a zero tile during the clear
    task automatic first_cycle_after_core_reset(input logic unload_first);
@@ -383,7 +387,7 @@
      string what;
      what = choose(unload_first, "unload in the first AXI cycle after rst_n", "first cycle after rst_n");
      case_name = what;
-@@ -2412,6 +2632,12 @@
+@@ -2412,6 +2636,12 @@
        clear_status(STATUS_TILE_DONE);
      end else begin
        reg_expect(REG_TILE_PITCH, 32'd16, what);
@@ -396,7 +400,7 @@
      end
      expect_lane_streams(unload_first);
      wait_streams_done(2000, what);
-@@ -2457,8 +2683,9 @@
+@@ -2457,8 +2687,9 @@
      start_unload();
      wait_tile(PIXELS + 400, case_name);
      read_kept(kept_values);
