@@ -469,8 +469,9 @@ passes without waiting. ``PERF_CLEAR`` zeroes the counters other than
 ``PERF_CYCLE`` and re-arms the two first-event captures; an event at the same
 edge as the clear is counted after it.
 
-The metal revision is raised by each metal-only change. It is 0x01 from
-release 1.6, whose change added ``STALLED``.
+The metal revision is raised by each metal-only change. Releases up to 1.5
+read 0x00 there and have no ``STALLED``; release 1.6, whose change added it,
+reads 0x01.
 
 ``STATUS.STALLED`` is set at every ``clk`` edge at which ``bundle_valid`` is 1
 and ``bundle_ready`` is 0, that is, the core offered a bundle and the slot held
