@@ -19,10 +19,11 @@ targets are ``check-scan``, ``check-xprop``, ``check-boundary``,
 ``check-flat``, ``check-targets``, ``check-outline``, ``check-ir-edges``,
 ``check-port-loads``, ``check-antenna``, ``check-sram-drc`` and
 ``check-spares``, which ``own-checks`` runs whatever each gives, and
-``check-merged-drc``, ``check-density`` and ``check-masks``, which run on
+``check-merged-drc`` and ``check-density``, which run on
 their own, since the first takes about eight core-hours on the slot and
-cannot finish within a release run, the second is a half-hour report of the
-chip's fill work, and the third compares two releases.
+cannot finish within a release run and the second is a half-hour report of
+the chip's fill work. ``check-masks`` and the other checks of a metal-only
+change run in ``own-checks-eco``.
 They read what the layout flow left in ``build/``
 and never start the flow themselves. By default they take each level's
 latest layout (final, then routed, then placed), and make variables name
@@ -936,6 +937,38 @@ cell as its fault ``moved_cell``. The fault's script writes the moved copy
 over the change's merged GDS in a copy of the project, and ``make
 check-masks`` must pass before and report ``MISS  masks: base layer``
 after.
+
+Checks of a metal-only change
+-----------------------------
+
+``make own-checks-eco`` runs the own checks that read the top's layout
+again on the change's, whatever each gives: the masks against release
+1.5's, the scan targets and shift, flat timing, the shapes at the outline,
+the port loads, the DRC where the SRAMs meet and the strict antennas, each
+into ``build/checks/eco``. ``make signoff`` runs it after ``own-checks``.
+
+``make check-scan-eco`` holds the change's final DEF to the scan targets
+with ``flow/check_floorplan.py --scan-only``, against release 1.5's chain
+list, and shifts every chain of the change's netlist as the scan shift
+check does. A spare flop whose clock pin is on a net other than its group's
+tie is in use. Each flop in use must be listed in ``eco/out_of_scan.txt``
+with the function that it holds and the reason that it stands out of the
+chains, and none may be stitched. The check prints a line for each listed
+flop with its reason, and misses on a flop in use that is not listed and on
+a listed flop that is not in use. It missed, as it should, on the change's
+DEF without the list, on release 1.5's DEF with it, and on the list without
+``spare_2_sdfrbp_1_0``, which the change's configuration plants as its
+fault ``eco_flop_unlisted``.
+
+``make check-flat-eco`` is the flat timing check with the change's netlist
+and parasitics from its whole sign-off run in place of the top's, and the
+partition's netlist and parasitics from release 1.5's run.
+
+``make eco-paths`` is a report, not a check. It gives the worst setup and
+hold path through the output of every cell that the change rewires, at slow
+and fast, on the parasitics of the change's last sign-off run
+(``ECO_PATHS_RUN``), in ``build/birch_sau-eco/layout/reports``. A cell
+output with no timed path stops it.
 
 Seen to fail
 ------------
