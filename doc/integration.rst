@@ -474,6 +474,47 @@ slacks of +0.320 and +0.077 ns in the partition and +0.241 and +0.150 ns at
 the top, and flat timing +0.319 and +0.078 ns (run record "Sign-off of the release 1.5
 candidate").
 
+Metal-only change of release 1.6
+--------------------------------
+
+Release 1.6 adds ``STATUS.STALLED`` and the metal revision 0x01 in ``ID``
+(Birch-SAU interface, section AXI4-Lite registers) to release 1.5's top by
+a change of metal and via alone, on 15 of the top's spare cells. The
+partitions are release 1.5's.
+
+The masks that change are Metal1 to Metal5 and Via1 to Via4. TopVia1,
+TopMetal1, TopVia2, TopMetal2 and every base layer are release 1.5's, and
+so are the partitions' layouts. The differences lie within (1,302.1, 17.5)
+to (1,529.4, 1,172.8) um, at the south end of the spine (run record
+"Metal-only change of release 1.6", section Routing). The top's abstract is
+unchanged, byte for byte, but its timing views change at most pins, so a
+chip that takes release 1.6 takes its views.
+
+The two flops of the change, ``spare_2_sdfrbp_1_0``
+(``request_clear_stalled``, on ``axi_clk``) and ``spare_34_sdfrbp_1_0``
+(``STALLED``, on ``clk``), stand out of the scan chains, whose lengths and
+order are release 1.5's. Each clock has one more sink, 18,332 registers on
+``clk`` and 81 on ``axi_clk`` in the clock report.
+
+.. list-table:: Spares after release 1.6
+   :header-rows: 1
+
+   * - level
+     - cells
+     - used
+     - left
+   * - ``birch_sau``
+     - 46 each of ``inv_2``, ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``,
+       ``xor2_1``, ``mux2_2``, ``sdfrbp_1``, with 138 ``tielo``
+     - 2 ``inv_2``, 1 ``nand2_2``, 2 ``nor2_2``, 2 ``and2_2``, 1 ``or2_2``,
+       2 ``xor2_1``, 3 ``mux2_2``, 2 ``sdfrbp_1``, in groups 0, 2 and 34
+     - 353 and the 138 tie cells; group 2 keeps its ``or2_2``, group 34 its
+       ``nand2_2``, group 0 all but its ``mux2_2``
+   * - ``sau_part``, each of four
+     - 37 each of the same eight, with 111 ``tielo``
+     - none
+     - all 407
+
 Power
 -----
 

@@ -1,0 +1,182 @@
+Metal-only change of release 1.6
+================================
+
+Release 1.6 adds ``STATUS.STALLED`` and the metal revision in ``ID`` to the
+top of release 1.5 by a change of its metal and via layers alone. The RTL
+change (``eco/rtl.patch``) and the test change (``eco/tb.patch``) are
+applied by ``make eco-src`` to a copy in ``build/birch_sau-eco/src``, so
+that ``rtl/`` and ``tb/`` stay as release 1.5 built and judged them. The
+layout change is ``flow/eco.tcl`` with the edit list
+``eco/top_spares.tcl``, run on release 1.5's routed top database by ``make
+eco-top``. The partitions are not touched. This record gives the working
+build's runs at 503c546 to 24d6142; the release run's figures are in
+Birch-SAU releases, section Release 1.6.
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - access, reset
+     - function
+   * - ``STATUS`` (0x008)
+     - 3 ``STALLED``
+     - RO and W1C, 0
+     - set at every ``clk`` edge at which ``bundle_valid`` is 1 and
+       ``bundle_ready`` is 0; cleared by a 1 written to bit 3, an event at
+       the same edge setting it again
+   * - ``ID`` (0x000)
+     - 15:8 metal revision
+     - RO, 0x01
+     - 0x00 up to release 1.5
+
+In the RTL, ``STALLED`` is a register beside ``TILE_DONE`` and
+``PULSE_ERR`` in the ``clk`` domain, and its clear request
+``request_clear_stalled`` a register beside theirs in the ``axi_clk``
+domain, taken at a write of the ``STATUS`` word with byte 0's strobe and
+data bit 3 and cleared at the write's act edge. The read multiplexer adds
+``STALLED`` to bit 3 of ``STATUS`` and the constant 0x01 to bits 15:8 of
+``ID``. Synthesis of the patched copy gives 35,997 cells and 5,677
+registers, against release 1.5's 35,958 and 5,675.
+
+Mapping on spares
+-----------------
+
+No tool computes the patch, so the new logic was mapped by hand onto the
+spare groups nearest the nets that it reads, in gates that the groups hold.
+The release 1.5 netlist already has each signal that the RTL change
+reads: the write decode of the ``STATUS`` word and its strobe (``net7977``
+and ``_30834_``, which ``request_clear_error`` also reads), the write
+transfer (``_00998_``), the hold term of the clear requests (``_03442_``),
+the inverse of ``axi_edge`` (``net1163``), ``bundle_valid`` after its input
+delay cell (``net8576``), the skid's ready on its way to the output port
+(``net14065``), and the read word decodes of ``STATUS`` and ``ID``
+(``net5169``, ``net5170``). The two decodes were found by simulating the
+netlist with random and then all 1,024 read words and matching each net's
+response, and each depends on ``s_axi_araddr[11:2]`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - function
+   * - 2, beside the write decode
+     - ``sdfrbp_1``, ``nor2``, ``and2``, ``nand2``, ``inv``, ``mux2``
+     - ``request_clear_stalled``: at a transfer the word, strobe and data
+       bit 3, otherwise the register held unless at its act edge or in the
+       AXI reset; the flop on the ``axi_clk`` leaf of the other clear
+       requests, its reset pin on a tie-high cell as theirs
+   * - 34, beside ``TILE_DONE``
+     - ``sdfrbp_1``, ``or2``, ``and2``, ``nor2``, ``inv``
+     - ``STALLED``: the event or the register kept unless the clear request
+       meets an ``axi_clk`` edge; the flop on the ``clk`` leaf of
+       ``TILE_DONE`` and ``PULSE_ERR``, its reset on their reset net
+   * - 0, at the south edge
+     - ``mux2``
+     - the event, ``bundle_valid`` and not ``bundle_ready``, where both
+       nets pass
+   * - 34
+     - ``mux2``, ``xor2``
+     - ``STALLED`` into bit 3 of the read data, ahead of the bit's delay cell
+   * - 2
+     - ``xor2``
+     - the ``ID`` decode into bit 8 of the read data, ahead of the bit's
+       delay cell
+
+Bit 3 of ``STATUS`` and bit 8 of ``ID`` read 0 in every word that the new
+terms select, so an exclusive or adds each term to its bit. Both flops use
+``Q`` or ``Q_N`` as the logic needs, and their scan pins stay on their
+group's tie. The change rewires 17 cells, 15 of them spares and two the
+delay cells at the inputs of the two read data bits.
+
+Routing
+-------
+
+``flow/eco.tcl`` reads release 1.5's ``final.odb``, starts an incremental
+global route, rewires the listed pins (clearing and then restoring
+``dont_touch`` on the spares and their tie nets), checks that every touched
+net keeps one driver and a load, removes the wires of the 38 touched nets,
+ends the global route and routes detailed with the top's layers and
+iterations. It then checks that every cell keeps its master, place and
+orientation, and writes the spares used and left. The run took about a
+minute on four threads: the router found 4 violations in its first pass
+and none after the second, and no antenna violation. Besides the 38 nets,
+the router moved the wires of four neighbouring nets (``_00413_``,
+``_00465_``, ``_00472_`` and ``_02787_``), which the frozen check counts
+among its 42 rerouted nets. The base layers do not show this, and the
+masks check finds only metal and via layers changed.
+
+The mask comparison (``make check-masks``) of the change's merged GDS with
+release 1.5's took 25 s. Metal1 to Metal5 and Via1 to Via4 differ, all
+within (1,302.1, 17.5) to (1,529.4, 1,172.8) um; TopVia1, TopMetal1,
+TopVia2, TopMetal2 and every base layer are identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - XOR (um2)
+   * - Metal1
+     - 3.087
+   * - Via1
+     - 1.576
+   * - Metal2
+     - 133.969
+   * - Via2
+     - 6.283
+   * - Metal3
+     - 194.865
+   * - Via3
+     - 2.816
+   * - Metal4
+     - 457.025
+   * - Via4
+     - 1.733
+   * - Metal5
+     - 138.457
+
+Spares used and left
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - spares
+     - used
+     - left
+   * - ``birch_sau``
+     - ``sg13g2_inv_2``, ``sg13g2_and2_2``, ``sg13g2_nor2_2``,
+       ``sg13g2_xor2_1``, ``sg13g2_sdfrbp_1``
+     - 46 each
+     - 2 each
+     - 44 each
+   * - ``birch_sau``
+     - ``sg13g2_mux2_2``
+     - 46
+     - 3
+     - 43
+   * - ``birch_sau``
+     - ``sg13g2_nand2_2``, ``sg13g2_or2_2``
+     - 46 each
+     - 1 each
+     - 45 each
+   * - ``birch_sau``
+     - all, with 138 ``sg13g2_tielo``
+     - 506
+     - 15
+     - 491
+   * - ``sau_part``
+     - all, with 111 ``sg13g2_tielo``
+     - 407 in each of four partitions
+     - 0
+     - 407
+
+Groups 0, 2 and 34 have spares left: group 2 its ``or2``, group 34 its
+``nand2`` and group 0 all but its ``mux2``. The groups' tie cells keep the
+unused inputs low.
