@@ -53,7 +53,16 @@ try:
 except (OSError, KeyError, ValueError) as error:
     report(False, f"port loads: can't read the run or the layout ({error})")
     sys.exit(1)
-signed = [sha for path, sha in read.items() if path.endswith("/layout/final.def")]
+# a run of a metal-only change also reads the layout that its [frozen] table starts from, which it does not extract
+try:
+    with open(os.path.join(args.run, "report.json")) as file:
+        name = json.load(file)["name"]
+    with open(os.path.join("signoff", f"{name}.toml"), "rb") as file:
+        start = tomllib.load(file).get("frozen", {}).get("start")
+except (OSError, KeyError, ValueError) as error:
+    report(False, f"port loads: can't read the run's configuration ({error})")
+    sys.exit(1)
+signed = [sha for path, sha in read.items() if path.endswith("/layout/final.def") and path != start]
 report(signed == [layout], f"port loads: {args.run} extracted {args.layout} (sha256 {layout[:12]})")
 
 limits = {}
