@@ -180,3 +180,52 @@ Spares used and left
 Groups 0, 2 and 34 have spares left: group 2 its ``or2``, group 34 its
 ``nand2`` and group 0 all but its ``mux2``. The groups' tie cells keep the
 unused inputs low.
+
+Timing
+------
+
+The change's whole sign-off run in the working build (``make signoff-eco
+SIGNOFF_ARGS=--record``, at 24d6142) ended in ``SIGNOFF PASS``, 32 checks
+passed, with setup +0.241 ns and hold +0.150 ns, as release 1.5's top
+(+0.241 and +0.150 ns). It recorded the change's figures in
+``runs/signoff.csv``. ``make eco-paths`` on its parasitics gives the worst
+paths through the change's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - through
+     - setup at slow (ns)
+     - hold at fast (ns)
+     - start of the worst path
+   * - ``request_clear_stalled`` and its gates (group 2)
+     - 5.579
+     - 0.232
+     - ``s_axi_awaddr``, into the flop
+   * - ``STALLED``'s flop and gates (group 34)
+     - 4.258
+     - 0.289
+     - ``u_regs.phase``, through ``axi_edge``
+   * - the event (group 0)
+     - 1.803
+     - 0.265
+     - ``bundle_valid``, across the spine's south end
+   * - read data bit 3
+     - 2.184
+     - 0.285
+     - ``u_skid.accepted`` for setup, ``STALLED`` for hold
+   * - read data bit 8
+     - 2.759
+     - 0.252
+     - ``u_skid.accepted`` for setup, ``s_axi_araddr[3]`` for hold
+
+No path through the change needed a delay cell: the read data bits keep
+their delay cells, the clear request's inputs come through the AXI
+inputs' own, and ``bundle_valid`` through its input delay cell and about
+500 um of wire. Flat timing of the change's top with release 1.5's
+partition (``make check-flat-eco``) gives setup +0.319 ns and hold +0.078
+ns, as release 1.5's, every boundary path inside both budget shares and
+clock slew at most 0.159 ns on 27,525 pins, two more than release 1.5's.
+In shift mode the worst setup path at slow is now ``bundle_valid`` into
+``STALLED``, +7.082 ns against release 1.5's +7.602 ns, at the 20 ns test
+period.
