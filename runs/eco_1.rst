@@ -226,6 +226,8 @@ inputs' own, and ``bundle_valid`` through its input delay cell and about
 partition (``make check-flat-eco``) gives setup +0.319 ns and hold +0.078
 ns, as release 1.5's, every boundary path inside both budget shares and
 clock slew at most 0.159 ns on 27,525 pins, two more than release 1.5's.
-In shift mode the worst setup path at slow is now ``bundle_valid`` into
-``STALLED``, +7.082 ns against release 1.5's +7.602 ns, at the 20 ns test
-period.
+In shift mode, at the 20 ns test period and 8 ns input delay, setup at
+slow reads +7.082 ns against release 1.5's +7.602 ns: the worst path now
+runs from ``s_axi_araddr[8]`` through the ``STATUS`` decode to group 34 and
+back into read data bit 3 (+7.098 ns in the router's own timing of the
+same parasitics).
