@@ -490,3 +490,29 @@ Later findings
        which on release 1.5 finds 23 M2.c1 markers at SRAM pins, open, and
        has not run the main deck's back-end tables to their end;
        ``make check-density``
+   * - L19
+     - The whole merged GDS check ran the main deck's back half in the
+       deck's own tiling mode over the whole slot, where it never finished:
+       stopped after 72 minutes on release 1.4, and on release 1.5 its rule
+       M1.b alone ran for more than 23 minutes on four threads. Its 23
+       tables had never judged the slot.
+     - major
+     - The back half runs in deep mode on 12 windows with a halo of 50 um,
+       wider than its longest reach on this layout, as the extra deck runs,
+       and each window's report must name all 71 of its rules. On a clip
+       the windows gave the same markers as one run over the clip.
+     - ``make check-merged-drc``: on release 1.6's merged GDS the back half
+       ran to its end in 12 windows and found nothing
+   * - L20
+     - A deep run reports a marker once for each cell, at one example
+       placement, and the whole merged GDS check placed it there alone. A
+       marker in a cell placed many times counted once, and one whose
+       example fell in a window's halo was dropped even where another
+       placement lay in the window's own area.
+     - serious
+     - The check places each marker at every placement of its cell in the
+       layout that the deck read, in the variant's orientation, and misses
+       if the report's example is not among them.
+     - ``make check-merged-drc``, seen to miss on a window's GDS with one
+       instance moved by 1 um; on release 1.6 the extra deck's markers are
+       release 1.5's 23, at the same places

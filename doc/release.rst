@@ -1,6 +1,160 @@
 Birch-SAU releases
 ==================
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's slot with a metal-only change of its top. The
+change adds ``STATUS.STALLED``, set at every ``clk`` edge at which the core
+offers a bundle and the slot holds it off and cleared by a 1 written to bit
+3, and the metal revision 0x01 in bits 15:8 of ``ID`` (Birch-SAU interface,
+section AXI4-Lite registers). It is mapped onto 15 of the top's spare cells
+of release 1.5 and routed on metal and via layers alone, and the
+partitions are release 1.5's. The RTL change and the test change are
+patches in ``eco/`` that ``make eco-src`` applies to a copy, so ``rtl/``
+and the locked testbench are as release 1.5 left them, and release 1.5
+stays buildable from its commit, af8fa8a.
+
+A clean clone at 42841bf, placed beside the lock of the testbench and
+limits, ran ``make signoff SIGNOFF_ARGS=--release`` with an empty build
+folder. It rebuilt release 1.5's layouts of both levels byte for byte, and
+both level configurations ended in ``SIGNOFF PASS`` under the release bars.
+It then applied the change to the rebuilt top, whose final DEF and netlist
+were again byte for byte the working build's, and the change's
+configuration ``birch_sau-eco``, with the same locked limits, a [frozen]
+table and its own targets, ended in ``SIGNOFF PASS`` under the release bars, 33 checks passed with the
+record check and both planted faults. The power job's runs ended in
+``SIGNOFF PARTIAL`` with release 1.5's three goals open. The own checks of
+release 1.5's top gave 167 items passed and the port loads check's two
+fast edges missed, as at release 1.5, and those of the change's top 135
+passed and three missed: the same two edges, and the port loads check's
+own item that the run extracted the layout, which missed because the
+change's run also reads its [frozen] start. The check was mended in
+03def7b and, run again in the clone on the same files, passed that item.
+``make handoff`` and ``make handoff-eco`` then ran in the same folder
+(run record "Metal-only change of release 1.6", section Release run).
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+     - release run
+   * - base layers
+     - unchanged: [frozen] ``base_layers``, ``cells_added`` 0
+     - ``base_layers`` 0 changes; 0 cells added, removed, resized or
+       moved; 42 nets rerouted, the 38 that the change touches and four
+       neighbours that the router moved
+   * - masks
+     - an own check XORs release 1.5's merged GDS with the change's layer
+       by layer; only metal and via layers differ, it lists them, and it is
+       seen to fail on a moved cell
+     - Metal1 to Metal5 and Via1 to Via4 differ, within (1,302.1, 17.5) to
+       (1,529.4, 1,172.8) um; TopVia1, TopMetal1, TopVia2, TopMetal2 and
+       every base layer identical (``make check-masks``); the planted moved
+       cell missed on Activ, GatPoly, Cont, pSD and NWell
+   * - function
+     - the patched testbench passes on the patched RTL and on the change's
+       final netlist, with coverage and mutants as at release
+     - the patched bench's 12 runs and their 4 figures (16 items), gate
+       simulation of the patched copy's synthesis and the change's final
+       netlist (24 items), 100% of lines and branches, mutants 29 of 30 and
+       19 of 20 in control, with release 1.5's two survivors
+   * - equivalence
+     - the final netlist equals the patched RTL's synthesis (``equiv``)
+       and the patched RTL (``rtl``)
+     - ``equiv`` and ``rtl`` passed, 6 items each
+   * - timing
+     - ``SIGNOFF PASS`` of the change's configuration under the release
+       bars; flat timing in both modes at both corners with the
+       partitions' release 1.5 views
+     - ``SIGNOFF PASS``, setup +0.241 ns and hold +0.150 ns over both modes
+       and three corners, the partitions timed with their release 1.5
+       views; flat timing with release 1.5's partition netlists and
+       parasitics, setup +0.319 ns and hold +0.078 ns in functional mode,
+       every mode and corner passed (``make check-flat-eco``)
+   * - scan
+     - the new flop stitched into a chain in metal, or out of scan with
+       its reason in the scan check; the shift simulation passes on the
+       chains as they are
+     - both flops out of scan with their reason in ``eco/out_of_scan.txt``
+       and printed by the scan check, which misses on the list without one
+       of them (fault ``eco_flop_unlisted``); 21 top chains and 4 partition
+       chains shifted with no miss (``make check-scan-eco``)
+   * - the whole merged GDS
+     - the kit's main and extra rules find nothing
+     - the main deck's 14 front-end tables and 23 back-end tables, the
+       latter in 12 windows: no marker; the extra deck's 272 rules in 12
+       windows: 23 M2.c1 markers in the partitions' SRAM row decoders, as
+       on release 1.5, none at the top; missed, since the partitions are
+       not touched (``make check-merged-drc`` on the working build's GDS,
+       which the release run rebuilt from the same DEFs)
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spares
+     - used
+     - left
+   * - ``birch_sau``
+     - 506 in 46 groups: 46 each of ``inv_2``, ``nand2_2``, ``nor2_2``,
+       ``and2_2``, ``or2_2``, ``xor2_1``, ``mux2_2`` and ``sdfrbp_1``, and
+       138 ``tielo``
+     - 15 in groups 0, 2 and 34: 2 ``inv_2``, 1 ``nand2_2``, 2 ``nor2_2``,
+       2 ``and2_2``, 1 ``or2_2``, 2 ``xor2_1``, 3 ``mux2_2``, 2
+       ``sdfrbp_1``
+     - 491, of them 353 gates and flops
+   * - ``sau_part``
+     - 407 in 37 groups in each of the four partitions
+     - none
+     - 407 in each
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - area
+     - change
+     - reason
+   * - registers
+     - ``STATUS.STALLED`` and the metal revision in ``ID``, as patches of
+       the RTL and the testbench in ``eco/``
+     - the change of release 1.6
+   * - layout
+     - ``flow/eco.tcl`` rewires the cells that ``eco/top_spares.tcl``
+       lists on release 1.5's routed top and routes the touched nets
+       again; ``make eco-top``, ``make eco-paths``
+     - a metal-only change keeps the base layers
+   * - sign-off
+     - ``signoff/birch_sau-eco.toml`` with a [frozen] table; the top's
+       shared entries moved to ``signoff/birch_sau.design.toml``
+     - the change is judged by its own configuration under the locked
+       limits
+   * - own checks
+     - the mask comparison (``make check-masks``), the scan check's list
+       of flops out of scan (``make check-scan-eco``), flat timing of the
+       change (``make check-flat-eco``) and ``make own-checks-eco``; the
+       whole merged GDS check runs the main deck's back half in windows
+     - the change's targets, and a back half that never finished in the
+       deck's tiling mode
+   * - hand-off
+     - ``make handoff-eco`` makes the change's set with the top's abstract
+       compared with release 1.5's
+     - the change's views and parasitics differ from release 1.5's
+
+The run record "Metal-only change of release 1.6" gives the mapping, the
+routing, the masks and the paths through the change.
+
 Release 1.5
 -----------
 

@@ -231,3 +231,68 @@ slow reads +7.082 ns against release 1.5's +7.602 ns: the worst path now
 runs from ``s_axi_araddr[8]`` through the ``STATUS`` decode to group 34 and
 back into read data bit 3 (+7.098 ns in the router's own timing of the
 same parasitics).
+
+Whole merged GDS
+----------------
+
+``make check-merged-drc`` ran on the change's merged GDS of the working
+build, which the release run rebuilt from the same DEFs, in two runs on
+four cores: the main deck's back half in 12 windows with a halo of 50 um,
+two side by side, then its front half and the extra deck in 12 windows
+with a halo of 40 um, three side by side. They took 13 core-hours in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - run
+     - markers
+   * - main, 14 front-end tables, 50 rules
+     - 75.6 min, one deep run over the slot, 3.55 GB
+     - none
+   * - main, 23 back-end, pin, forbidden, off-grid and angle tables, 71
+       rules
+     - 12 windows of 8.0 to 22.3 min, 1.93 GB each at most
+     - none
+   * - extra, 272 rules
+     - 12 windows of 20.6 to 73.0 min, 1.17 GB each at most
+     - 23 M2.c1 in the SRAMs' row decoders (``RM_IHPSG13_2P_ROWDEC6``)
+       in all four partitions
+
+The 23 M2.c1 markers are release 1.5's, at the same places, where the
+partition router's Metal2 meets an SRAM pin; the change does not touch the
+partitions, so they stay, and the check misses on them. No marker lies at
+the top level, and none near the change's cells. This is the first run of
+the main deck's back half to its end on the slot: in the deck's own tiling
+mode over the whole die it had not finished on release 1.4 or 1.5 (Birch-SAU
+own checks, section Whole merged GDS).
+
+Release run
+-----------
+
+A clean clone at 42841bf, placed beside the lock of the testbench and
+limits, ran ``make signoff SIGNOFF_ARGS=--release`` with an empty build
+folder, with no other make in it. It rebuilt release 1.5's final DEFs and
+netlists of both levels byte for byte, applied the change, whose synthesis,
+final DEF and netlist were again the working build's byte for byte, and
+ran every configuration:
+
+::
+
+  SIGNOFF PASS sau_part: 31 passed; not applicable: frozen, rebuilt, levels
+  SIGNOFF PASS birch_sau: 32 passed; not applicable: frozen, rebuilt
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS birch_sau-eco: 33 passed; not applicable: rebuilt
+  SIGNOFF PARTIAL sau_part-power (not signed off): 3 passed; open: goals; ...
+  SIGNOFF PARTIAL birch_sau-power (not signed off): 3 passed; open: goals; ...
+
+The own checks of release 1.5's top gave 167 items passed and the port
+loads check's two fast input edges missed, as at release 1.5. Those of the
+change's top (``make own-checks-eco``) gave 135 passed and three missed:
+the same two edges, and the port loads check's item that the top's run
+extracted the layout measured. That item read every DEF that the run had
+read, and the change's run also reads its [frozen] start, release 1.5's
+DEF. From 03def7b the check leaves the [frozen] start out; run again in the
+clone on the same files, it passed the item and missed only the two edges,
+and it misses on a run paired with the other top's DEF. ``make`` exited
+with an error on those misses.
