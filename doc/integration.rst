@@ -1067,15 +1067,16 @@ release 1.5's set in ``build/handoff/birch_sau/``, which ``make handoff``
 makes first. The abstract check misses when they differ, and names each
 pin, the obstructions or the macro's own lines that differ.
 
-The change's configuration has had no whole run yet. On a partial run of
-its parasitics and constraints checks, ``make handoff-eco`` wrote the
-change's timing views and resolved constraints and stopped at the inputs
-check, which missed on the verdict SIGNOFF PARTIAL and passed its other nine
-items. The later steps, run by hand on that partial run, passed the views,
-abstract, budgets and pin order checks, and every resolved constraint
-equalled what that run applied. The mean arrivals of the constraints check,
-the slacks of the read-back check, the figures and the README need the
-figures and the IR drop check of a whole run.
+In the release run of 1.6 at 42841bf, ``make handoff`` made release 1.5's
+set again with its 92 checks passed, and ``make handoff-eco`` made the
+change's with 93, the abstract check among them: the change's
+``birch_sau.lef`` equals release 1.5's byte for byte. The set's README
+names the change and the verdict of its configuration, ``SIGNOFF PASS``.
+Its clock report gives the mean arrival of ``clk`` at slow over the
+slot's 18,332 flops as 2.269 ns, as release 1.5's over 18,331, and of
+``axi_clk`` over 81 flops as 2.556 ns (release 1.5: 2.555 ns over 80).
+The table below comes from a partial run of the change's configuration in
+the working build, whose layout the release run rebuilt byte for byte.
 
 .. list-table:: The change's top against release 1.5's at the slow corner
    :header-rows: 1

@@ -296,3 +296,10 @@ DEF. From 03def7b the check leaves the [frozen] start out; run again in the
 clone on the same files, it passed the item and missed only the two edges,
 and it misses on a run paired with the other top's DEF. ``make`` exited
 with an error on those misses.
+
+``make handoff`` then made release 1.5's hand-off set again in the same
+folder (92 checks passed), and ``make handoff-eco`` the change's (93
+checks passed, the abstract check among them): the change's top abstract
+equals release 1.5's byte for byte, and its clock report gives the mean
+arrival of ``clk`` at slow over 18,332 flops as 2.269 ns, as release
+1.5's over 18,331.
