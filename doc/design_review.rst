@@ -514,5 +514,5 @@ Later findings
        layout that the deck read, in the variant's orientation, and misses
        if the report's example is not among them.
      - ``make check-merged-drc``, seen to miss on a window's GDS with one
-       instance moved by 1 um; on release 1.6 the extra deck's markers are
-       release 1.5's 23, at the same places
+       instance moved by 1 um; on release 1.6 the extra deck's M2.c1
+       markers number 46 where the old placement gave release 1.5's 23

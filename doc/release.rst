@@ -88,10 +88,11 @@ Targets of the change
      - the kit's main and extra rules find nothing
      - the main deck's 14 front-end tables and 23 back-end tables, the
        latter in 12 windows: no marker; the extra deck's 272 rules in 12
-       windows: 23 M2.c1 markers in the partitions' SRAM row decoders, as
-       on release 1.5, none at the top; missed, since the partitions are
-       not touched (``make check-merged-drc`` on the working build's GDS,
-       which the release run rebuilt from the same DEFs)
+       windows: 46 M2.c1 markers at the row decoders of the partitions'
+       SRAMs (23 placed as release 1.5's check placed them, at the same
+       places), none at the top; missed. A flat run of the deck on a clip
+       gives none of them (``make check-merged-drc`` on the working
+       build's GDS, which the release run rebuilt from the same DEFs)
 
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~

@@ -236,10 +236,12 @@ Whole merged GDS
 ----------------
 
 ``make check-merged-drc`` ran on the change's merged GDS of the working
-build, which the release run rebuilt from the same DEFs, in two runs on
-four cores: the main deck's back half in 12 windows with a halo of 50 um,
-two side by side, then its front half and the extra deck in 12 windows
-with a halo of 40 um, three side by side. They took 13 core-hours in all.
+build, which the release run rebuilt from the same DEFs, in two runs
+started 12 minutes apart on four cores: the main deck's back half in 12
+windows with a halo of 50 um, two side by side, and its front half with the
+extra deck in 12 windows with a halo of 40 um, three side by side. A third
+invocation read both runs' reports together. They took 13 core-hours in
+all, 181 minutes for the longer run.
 
 .. list-table::
    :header-rows: 1
@@ -256,16 +258,26 @@ with a halo of 40 um, three side by side. They took 13 core-hours in all.
      - none
    * - extra, 272 rules
      - 12 windows of 20.6 to 73.0 min, 1.17 GB each at most
-     - 23 M2.c1 in the SRAMs' row decoders (``RM_IHPSG13_2P_ROWDEC6``)
+     - 46 M2.c1 in the SRAMs' row decoders (``RM_IHPSG13_2P_ROWDEC6``)
        in all four partitions
 
-The 23 M2.c1 markers are release 1.5's, at the same places, where the
-partition router's Metal2 meets an SRAM pin; the change does not touch the
-partitions, so they stay, and the check misses on them. No marker lies at
-the top level, and none near the change's cells. This is the first run of
-the main deck's back half to its end on the slot: in the deck's own tiling
-mode over the whole die it had not finished on release 1.4 or 1.5 (Birch-SAU
-own checks, section Whole merged GDS).
+The extra deck's markers are all M2.c1 at Via1 of the SRAMs' row decoders,
+in all 24 SRAMs, inside the partitions, 11, 11, 12 and 12 in ``u_part0`` to
+``u_part3``. The check now places each marker at every placement of its
+cell; placed at the report's one example placement alone, as up to release
+1.5, the same reports give 23, release 1.5's count at release 1.5's
+places. On a clip of 300 x 300 um around the two row decoders of one SRAM
+of ``u_part2``, the deck in deep mode gives three of them and in flat mode
+none, only markers at the clip's cut edges; the SRAM places its two
+decoders mirrored at one origin, and the deep run keeps markers in the
+mirrored variants. They look like an artefact of the deep mode, but stay
+misses until a flat run of the windows settles them. The change does not
+touch the partitions. No marker lies at the top level, and none near the
+change's cells. This is the first run of the main deck's back half to its
+end on the slot: in the deck's own tiling mode over the whole die it had
+not finished on release 1.4 or 1.5, and one deep run of the whole back
+half, for comparison, found nothing in 76.1 minutes (Birch-SAU own checks,
+section Whole merged GDS).
 
 Release run
 -----------
