@@ -334,17 +334,64 @@ def read_report(report, root=None):
     return database
 
 
-def marker_places(database, root):
+# The report of a deep run keeps a marker in the cell where the deck found it, with one example placement. The
+# deck keeps in a cell only what holds in every placement, and separates placements that a rule tells apart by
+# orientation or magnification into variants, so each marker is placed wherever the layout that the deck read
+# places its cell, or that cell in the variant's orientation.
+def layout_placements(source, root, cell):
+    """transformations in um of every placement of a cell under root"""
+    instances = db.RecursiveInstanceIterator(source, root)
+    instances.targets = [cell.cell_index()]
+    instances.all_targets_enabled = False
+    found = []
+    while not instances.at_end():
+        if instances.inst_cell().cell_index() == cell.cell_index():
+            found.append((instances.trans() * instances.inst_trans()).to_itrans(source.dbu))
+        instances.next()
+    return found
+
+
+def variant_test(variant):
+    if not variant:
+        return lambda trans: True
+    if re.fullmatch(r"[rm]\d+", variant):
+        return lambda trans: trans.s_trans().to_s().split()[0] == variant
+    if re.fullmatch(r"[\d.]+", variant):
+        return lambda trans: abs(trans.mag - float(variant)) < 1e-9
+    return None
+
+
+def marker_places(database, root, source):
     placed = {}
+    root_cell = source.cell(root)
+    if root_cell is None:
+        miss(f"no cell {root} in the layout of a report on it")
+
+    def same(one, other):
+        return one.s_trans().to_s().split()[0] == other.s_trans().to_s().split()[0] and (one.disp - other.disp).abs() < 0.002
+
+    def example_placements(cell):
+        references = list(cell.each_reference())
+        if not references:
+            return [db.DCplxTrans()] if cell.name() == root else []
+        return [t for r in references for t in (p * r.trans for p in cell_placements(r.parent_cell_id))]
 
     def cell_placements(cell_id):
         if cell_id not in placed:
             cell = database.cell_by_id(cell_id)
-            references = list(cell.each_reference())
-            if not references:
-                placed[cell_id] = [db.DCplxTrans()] if cell.name().split(":")[0] == root else []
+            examples = example_placements(cell)
+            layout_cell = source.cell(cell.name())
+            wanted = variant_test(cell.variant())
+            if cell.name() == root:
+                found = [db.DCplxTrans()]
+            elif layout_cell is None or wanted is None:
+                found = examples
             else:
-                placed[cell_id] = [t for r in references for t in (p * r.trans for p in cell_placements(r.parent_cell_id))]
+                found = [t for t in layout_placements(source, root_cell, layout_cell) if wanted(t)]
+                # the example placement must be one of them
+                if any(not any(same(example, t) for t in found) for example in examples):
+                    miss(f"the report places {cell.qname()} where {root} does not, such as at {examples[0]}")
+            placed[cell_id] = found
         return placed[cell_id]
 
     return cell_placements
@@ -359,10 +406,10 @@ def value_box(value):
     return None
 
 
-def markers(database, root=None):
+def markers(database, root=None, source=None):
     root = root or top.name
     categories = {category.rdb_id(): category.name().strip("'\"") for category in database.each_category()}
-    cell_placements = marker_places(database, root)
+    cell_placements = marker_places(database, root, source or layout)
     found = {}
     for item in database.each_item():
         rule = categories.get(item.category_id(), "?")
@@ -481,7 +528,9 @@ if window_runs:
     for label, core in clips.items():
         cell_name = f"{top.name}_{label}"
         database = read_report(Path(results[label]["report"]), cell_name)
-        rules, found = markers(database, cell_name)
+        source = db.Layout()
+        source.read(str(out / "windows" / f"{label}.gds"))
+        rules, found = markers(database, cell_name, source)
         missing = [p.pattern for p in patterns if not any(p.match(rule) for rule in rules)]
         if missing:
             uncovered.append(f"extra rules in window {label}: {', '.join(missing[:10])}"
