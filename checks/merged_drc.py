@@ -27,12 +27,15 @@ parser.add_argument("--top", help="top cell, by default the only one")
 parser.add_argument("--out", required=True)
 parser.add_argument("--density", action="store_true", help="run the density deck alone and report its windows")
 parser.add_argument("--srams", type=int, help="number of SRAMs that the layout must hold")
-parser.add_argument("--decks", nargs="+", choices=("front", "back", "main", "extra"), default=["front", "back", "extra"],
-                    help="main is the front and back halves in one run")
+parser.add_argument("--decks", nargs="+", choices=("front", "back", "back-whole", "main", "extra"),
+                    default=["front", "back", "extra"],
+                    help="back runs in windows, back-whole in one deep run, main is both halves in one tiling run")
 parser.add_argument("--threads", type=int, default=3, help="threads of the main deck's tiles or the density deck")
 parser.add_argument("--windows", default="4x3", help="columns x rows of the extra deck's windows")
 parser.add_argument("--halo", type=float, default=40, help="um of layout about each window's own area")
-parser.add_argument("--jobs", type=int, default=6, help="extra deck windows run side by side")
+parser.add_argument("--back-windows", default="4x3", help="columns x rows of the main deck's back half windows")
+parser.add_argument("--back-halo", type=float, default=50, help="um of layout about each back half window's own area")
+parser.add_argument("--jobs", type=int, default=6, help="windows of both decks run side by side")
 parser.add_argument("--timeout", type=float, help="minutes for the whole check, 90 by default")
 parser.add_argument("--reread", action="store_true", help="read the reports that an earlier run left in --out again")
 parser.add_argument("--shown", type=int, default=200, help="marker lines printed for each rule, all go to markers.txt")
@@ -196,20 +199,21 @@ def run_deck(label, deck, switches, finished, results, source=None, cell_name=No
     results[label] = result
 
 
-# extra deck windows
-# The extra deck has no tiles of its own, so it runs on clips of the layout side by side. A marker counts in the
-# window whose own area holds its centre, and the windows' own areas tile the layout's extent without a gap.
+# windows
+# Decks that cannot run on the whole layout run on clips of it side by side. A marker counts in the window whose own
+# area holds its centre, and the windows' own areas tile the layout's extent without a gap.
 extent = die + top.bbox()
-columns, rows = (int(n) for n in args.windows.lower().split("x"))
-halo = round(args.halo / dbu)
-clips = {}
-for column in range(columns):
-    for row in range(rows):
-        left = extent.left + extent.width() * column // columns
-        right = extent.left + extent.width() * (column + 1) // columns
-        bottom = extent.bottom + extent.height() * row // rows
-        top_edge = extent.bottom + extent.height() * (row + 1) // rows
-        clips[f"extra_c{column}r{row}"] = db.Box(left, bottom, right, top_edge)
+
+
+def window_grid(prefix, grid, snap):
+    """own areas of the windows, their inner edges rounded to snap database units"""
+    columns, rows = (int(n) for n in grid.lower().split("x"))
+    xs = [extent.left] + [round((extent.left + extent.width() * at // columns) / snap) * snap
+                          for at in range(1, columns)] + [extent.right]
+    ys = [extent.bottom] + [round((extent.bottom + extent.height() * at // rows) / snap) * snap
+                            for at in range(1, rows)] + [extent.top]
+    return {f"{prefix}_c{column}r{row}": db.Box(xs[column], ys[row], xs[column + 1], ys[row + 1])
+            for column in range(columns) for row in range(rows)}
 
 
 def window_owns(core, box):
@@ -222,17 +226,21 @@ def window_owns(core, box):
              (core.bottom == extent.bottom and y < core.bottom)))
 
 
-# The pad and LBE rules reach up to 150 um, and the MIM, LBE and seal ring rules judge shapes larger than a halo,
-# so a layout with these layers misses here rather than be judged wrongly at a window's edge.
+# The pad and LBE rules reach up to 150 um, and the MIM, LBE, passivation and seal ring rules judge shapes larger
+# than a halo or the whole layout, so a layout with these layers misses here rather than be judged wrongly at a
+# window's edge.
 WIDE_LAYERS = {"Passiv": (9, 0), "dfpad": (41, 0), "LBE": (157, 0), "MIM": (36, 0), "EdgeSeal": (39, 0)}
 EXTRA_REACH = 30
+# TM2.bR asks for 5 um beside TopMetal2 wider than 5 um along more than 50 um, so a window must see 25 um of the
+# run on either side of the marker's centre, with the opening and the space beside it
+BACK_REACH = 32.5
 wide = [name for name, (number, datatype) in WIDE_LAYERS.items()
         if layout.find_layer(number, datatype) is not None and not top.bbox_per_layer(layout.find_layer(number, datatype)).empty()]
 
 
-def clip_window(label):
+def clip_window(label, box, halo):
     path = out / "windows" / f"{label}.gds"
-    cell = layout.cell(layout.clip(top.cell_index(), clips[label].enlarged(halo, halo)))
+    cell = layout.cell(layout.clip(top.cell_index(), box.enlarged(halo, halo)))
     cell.name = f"{top.name}_{label}"
     options = db.SaveLayoutOptions()
     options.select_cell(cell.cell_index())
@@ -241,44 +249,54 @@ def clip_window(label):
 
 
 decks = {}
+windowed = {}
 main_deck = drc / "ihp-sg13g2.drc"
 extra_deck = drc / "rule_decks" / "sg13g2_maximal.drc"
-extra_switches = {"run_mode": "deep", "no_recommended": "false"}
-extra_finished = r"run for maximum ruleSet completed in"
+main_finished = r"run for tables 'main' completed in"
 if args.density:
     decks["density"] = (drc / "rule_decks" / "density.drc",
                         {"drc_json": rule_values, "drc_json_default": default_values, "density_sanity": "false"},
                         r"run for density table completed in")
 else:
-    # The back half runs in the main deck's own tiling mode, tiles of 500 um with borders of 30 um on --threads
-    # threads. The front half stays in deep mode, since any front-end run extracts the NWell nets, and the tiling
-    # mode does that flat over the whole die on one thread.
+    # The front half stays in one deep run, since any front-end run extracts the NWell nets, and the tiling mode
+    # does that flat over the whole die on one thread. The back half extracts no nets and runs in deep mode on
+    # windows, since in the deck's tiling mode over the whole die it did not finish.
     main = {"tables": "main", "drc_json": rule_values, "drc_json_default": default_values, "no_recommended": "false"}
-    halves = {"main": {"run_mode": "tiling"},
-              "front": {"run_mode": "deep"} | {f"no_{part}": "true" for part in ("beol", "pin", "forbidden", "offgrid", "angle")},
-              "back": {"run_mode": "tiling", "no_feol": "true"}}
+    front = {"run_mode": "deep"} | {f"no_{part}": "true" for part in ("beol", "pin", "forbidden", "offgrid", "angle")}
+    back = {"run_mode": "deep", "no_feol": "true"}
+    halves = {"main": {"run_mode": "tiling"}, "front": front, "back-whole": back}
     for label in args.decks:
         if label in halves:
-            decks[label] = (main_deck, main | halves[label], r"run for tables 'main' completed in")
+            decks[label] = (main_deck, main | halves[label], main_finished)
+    # Back half windows have their inner edges on the 5 nm grid, so that the clips cut no shape off the grid.
+    if "back" in args.decks:
+        windowed["back"] = {"deck": main_deck, "switches": main | back, "finished": main_finished, "grid": args.back_windows,
+                            "halo": args.back_halo, "reach": BACK_REACH, "clips": window_grid("back", args.back_windows, round(0.005 / dbu))}
     if "extra" in args.decks:
+        windowed["extra"] = {"deck": extra_deck, "switches": {"run_mode": "deep", "no_recommended": "false"},
+                             "finished": r"run for maximum ruleSet completed in", "grid": args.windows, "halo": args.halo,
+                             "reach": EXTRA_REACH, "clips": window_grid("extra", args.windows, 1)}
+    for label, window in windowed.items():
         if wide:
-            miss(f"the layout holds {' and '.join(wide)}, whose extra rules the windows cannot judge")
-        if args.halo < EXTRA_REACH + 10:
-            miss(f"a halo of {args.halo} um, the extra deck's rules reach {EXTRA_REACH} um")
-        if not args.reread:
-            (out / "windows").mkdir(exist_ok=True)
+            miss(f"the layout holds {' and '.join(wide)}, whose {label} rules the windows cannot judge")
+        if window["halo"] < window["reach"] + 10:
+            miss(f"a halo of {window['halo']:g} um, the {label} deck's rules reach {window['reach']:g} um")
+    if windowed and not args.reread:
+        (out / "windows").mkdir(exist_ok=True)
 results = {}
 runs = [threading.Thread(target=run_deck, args=(label, deck, switches, finished, results), kwargs={"threads": args.threads})
         for label, (deck, switches, finished) in decks.items()]
 for run in runs:
     run.start()
 window_runs = []
-if "extra" in args.decks and not args.density:
+if windowed:
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        for label in clips:
-            source, cell_name = clip_window(label) if not args.reread else (None, None)
-            window_runs.append(pool.submit(run_deck, label, extra_deck, extra_switches, extra_finished, results,
-                                           source, cell_name, 1))
+        for window in windowed.values():
+            halo = round(window["halo"] / dbu)
+            for label, box in window["clips"].items():
+                source, cell_name = clip_window(label, box, halo) if not args.reread else (None, None)
+                window_runs.append(pool.submit(run_deck, label, window["deck"], window["switches"], window["finished"],
+                                               results, source, cell_name, 1))
         for run in window_runs:
             run.result()
 for run in runs:
@@ -288,13 +306,13 @@ for label in decks:
     if "seconds" in result:
         print(f"deck          {label}: {result['seconds'] / 60:.1f} min, peak {result['peak_gb']:.2f} GB, "
               f"{result.get('threads', args.threads)} threads, log {result['log']}")
-if window_runs:
-    ran = [results[label] for label in clips if "seconds" in results.get(label, {})]
+for kind, window in windowed.items():
+    ran = [results[label] for label in window["clips"] if "seconds" in results.get(label, {})]
     if ran:
-        print(f"deck          extra: {len(ran)} of {len(clips)} windows of {args.windows} with a halo of {args.halo:g} um, "
-              f"{args.jobs} side by side, {min(r['seconds'] for r in ran) / 60:.1f} to "
+        print(f"deck          {kind}: {len(ran)} of {len(window['clips'])} windows of {window['grid']} with a halo of "
+              f"{window['halo']:g} um, {args.jobs} side by side, {min(r['seconds'] for r in ran) / 60:.1f} to "
               f"{max(r['seconds'] for r in ran) / 60:.1f} min, peak {max(r['peak_gb'] for r in ran):.2f} GB each at most")
-labels = list(decks) + (list(clips) if window_runs else [])
+labels = list(decks) + [label for window in windowed.values() for label in window["clips"]]
 failed = [f"the {label} deck {results[label]['error']}" for label in labels if "error" in results.get(label, {"error": 1})]
 print(f"check         {(time.time() - started) / 60:.1f} min of runs")
 if failed:
@@ -309,9 +327,9 @@ def declared(text):
             for _, n in names]
 
 
-def table_rules():
+def table_rules(folders=TABLE_FOLDERS):
     tables = {}
-    for folder in TABLE_FOLDERS:
+    for folder in folders:
         for path in sorted((drc / "rule_decks" / folder).glob("*.drc")):
             text = path.read_text()
             table = [t for t in re.findall(r"TABLES\.include\?\('(\w+)'\)", text) if t != "main"]
@@ -505,7 +523,7 @@ for label in decks:
 
 # A polygon marker that crosses a window's edge is cut by both clips, and each window may hold the centre of its
 # own piece. Pieces of one rule from two windows that overlap in the halo are joined into one marker.
-def join_pieces(kept):
+def join_pieces(kept, clips):
     pieces = [(marker, label) for marker, label in kept if not marker[1].inside(clips[label].to_dtype(dbu))]
     joined = {id(marker): marker for marker, _ in kept}
     for at, (first, first_label) in enumerate(pieces):
@@ -522,26 +540,35 @@ def join_pieces(kept):
     return list({id(value): value for value in joined.values()}.values())
 
 
-if window_runs:
-    patterns = declared(extra_deck.read_text())
+# rules that every window's report must name
+expected = {"extra": declared(extra_deck.read_text()),
+            "back": [p for patterns in table_rules(TABLE_FOLDERS[1:]).values() for p in patterns
+                     if not any(p.match(rule) for rule in ON_DEMAND)]}
+for kind, window in windowed.items():
+    patterns = expected[kind]
+    clips = window["clips"]
     kept = []
+    short = 0
     for label, core in clips.items():
         cell_name = f"{top.name}_{label}"
         database = read_report(Path(results[label]["report"]), cell_name)
         source = db.Layout()
         source.read(str(out / "windows" / f"{label}.gds"))
         rules, found = markers(database, cell_name, source)
+        if kind == "back":
+            main_rules |= rules
         missing = [p.pattern for p in patterns if not any(p.match(rule) for rule in rules)]
         if missing:
-            uncovered.append(f"extra rules in window {label}: {', '.join(missing[:10])}"
+            short += 1
+            uncovered.append(f"{kind} rules in window {label}: {', '.join(missing[:10])}"
                              + (f" and {len(missing) - 10} more" if len(missing) > 10 else ""))
         kept += [(marker, label) for marker in found if window_owns(core, marker[1])]
-    found = join_pieces(kept)
-    print(f"extra         {len(patterns)} rules declared, named in the reports of {len(clips) - sum('window' in u for u in uncovered)} "
-          f"of {len(clips)} windows, {len(kept)} markers with their centre in a window's own area, {len(found)} after joining")
-    for rule, count in print_markers(found, "extra").items():
-        total[f"extra {rule}"] = count
-else:
+    found = join_pieces(kept, clips)
+    print(f"{kind:14s}{len(patterns)} rules declared, named in the reports of {len(clips) - short} of {len(clips)} windows, "
+          f"{len(kept)} markers with their centre in a window's own area, {len(found)} after joining")
+    for rule, count in print_markers(found, kind).items():
+        total[f"{kind} {rule}"] = count
+if "extra" not in windowed:
     uncovered.append("the extra deck, which was not run")
 tables = table_rules()
 for table, patterns in tables.items():
