@@ -73,12 +73,15 @@ MERGED_DRC_DECKS ?= front back extra
 MERGED_DRC_THREADS ?= 8
 MERGED_DRC_WINDOWS ?= 4x3
 MERGED_DRC_HALO ?= 40
+MERGED_DRC_BACK_WINDOWS ?= 4x3
+MERGED_DRC_BACK_HALO ?= 50
 MERGED_DRC_JOBS ?= 6
 check-merged-drc: checks/merged_drc.py
 	mkdir -p $(MERGED_DRC_OUT)
 	python3 checks/merged_drc.py $(MERGED_DRC_GDS) --srams $(MERGED_DRC_SRAMS) --timeout $(MERGED_DRC_MINUTES) \
 	  --decks $(MERGED_DRC_DECKS) --threads $(MERGED_DRC_THREADS) --windows $(MERGED_DRC_WINDOWS) \
-	  --halo $(MERGED_DRC_HALO) --jobs $(MERGED_DRC_JOBS) --out $(MERGED_DRC_OUT) | tee $(MERGED_DRC_OUT)/merged_drc.txt
+	  --halo $(MERGED_DRC_HALO) --back-windows $(MERGED_DRC_BACK_WINDOWS) --back-halo $(MERGED_DRC_BACK_HALO) \
+	  --jobs $(MERGED_DRC_JOBS) --out $(MERGED_DRC_OUT) | tee $(MERGED_DRC_OUT)/merged_drc.txt
 
 # the kit's density deck on the same GDS, which carries no fill: a report that fails only when the deck cannot run
 DENSITY_GDS ?= $(MERGED_DRC_GDS)
