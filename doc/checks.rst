@@ -480,47 +480,58 @@ has placed the four partitions with the layouts of their cells and of the
      - covers
    * - front
      - ``ihp-sg13g2.drc``
-     - deep, 8 threads
+     - deep, one run over the whole layout
      - the 14 front-end tables of the ``main`` table set
    * - back
      - ``ihp-sg13g2.drc``
-     - the deck's tiling mode, tiles of 500 um with borders of 30 um on 8
-       threads
+     - deep, one thread in each of 12 windows with a halo of 50 um
      - the other 23 tables: back end, pins, forbidden layers, off-grid and
        angle rules
    * - extra
      - ``rule_decks/sg13g2_maximal.drc``
-     - deep, one thread in each of 12 windows, 6 side by side
+     - deep, one thread in each of 12 windows with a halo of 40 um
      - the kit's extra rule set, 272 rules, with its filler, latch-up and
        recommended rules
 
 Both main runs take the recommended rules and the kit's rule values as the
-kit's runner passes them. The front half stays in deep mode because every
+kit's runner passes them. The front half stays in one deep run because every
 run with front-end tables extracts the NWell nets for NW.b and NW.b1, and
 the tiling mode does that flat over the whole die on one thread. A run of
 the whole main deck in tiling mode spent 10 minutes on its layer
 derivations, then sat in the net extraction on one thread until it was
 stopped at 21 minutes and 13.2 GB. In deep mode the well rules see whole
-nets across partitions and SRAMs. ``MERGED_DRC_DECKS`` can name other runs
-(``main`` for the whole main deck in one tiling run), and the tables that a
-run leaves out are then misses. ``MERGED_DRC_THREADS`` sets the threads of
-the main runs.
+nets across partitions and SRAMs.
 
-Extra deck windows
-~~~~~~~~~~~~~~~~~~
+The back half extracts no nets, so it runs in windows as the extra deck
+does. In the deck's tiling mode over the whole die, with tiles of 500 um and
+borders of 30 um, it did not finish: on release 1.4's GDS it was stopped
+after 72 minutes, and on release 1.5's its rule M1.b alone ran for more
+than 23 minutes on four threads. The windows of both decks share
+``MERGED_DRC_JOBS`` (6) processes, the back half's first, beside the front
+run. ``MERGED_DRC_DECKS`` can name other runs (``back-whole`` for the back
+half in one deep run, ``main`` for the whole main deck in one tiling run),
+and the tables that a run leaves out are then misses.
+``MERGED_DRC_THREADS`` sets the threads of the runs over the whole layout.
 
-The extra deck has a flat and a deep mode and no tiles. The script cuts the
-layout's extent into ``MERGED_DRC_WINDOWS`` (4 x 3) windows of about 785 x
-738 um, writes a clip of each window grown by ``MERGED_DRC_HALO`` (40 um)
-on every side, and runs the deck on the clips, ``MERGED_DRC_JOBS`` (6) at a
-time. A marker counts only in the window whose own area holds its centre.
+Windows
+~~~~~~~
+
+The script cuts the layout's extent into windows, writes a clip of each
+window grown by a halo on every side, and runs the deck on the clips. The
+extra deck takes ``MERGED_DRC_WINDOWS`` (4 x 3) windows of about 790 x 738
+um grown by ``MERGED_DRC_HALO`` (40 um), the back half
+``MERGED_DRC_BACK_WINDOWS`` (4 x 3) windows grown by
+``MERGED_DRC_BACK_HALO`` (50 um). The back half's inner window edges lie on
+the 5 nm grid, so that no cut leaves a vertex off the grid for its off-grid
+rules. A marker counts only in the window whose own area holds its centre.
 The own areas tile the extent with the west and south edges inside and the
 east and north edges to the next window, and the outer windows reach to
 infinity, so every marker has exactly one window. A marker in a window's
 halo is in the own area of its neighbour, where the layout around it reaches
-at least 40 um further than in the halo.
+at least a halo further than in the halo.
 
-The halo is the deck's longest reach on this layout with a margin of 10 um:
+The extra deck's halo is its longest reach on this layout with a margin of
+10 um:
 
 .. list-table::
    :header-rows: 1
@@ -548,33 +559,64 @@ The halo is the deck's longest reach on this layout with a margin of 10 um:
      - whole shapes larger than a halo
      - the layout has no MIM (36/0) or EdgeSeal (39/0) shape
 
-The check verifies that none of the layers of the last two rows holds a
-shape, and a layout with one of them is a miss, since the windows could not
-judge their rules. A copy of the planted fault's clip with one MIM box
-missed on this before any run.
+The back half's halo is its longest reach on this layout with a margin of
+17.5 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rules
+     - reach
+     - why it suffices
+   * - TM2.bR
+     - 5 um beside TopMetal2 wider than 5 um along a run of more than 50
+       um, so 25 um along the run from the marker's centre with the opening
+       of 2.5 um and the space, 32.5 um
+     - a window sees at least 50 um of a run whose centre lies in its own
+       area, or the whole run
+   * - M1.f, M2.f to M5.f
+     - 0.6 um beside metal wider than 10 um along more than 10 um, 10.6 um
+     -
+   * - all other rules of the half on this layout
+     - at most 3 um (TM1Fil.c, TM2Fil.c)
+     -
+   * - pad, solder bump, copper pillar, LBE and passivation tables, MIM.gR
+       and the seal ring table
+     - up to 150 um, the chip's extent or all MIM of the layout
+     - the layout has no shape on the layers of the extra deck's last two
+       rows or on Passiv
+
+The check verifies that none of the layers of the last rows holds a shape,
+and a layout with one of them is a miss, since the windows could not judge
+their rules. A copy of the planted fault's clip with one MIM box missed on
+this before any run. The back half's filler tables run in the deck's tiling
+mode when a clip exceeds 1 mm2. The windows of 4 x 3 stay under it.
 
 Shapes cut at a clip's edge give markers of their own, such as a sliver
-under the minimum width or an area under the minimum. Each lies within the
+under the minimum width, a via that is no longer square (V1.a to TV2.a) or a
+via whose enclosure ends at the cut (V1.c to TV2.d). Each lies within the
 rule's reach of the cut, so its centre lies in the halo and it is dropped.
 Rules that judge a whole shape need more care:
 
-- Minimum areas (Act.d, Gat.e, pSD.k, M1.d to M5.d, CntB.a1 and others):
-  a piece cut at the clip's edge that reaches 40 um into the window is far
-  above any minimum, so a false marker lies in the halo.
+- Minimum areas (Act.d, Gat.e, pSD.k, M1.d to M5.d, CntB.a1 and others, all
+  in the extra deck): a piece cut at the clip's edge that reaches 40 um
+  into the window is far above any minimum, so a false marker lies in the
+  halo.
 - Maximum areas (MIM.g): a shape larger than the halo may read smaller in
   every window, so a maximum area could pass unseen. The check refuses a
   layout with MIM, as above.
 - Holes (the minimum hole areas of Activ and pSD): a ring cut by the clip
   loses its hole in one window, but a hole under the minimum area is far
   smaller than the halo and lies whole in the window that holds its centre.
-- Polygon markers that cross a window's edge, such as LU.a areas or
-  Slt.c bands, are found in both windows as pieces. Pieces of the same rule
-  from two windows that overlap and leave their own areas are joined into
-  one marker.
-- The extra deck extracts no nets, so no rule judges connectivity across a
-  cut.
+- Polygon and edge pair markers that cross a window's edge, such as LU.a
+  areas, Slt.c bands or a long run of TM2.bR, are found in both windows as
+  pieces. Pieces of the same rule from two windows of one deck that overlap
+  and leave their own areas are joined into one marker.
+- Neither the extra deck nor the back half extracts nets, so no rule judges
+  connectivity across a cut.
 
-Each window's report must name all 272 rules of the extra deck.
+Each window's report must name all 272 rules of the extra deck or all 71
+rule names of the back half's tables.
 
 Markers and misses
 ~~~~~~~~~~~~~~~~~~
@@ -587,7 +629,17 @@ printed with its deck, rule, centre and size in the top's coordinates, the
 cell in which the deck found it, and where it lies: in an SRAM, named by
 its instance path, in a partition or in the top's own layout. A marker
 found in a cell that is placed several times is printed once for each
-placement. All markers are listed in ``markers.txt`` in
+placement.
+
+A deep run's report keeps each marker in the cell where the deck found it,
+with one example placement of that cell. The deck keeps in a cell only what
+holds in all its placements, and splits the placements that a rule judges
+differently by orientation into variants. The script therefore places each
+marker at every placement of its cell under the top of the layout that the
+deck read, the whole GDS or a window's clip, or at those in the variant's
+orientation, and misses when the report's example is not among them. Up to
+release 1.5 it took the example alone, so a marker in a cell placed several
+times, such as a partition or a cell of an SRAM, counted once. All markers are listed in ``markers.txt`` in
 ``build/checks/merged_drc`` and the first 200 of each rule are printed.
 The last line starts with ``ok`` or ``MISS`` and gives the counts by rule.
 
@@ -599,6 +651,61 @@ another cell, a rule that a report does not name, a marker that cannot be
 placed in the top, and a check that runs over ``MERGED_DRC_MINUTES``. The
 time-out is one deadline for all runs together, and a run still going then
 is stopped.
+
+Back half windows seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/faults/metal2_space_gds.py`` plants a Metal2 bar 0.10 um beside a
+Metal2 wire of ``u_part0`` near its first SRAM, where M2.b asks for 0.21
+um. With ``--clip 200`` on the metal-only change's GDS it writes a clip of
+400 x 400 um about the bar, from (2249.26, 495.39) to (2649.26, 895.39). The
+back half ran on it in three ways, and in windows on the same clip of the
+change's GDS without the bar. The times were taken on four cores shared
+with the whole run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - time
+     - peak memory
+     - back half markers
+   * - ``main``, the whole main deck in tiling mode, one tile
+     - with the bar
+     - 12.1 min
+     - 1.12 GB
+     - 1,247
+   * - ``back-whole``, the back half in one deep run
+     - with the bar
+     - 5.3 min
+     - 0.72 GB
+     - 1,247
+   * - ``back`` in 2 x 2 windows with a halo of 50 um
+     - with the bar
+     - 1.4 to 3.2 min each
+     - 0.56 GB
+     - 1,247
+   * - ``back`` in 2 x 2 windows with a halo of 50 um
+     - without the bar
+     - 1.8 to 3.2 min each
+     - 0.58 GB
+     - 1,246
+
+The three runs on the clip with the bar give the same 1,247 markers, rule
+by rule, with the same centres and sizes, to the nanometre between the deep
+runs and within 1 nm between deep and tiling. All but one lie on the clip's
+outer edges, where the clip cut shapes: slivers (M1.a 229, M2.a 164, M3.a
+64, M4.a 17, M5.a 6), vias that are no longer square with their enclosures
+(V1.a and V1.c 76 each, V2.a and V2.c 90 each, V3.a and V3.c 197 each,
+V4.a and V4.c 2 each, TV2.a, TV2.c and TV2.d 8 each) and TV1.d 12. The one inside is the bar's M2.b at (2449.11, 695.39),
+0.10 x 1.37 um. The bar lies across the windows' inner seam at x = 2449.26,
+and the window west of the seam holds the marker's centre. The windows on
+the clip without the bar give the other 1,246 markers and no M2.b, so the
+check misses on the bar. Before each marker was placed at every placement
+of its cell, the deep run gave 506 markers and the windows 524, since the
+clip's cut cells, such as vias and standard cells on its edge, are placed
+more than once.
 
 Run on the release 1.4 candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,11 +747,8 @@ could be read on its own:
 The extra deck's windows need 31 to 51 minutes each on one thread,
 so the 12 windows alone take about 8 core-hours, and the check
 cannot end within 30 minutes on 8 cores with this deck. The back half in
-tiling mode spends most of its time before its first rule on layer
-derivations that run on one thread. Neither deck offers a finer switch, so
-the next step is to find the extra deck's slowest rules with KLayout's
-profiler on one window and to split the back half's tables across runs.
-The time-out of ``MERGED_DRC_MINUTES`` stays at 90 minutes until then.
+tiling mode spent most of its time before its first rule on layer
+derivations that run on one thread. It runs in windows from release 1.6.
 
 Both checks were stopped at 51 and 57 minutes and missed on the stopped
 runs. The six finished windows of the west and second columns cover the
@@ -690,12 +794,12 @@ from the partition's routed database. The M2.c1 fix is in the router's pin
 access at the SRAMs' row decoder pins, with the wire's end reaching past
 the Via1 by the endcap of 0.05 um.
 
-The check was seen to fail on the planted Metal2 space on a clip of 300 x
-300 um about the bar, with the main deck in tiling mode on 4 threads and
-the extra deck in 2 x 2 windows. The main deck gave the bar's M2.b marker
-at (2429.91, 652.34) with its own markers on the clip's outer edges, and
-the bar lies on the windows' seam at x = 2430.06. No extra deck
-marker lay on the windows' inner seams. The whole GDS with the bar was not run.
+On release 1.4 the check was seen to fail on the planted Metal2 space on a
+clip of 300 x 300 um about the bar, with the main deck in tiling mode on 4
+threads and the extra deck in 2 x 2 windows. The main deck gave the bar's
+M2.b marker at (2429.91, 652.34) with its own markers on the clip's outer
+edges, and the bar lies on the windows' seam at x = 2430.06. No extra deck
+marker lay on the windows' inner seams.
 
 The check does not cover antennas (see Antennas across partition edges),
 density and the metal slits (see Density), Magic's rules or LVS. The kit
