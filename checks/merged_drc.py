@@ -385,8 +385,8 @@ def marker_places(database, root, source):
     if root_cell is None:
         miss(f"no cell {root} in the layout of a report on it")
 
-    def same(one, other):
-        return one.s_trans().to_s().split()[0] == other.s_trans().to_s().split()[0] and (one.disp - other.disp).abs() < 0.002
+    def key(trans):
+        return trans.s_trans().to_s().split()[0], round(trans.disp.x, 3), round(trans.disp.y, 3)
 
     def example_placements(cell):
         references = list(cell.each_reference())
@@ -407,7 +407,8 @@ def marker_places(database, root, source):
             else:
                 found = [t for t in layout_placements(source, root_cell, layout_cell) if wanted(t)]
                 # the example placement must be one of them
-                if any(not any(same(example, t) for t in found) for example in examples):
+                keys = {key(t) for t in found}
+                if any(key(example) not in keys for example in examples):
                     miss(f"the report places {cell.qname()} where {root} does not, such as at {examples[0]}")
             placed[cell_id] = found
         return placed[cell_id]
