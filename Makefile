@@ -67,7 +67,7 @@ check-sram-drc: checks/sram_drc.py
 # the kit's main and extra rule decks on the whole merged top GDS, partitions and SRAMs included
 MERGED_DRC_GDS ?= build/birch_sau/final/birch_sau.gds
 MERGED_DRC_SRAMS ?= 24
-MERGED_DRC_MINUTES ?= 90
+MERGED_DRC_MINUTES ?= 240
 MERGED_DRC_OUT ?= build/checks/merged_drc
 MERGED_DRC_DECKS ?= front back extra
 MERGED_DRC_THREADS ?= 8
