@@ -698,14 +698,104 @@ runs and within 1 nm between deep and tiling. All but one lie on the clip's
 outer edges, where the clip cut shapes: slivers (M1.a 229, M2.a 164, M3.a
 64, M4.a 17, M5.a 6), vias that are no longer square with their enclosures
 (V1.a and V1.c 76 each, V2.a and V2.c 90 each, V3.a and V3.c 197 each,
-V4.a and V4.c 2 each, TV2.a, TV2.c and TV2.d 8 each) and TV1.d 12. The one inside is the bar's M2.b at (2449.11, 695.39),
-0.10 x 1.37 um. The bar lies across the windows' inner seam at x = 2449.26,
-and the window west of the seam holds the marker's centre. The windows on
-the clip without the bar give the other 1,246 markers and no M2.b, so the
-check misses on the bar. Before each marker was placed at every placement
-of its cell, the deep run gave 506 markers and the windows 524, since the
-clip's cut cells, such as vias and standard cells on its edge, are placed
-more than once.
+V4.a and V4.c 2 each, TV2.a, TV2.c and TV2.d 8 each) and TV1.d 12. The one
+inside is the bar's M2.b at (2449.11, 695.39), 0.10 x 1.37 um. The bar lies
+across the windows' inner seam at x = 2449.26, and the window west of the
+seam holds the marker's centre. The windows on the clip without the bar
+give the other 1,246 markers and no M2.b, so the check misses on the bar.
+Before each marker was placed at every placement of its cell, the deep run
+gave 506 markers and the windows 524, since the clip's cut cells, such as
+vias and standard cells on its edge, are placed more than once.
+
+Run on the metal-only change of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check ran on the change's merged top GDS
+(``build/birch_sau-eco/final/birch_sau.gds``) on four cores as two
+invocations started 12 minutes apart, ``--decks front extra`` with three
+extra windows side by side and a time-out of 245 minutes, and ``--decks
+back`` with two back windows side by side and a time-out of 210 minutes.
+``--reread --decks front back extra`` then read the reports of both from one
+folder. The clips of the planted fault and a deep run of the whole back half
+shared the same cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - time
+     - peak memory
+     - markers
+   * - front, deep
+     - the whole layout
+     - 75.6 min
+     - 3.55 GB
+     - none, 50 rules named
+   * - back, deep
+     - 12 of 12 (4 x 3, halo 50 um), 2 side by side
+     - 8.0 to 22.3 min each, 180 min in all
+     - 1.93 GB
+     - none, 71 rule names in every report
+   * - extra, deep
+     - 12 of 12 (4 x 3, halo 40 um), 3 side by side
+     - 20.6 to 73.0 min each, 528 min in all
+     - 1.17 GB
+     - 46 M2.c1, 272 rules in every report
+   * - back-whole, deep, for comparison
+     - the whole layout
+     - 76.1 min
+     - 7.17 GB
+     - none
+
+The first invocation ended after 181.3 minutes and the second after 90.7,
+with every window finished and all 37 tables of the main deck named.
+``MERGED_DRC_MINUTES`` is 240 minutes, so that the whole check ends within
+its time-out on four cores. The back windows of the two middle columns,
+over the spine and the partitions' inner halves, took 17.5 to 22.3 minutes,
+those of the outer columns 8.0 to 11.6. Every marker in the back windows'
+reports lies in a halo. The back half in one deep run over the whole die
+finished as well and found no marker either.
+
+All 46 markers are M2.c1, Metal2 endcap over Via1, 0.19 x 0.19 um, at Via1
+of the row decoders (``RM_IHPSG13_2P_ROWDEC6``) in all 24 SRAMs, inside the
+partitions, which the change does not touch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - markers
+     - x (um)
+   * - ``u_part0``
+     - 11
+     - 2797.38 to 2817.55
+   * - ``u_part1``
+     - 11
+     - 2797.38 to 2817.55
+   * - ``u_part2``
+     - 12
+     - 342.29 to 362.46
+   * - ``u_part3``
+     - 12
+     - 342.29 to 362.46
+
+No marker of any deck lies in the top's own layout, and none near the
+change's cells between x = 1,290 and 1,540 um and y = 0 and 430 um. The
+list with each SRAM's instance path is in ``markers.txt``. Read as up to
+release 1.5, with one example placement per cell, the same reports give 23
+of the 46, 4, 7, 4 and 8 in ``u_part0`` to ``u_part3``, the count and
+spread of release 1.5's run.
+
+These markers look like an artefact of the deck's deep mode. On a clip of
+300 x 300 um from (192, 300) to (492, 600), which holds the two row
+decoders of ``u_part2/g_lane[0].u_lane.u_windows.u_odd.u_macro``, the
+extra deck in deep mode gives M2.c1 at (342.29, 449.375), (342.77, 449.375)
+and (361.98, 449.375), where the window gave (362.46, 449.375) for the
+third, and in flat mode it gives none there, only markers on the clip's cut
+edges. The SRAM places its two row decoders mirrored at one origin, and the
+deep run keeps the markers in orientation variants of the decoder. A flat
+run of the windows would settle all 46. Until then they stay misses.
 
 Run on the release 1.4 candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
