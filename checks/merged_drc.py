@@ -32,7 +32,7 @@ parser.add_argument("--decks", nargs="+", choices=("front", "back", "back-whole"
                     help="back runs in windows, back-whole in one deep run, main is both halves in one tiling run")
 parser.add_argument("--threads", type=int, default=3, help="threads of the main deck's tiles or the density deck")
 parser.add_argument("--windows", default="4x3", help="columns x rows of the extra deck's windows")
-parser.add_argument("--halo", type=float, default=40, help="um of layout about each window's own area")
+parser.add_argument("--halo", type=float, default=40, help="um of layout about each extra deck window's own area")
 parser.add_argument("--back-windows", default="4x3", help="columns x rows of the main deck's back half windows")
 parser.add_argument("--back-halo", type=float, default=50, help="um of layout about each back half window's own area")
 parser.add_argument("--jobs", type=int, default=6, help="windows of both decks run side by side")
