@@ -793,9 +793,13 @@ decoders of ``u_part2/g_lane[0].u_lane.u_windows.u_odd.u_macro``, the
 extra deck in deep mode gives M2.c1 at (342.29, 449.375), (342.77, 449.375)
 and (361.98, 449.375), where the window gave (362.46, 449.375) for the
 third, and in flat mode it gives none there, only markers on the clip's cut
-edges. The SRAM places its two row decoders mirrored at one origin, and the
-deep run keeps the markers in orientation variants of the decoder. A flat
-run of the windows would settle all 46. Until then they stay misses.
+edges. On clips of whole SRAMs grown by 40 um, ``u_part2`` and ``u_part0``
+``g_lane[0].u_lane.u_windows.u_odd.u_macro``, the deep mode again gives
+M2.c1 at the row decoders, at (362.46, 449.375) and (2817.55, 449.375), and
+the flat mode none inside either clip, with 130 on each clip's cut edges.
+The SRAM places its two row decoders mirrored at one origin, and the deep
+run keeps the markers in orientation variants of the decoder. A flat run of
+the windows would settle all 46. Until then they stay misses.
 
 Run on the release 1.4 candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
