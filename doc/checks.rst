@@ -20,7 +20,7 @@ targets are ``check-scan``, ``check-xprop``, ``check-boundary``,
 ``check-port-loads``, ``check-antenna``, ``check-sram-drc`` and
 ``check-spares``, which ``own-checks`` runs whatever each gives, and
 ``check-merged-drc`` and ``check-density``, which run on
-their own, since the first takes about eight core-hours on the slot and
+their own, since the first takes about 13 core-hours on the slot and
 cannot finish within a release run and the second is a half-hour report of
 the chip's fill work. ``check-masks`` and the other checks of a metal-only
 change run in ``own-checks-eco``.
