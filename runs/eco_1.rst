@@ -261,6 +261,17 @@ all, 181 minutes for the longer run.
      - 46 M2.c1 in the SRAMs' row decoders (``RM_IHPSG13_2P_ROWDEC6``)
        in all four partitions
 
+The joined reading of both runs' reports (``--reread``, whose summary
+gives its own default of six side by side):
+
+::
+
+  front         50 rules in the report
+  back          71 rules declared, named in the reports of 12 of 12 windows, 0 markers with their centre in a window's own area, 0 after joining
+  extra         272 rules declared, named in the reports of 12 of 12 windows, 46 markers with their centre in a window's own area, 46 after joining
+  main          37 of 37 tables named in the reports
+  MISS  merged DRC: main and extra rules on birch_sau, 4 partitions and 24 SRAMs, 46 markers (extra M2.c1 46)
+
 The extra deck's markers are all M2.c1 at Via1 of the SRAMs' row decoders,
 in all 24 SRAMs, inside the partitions, 11, 11, 12 and 12 in ``u_part0`` to
 ``u_part3``. The check now places each marker at every placement of its
