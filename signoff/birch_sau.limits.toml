@@ -52,11 +52,11 @@ load_ff = 10.0
 [[goal]]
 figure = "parallel_updates_per_lane"
 value = "bench_parallel_updates_per_cycle / bench_lanes"
-min = 0.98
+min = 1.0
 
 [[goal]]
 figure = "bench_spread_updates_per_cycle"
-min = 3.9
+min = 4.0
 
 [[goal]]
 figure = "bench_latency_cycles"
