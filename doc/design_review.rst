@@ -24,8 +24,9 @@ First review
        after it was accepted, with two more accepted behind it, and one
        bundle is lost at each refusal.
      - serious
-     - Three-entry skid buffer ahead of admission; ``bundle_ready``
-       registered high only while two entries are free.
+     - Three-entry skid buffer ahead of admission; ``bundle_ready`` is a
+       register, high after an edge that leaves at most one entry taken, not
+       counting that edge's accept.
      - ``+test=random`` at full rate, every accepted operation counted
        through the tile and ``PERF_BUNDLES``
    * - R2

@@ -302,10 +302,17 @@ Resets
 for at least 8 ``clk`` cycles (4 ``axi_clk`` cycles), alone or together.
 ``rst_n`` resets the whole slot, the AXI slave included. ``axi_rst_n`` resets
 only the AXI slave, and core traffic goes on. After ``rst_n`` rises the slot
-clears its image banks in 256 cycles before ``bundle_ready`` first rises. The
-AXI master must not start an access while it holds ``rst_n`` low, since an
-access taken in the two ``axi_clk`` cycles before the AXI domain's reset
-asserts is abandoned.
+clears its image banks in 256 cycles before ``bundle_ready`` first rises.
+
+In the AXI domain the synchroniser asserts at the second ``axi_clk`` edge
+after the pin falls, and the slave's registers clear at the third. The AXI
+ports may transfer up to and including that third edge and take nothing after
+it. A read whose address is taken at the second edge is answered at the
+third, OKAY, with the value that it would return without the reset, which
+after ``rst_n`` is the register's reset value. An address or write data taken
+at the third edge is abandoned. The AXI master must not start an access while
+it holds ``rst_n`` low, since one taken after the pin falls may be
+abandoned.
 
 .. list-table::
    :header-rows: 1
@@ -314,12 +321,13 @@ asserts is abandoned.
      - asserted
      - released
    * - ``rst_n``
-     - at once in the ``clk`` domain, at the second ``axi_clk`` edge after
-       it falls in the AXI domain
+     - at once in the ``clk`` domain; in the AXI domain the slave's
+       registers clear at the third ``axi_clk`` edge after it falls
      - 2 ``clk`` edges after it rises in the ``clk`` domain, 2 ``axi_clk``
        edges after that in the AXI domain
    * - ``axi_rst_n``
-     - at the second ``axi_clk`` edge after it falls
+     - the slave's registers clear at the third ``axi_clk`` edge after it
+       falls
      - 2 ``axi_clk`` edges after it rises
 
 Both reset pins reach only the synchronisers at the south end of the spine,
@@ -343,7 +351,7 @@ about timing.
   ``TILE_PITCH`` only while no bundle is in flight, for example after an
   unload.
 - Keep the phase rate ``k`` at or below 1,024 for a phase error within
-  0.11 rad, and records at or below 120 beats for eight updates per cycle.
+  0.111 rad, and records at or below 120 beats for eight updates per cycle.
 - A bundle accepted with no unload pending is in the next unloaded tile. The
   first bank write of a bundle that passes without waiting comes exactly 38
   cycles after its acceptance.

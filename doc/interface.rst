@@ -259,8 +259,9 @@ window with no valid sample. Sample beats past word 127 are dropped, ``last``
 is then 255, and ``PULSE_ERR`` is set.
 
 Geometry is in range units of 1/16 of a sample spacing. The tile registers
-``TILE_X0`` and ``TILE_Y0`` are read when geometry beat 0 passes, and the
-record stores ``bx = sat(TILE_X0 - ax)``, ``by = sat(TILE_Y0 - ay)`` and
+``TILE_X0`` and ``TILE_Y0`` are read when geometry beat 0 passes, after any
+write that acts at that edge, and the record stores
+``bx = sat(TILE_X0 - ax)``, ``by = sat(TILE_Y0 - ay)`` and
 ``bz = sat(-az)``, where ``sat`` limits a value to the 22-bit signed range
 -2,097,152 to 2,097,151. A record whose lane field is ``LANES`` or more is
 discarded and sets ``PULSE_ERR``.
@@ -319,10 +320,12 @@ arithmetic shift.
 
 The reference model states the error of these steps against a floating-point
 computation. Since ``R`` is rounded down to a whole range unit, the phase of a
-contribution can lag by up to ``2 pi k / 2^16`` radians, on top of the
-table's ``pi / 256``. A phase rate ``k`` of at most 1,024 keeps the total
-within 0.11 rad, and the core should keep to it. ``TILE_PITCH`` must not be written while an operation is in
-flight, since operations in flight may then use either value.
+contribution lags by less than ``2 pi k / 2^16`` radians, and the table's bin
+adds up to 127/65536 of a turn, so the total lag is at most
+``2 pi (k + 127) / 2^16`` radians. A phase rate ``k`` of at most 1,024 keeps
+it within 0.111 rad, and the core should keep to it. ``TILE_PITCH`` must not
+be written while an operation is in flight, since operations in flight may
+then use either value.
 
 Merge and accumulation
 ----------------------
@@ -343,14 +346,16 @@ add is free and the result is exact.
 Admission and throughput
 ------------------------
 
-Accepted bundles wait in a three-entry buffer and are admitted in order. For
-each bank ``b``, admission keeps a backlog ``B[b]``; each cycle it becomes
-``max(B[b] - 1, 0) + n[b]``, where ``n[b]`` is the number of distinct pixels
-of bank ``b`` in the bundle admitted in that cycle (0 if none). A bundle is
-admitted only when every ``B[b]`` after it would be at most 8, and every
-active lane's window is FULL. ``bundle_ready`` is high when at least two
-buffer entries are free, the slot is not unloading, and the image is not
-being cleared.
+Accepted bundles wait in a three-entry buffer and then in the one-bundle
+compare stage, from which they are admitted in order, so up to four accepted
+bundles wait. For each bank ``b``, admission keeps a backlog ``B[b]``; each
+cycle it becomes ``max(B[b] - 1, 0) + n[b]``, where ``n[b]`` is the number
+of distinct pixels of bank ``b`` in the bundle admitted in that cycle (0 if
+none). A bundle is admitted only when every ``B[b]`` after it would be at
+most 8, and every active lane's window is FULL. ``bundle_ready`` is a register. After an edge
+it is 1 when at most one bundle is left in the buffer after that edge, not
+counting a bundle that the edge accepted, the slot is not unloading, and the
+image is not being cleared.
 
 A bundle that is accepted into an empty buffer with the backlog at zero is
 written exactly 38 edges after the edge that accepted it. That latency is
@@ -364,28 +369,33 @@ Tile unload
 -----------
 
 Writing 1 to ``CMD.UNLOAD`` starts an unload. ``bundle_ready`` is low from the
-edge that takes the command. Every bundle accepted before that edge is
-admitted and written first; the sweep starts only when the buffer and
+edge that takes the command. Every bundle accepted before that edge or at it
+is admitted and written first; the sweep starts only when the buffer and
 admission are empty and every admitted update has been written. The sweep
 reads pixels 0 to 1023 in order, clears each as it is read, and sends one
 pixel per beat on the tile port, with ``tile_last`` on pixel 1023.
 ``bundle_ready`` rises again once pixel 1023 has been cleared. A bundle
 accepted after that goes into the next tile. ``STATUS.TILE_DONE`` is set when
 the beat with ``tile_last`` is transferred, and ``STATUS.UNLOADING`` is 1 from
-the command to that beat. An unload command while one runs is ignored.
+the command to that beat. An unload command is ignored from the command up
+to and including the edge that transfers the beat with ``tile_last``.
 
 After ``rst_n`` is released, the slot clears all accumulators in 256 cycles
-before ``bundle_ready`` first rises, so the first tile starts at zero.
+before ``bundle_ready`` first rises, so the first tile starts at zero; the
+first bundle can be taken at the 267th ``clk`` edge after the ``clk``
+domain's release. An unload commanded during the clear starts after it.
 
 AXI4-Lite registers
 -------------------
 
-The slave takes one access at a time. When a read and a write are both
-waiting, the write goes first. A write is answered only after it has taken
-effect in the ``clk`` domain, and each write acts exactly once. Byte lanes
-whose ``s_axi_wstrb`` bit is 0 are not written. A mapped address answers
+The slave takes one access at a time. It takes a write's address and data
+together, at one edge, once both are valid, and takes no read while either of
+them is valid. When a read and a write are both waiting, the write goes
+first. A write is answered only after it has taken effect in the ``clk``
+domain, and each write acts exactly once. Byte lanes whose ``s_axi_wstrb``
+bit is 0 are not written. A mapped address answers
 OKAY (``2'b00``); any other answers SLVERR (``2'b10``), returns 0 and
-changes nothing.
+changes nothing. Address bits 1:0 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +439,8 @@ changes nothing.
      - ``PERF_CYCLE``
      - RO
      - 0
-     - edges of ``clk`` since reset, modulo 2^32
+     - edges of ``clk`` since the ``clk`` domain's release, the first edge
+       after it writing 1, modulo 2^32
    * - 0x024
      - ``PERF_FIRST_ACCEPT``
      - RO
@@ -461,11 +472,13 @@ changes nothing.
      - 0
      - bundles accepted since the last clear
 
+Bits that the table does not name read 0 and ignore writes.
+
 A bank write here is one that an admitted bundle makes; sweep writes are not
 counted. Bundles count only if accepted, active lanes or not. ``PERF_CYCLE``
 at an edge is the value that the edge itself writes, so
 ``PERF_FIRST_WRITE - PERF_FIRST_ACCEPT`` is 38 for a first bundle that
-passes without waiting. ``PERF_CLEAR`` zeroes the counters other than
+passes without waiting. ``PERF_CLEAR`` zeroes every PERF register other than
 ``PERF_CYCLE`` and re-arms the two first-event captures; an event at the same
 edge as the clear is counted after it.
 
@@ -499,15 +512,16 @@ Resets
      - clears
      - keeps
    * - ``rst_n``
-     - asynchronously in the ``clk`` domain; in the AXI domain at the second
-       ``axi_clk`` edge after it falls
+     - asynchronously in the ``clk`` domain; in the AXI domain the slave's
+       registers clear at the third ``axi_clk`` edge after it falls
      - ``clk`` domain 2 ``clk`` edges after it rises; AXI domain 2
        ``axi_clk`` edges after that
      - everything: bundles, records, windows (all EMPTY), queues, registers,
        counters, the tile stream, any AXI access in progress
      - nothing; the accumulators are cleared after release
    * - ``axi_rst_n``
-     - at the second ``axi_clk`` edge after it falls
+     - the slave's registers clear at the third ``axi_clk`` edge after it
+       falls
      - 2 ``axi_clk`` edges after it rises
      - the AXI slave and any access in progress, which gets no response
      - every register and all ``clk``-domain traffic, which go on
@@ -517,13 +531,17 @@ cycles), alone or together. While the logic behind a port is in reset the
 port takes no transfer: ``bundle_ready`` and ``pulse_ready`` are 0,
 ``tile_valid`` is 0, and the AXI ready and valid outputs are 0. An access in
 progress when its domain is reset is abandoned: a write either took effect
-whole or not at all, and gets no response. A response that transfers at the
-``axi_clk`` edge at which the AXI domain's reset asserts still completes its
-access. A read taken in the cycle before that edge is then answered OKAY
-with the register's value at that edge, which after ``rst_n`` is its reset
-value. The AXI master must not start an access while it holds ``rst_n`` low,
-since an access taken in the two ``axi_clk`` cycles before the AXI domain's
-reset asserts is either abandoned or answered in that way.
+whole or not at all, and gets no response.
+
+In the AXI domain the synchroniser asserts at the second ``axi_clk`` edge
+after the pin falls, and the slave's registers clear at the third. The AXI
+ports may transfer up to and including that third edge and take nothing after
+it. A read whose address is taken at the second edge is answered at the
+third, OKAY, with the value that it would return without the reset, which
+after ``rst_n`` is the register's reset value. An address or write data taken
+at the third edge is abandoned. The AXI master must not start an access while
+it holds ``rst_n`` low, since one taken after the pin falls may be
+abandoned.
 
 The AXI domain's reset is synchronised to ``axi_clk`` at both edges, so no
 register that launches into the ``clk`` domain changes between ``axi_clk``

@@ -194,10 +194,12 @@ Pulse-parallel bundles name one pixel, so each is one bank write, and
 consecutive pixels rotate over the four banks. They are admitted every cycle
 and give eight updates per cycle.
 
-A refused bundle waits in a three-entry skid buffer. ``bundle_ready`` is a
-register, so the refusal is seen one cycle late; it is high only while two
-entries are free, which leaves room for the bundle that arrives during that
-cycle.
+A refused bundle waits in a three-entry skid buffer and then in the
+one-bundle compare stage (E1), so up to four accepted bundles wait.
+``bundle_ready`` is a register, so the refusal is seen one cycle late: after
+an edge it is 1 when at most one bundle is left in the buffer after that
+edge, not counting a bundle that the edge accepted, which leaves the third
+entry for a bundle that arrives in the next cycle.
 
 Echo loading rate
 ~~~~~~~~~~~~~~~~~
@@ -448,18 +450,21 @@ fall in both halves of an ``axi_clk`` cycle.
        value; no response follows the release
    * - ``reset_window``
      - as ``reset_access``, with a master that goes on until the AXI
-       domain's reset asserts
-     - as ``reset_access``, and no response after the AXI domain's reset
-       asserts to an access whose address or data transferred after the
-       reset fell
+       domain's synchroniser asserts, at the second ``axi_clk`` edge after
+       the fall
+     - as ``reset_access``, and no response from the third ``axi_clk`` edge
+       after the fall to an access whose address or data transferred after
+       the reset fell
 
-The first run of ``reset_window`` failed. With either reset falling 2 or 3
-``clk`` cycles after a read request, the address transfers at the first
-``axi_clk`` edge after the fall and the response at the second, the edge at
-which the AXI domain's reset asserts, answered OKAY and, after ``rst_n``,
-with the reset value 0. The interface then promised no response to such an
-access, which no slave can keep: a response raised at the address transfer
-is taken at the next edge, and the slave learns of the reset only at that
-edge through its synchroniser. The interface, section Resets, now states
-that a response at the asserting edge completes its access, and the run
-checks that no response follows that edge.
+The AXI ports may transfer up to and including the third ``axi_clk`` edge
+after a reset pin falls, at which the slave's registers clear (the
+interface, section Resets): a read whose address is taken at the second edge
+is answered at the third. No slave can promise no response to an access
+taken after the fall, since a response raised at the address transfer is
+taken at the next edge and the slave sees the reset only through its
+synchroniser. The run's master drops its requests and ready signals once the
+synchroniser asserts, so it takes no response at the third edge and offers
+no address there; those two cases of the interface are not exercised by
+this run. The first run of ``reset_window`` failed against an earlier text
+of the interface that promised no response to an access taken after the
+fall.

@@ -270,7 +270,7 @@ Errors in LSB are magnitudes of the complex error. The figures are from
 The floor of ``R`` in step 3 is the largest contributor. The rotation sees a
 range up to one unit short, a phase lag of up to ``2*pi*k/2^16``, so for
 large ``k`` the phase of a contribution is lost altogether, and with ``k``
-below 1024 the lag stays under 0.098 rad. The same floor places the
+up to 1,024 the lag stays under 0.0982 rad. The same floor places the
 interpolation up to 1/16 sample early, which costs up to 1/16 of the step
 between neighbouring samples. Because a range unit is 1/16 of a sample, the
 4-bit fraction ``f`` loses nothing beyond this floor.
