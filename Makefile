@@ -93,12 +93,16 @@ MERGED_DRC_HALO ?= 40
 MERGED_DRC_BACK_WINDOWS ?= 4x3
 MERGED_DRC_BACK_HALO ?= 50
 MERGED_DRC_JOBS ?= 6
+# each deck again in flat mode on clips around its markers; empty to count the deep markers as they are
+MERGED_DRC_CONFIRM ?= --confirm-flat
+MERGED_DRC_CONFIRM_MARGIN ?= 20
 check-merged-drc: checks/merged_drc.py
 	mkdir -p $(MERGED_DRC_OUT)
 	python3 checks/merged_drc.py $(MERGED_DRC_GDS) --srams $(MERGED_DRC_SRAMS) --timeout $(MERGED_DRC_MINUTES) \
 	  --decks $(MERGED_DRC_DECKS) --threads $(MERGED_DRC_THREADS) --windows $(MERGED_DRC_WINDOWS) \
 	  --halo $(MERGED_DRC_HALO) --back-windows $(MERGED_DRC_BACK_WINDOWS) --back-halo $(MERGED_DRC_BACK_HALO) \
-	  --jobs $(MERGED_DRC_JOBS) --out $(MERGED_DRC_OUT) | tee $(MERGED_DRC_OUT)/merged_drc.txt
+	  --jobs $(MERGED_DRC_JOBS) $(MERGED_DRC_CONFIRM) --confirm-margin $(MERGED_DRC_CONFIRM_MARGIN) \
+	  --out $(MERGED_DRC_OUT) | tee $(MERGED_DRC_OUT)/merged_drc.txt
 
 # the kit's density deck on the same GDS, which carries no fill: a report that fails only when the deck cannot run
 DENSITY_GDS ?= $(MERGED_DRC_GDS)

@@ -39,6 +39,9 @@ parser.add_argument("--jobs", type=int, default=6, help="windows of both decks r
 parser.add_argument("--timeout", type=float, help="minutes for the whole check, 90 by default")
 parser.add_argument("--reread", action="store_true", help="read the reports that an earlier run left in --out again")
 parser.add_argument("--shown", type=int, default=200, help="marker lines printed for each rule, all go to markers.txt")
+parser.add_argument("--confirm-flat", action="store_true",
+                    help="run each deck again in flat mode on clips around its markers, and count only what the flat runs find")
+parser.add_argument("--confirm-margin", type=float, default=20, help="um about a group of markers that its flat clip judges")
 args = parser.parse_args()
 sys.stdout.reconfigure(line_buffering=True)
 name = "density" if args.density else "merged DRC"
@@ -513,13 +516,14 @@ if args.density:
 total = {}
 uncovered = []
 main_rules = set()
+collected = []
 for label in decks:
     database = read_report(Path(results[label]["report"]))
     rules, found = markers(database)
     print(f"{label:14s}{len(rules)} rules in the report")
     main_rules |= rules
-    for rule, count in print_markers(found, label).items():
-        total[f"{label} {rule}"] = count
+    deck, switches, finished = decks[label]
+    collected.append((label, found, deck, switches, finished, args.back_halo))
 
 
 # A polygon marker that crosses a window's edge is cut by both clips, and each window may hold the centre of its
@@ -567,8 +571,7 @@ for kind, window in windowed.items():
     found = join_pieces(kept, clips)
     print(f"{kind:14s}{len(patterns)} rules declared, named in the reports of {len(clips) - short} of {len(clips)} windows, "
           f"{len(kept)} markers with their centre in a window's own area, {len(found)} after joining")
-    for rule, count in print_markers(found, kind).items():
-        total[f"{kind} {rule}"] = count
+    collected.append((kind, found, window["deck"], window["switches"], window["finished"], window["halo"]))
 if "extra" not in windowed:
     uncovered.append("the extra deck, which was not run")
 tables = table_rules()
@@ -578,6 +581,110 @@ for table, patterns in tables.items():
     if missing:
         uncovered.append(f"main table {table} ({', '.join(missing)})")
 print(f"main          {len(tables) - sum(u.startswith('main table') for u in uncovered)} of {len(tables)} tables named in the reports")
+
+
+# Flat confirmation. A deep run judges each cell once in its placements' common context, and a flat run judges the
+# drawn shapes as they lie. Markers of one deck that lie within two margins of each other form a group; the deck runs
+# again in flat mode on a clip of the group's area and margin, with the deck's halo about it. A deep marker counts
+# when the flat run finds the same rule on it, and so does every flat marker with its centre in the group's area and
+# margin that no deep marker matches; a deep marker that the flat run does not find is listed and does not count.
+def groups_of(found, margin):
+    boxes = [marker[1].enlarged(margin, margin) for marker in found]
+    group = list(range(len(found)))
+
+    def root(at):
+        while group[at] != at:
+            group[at] = group[group[at]]
+            at = group[at]
+        return at
+    order = sorted(range(len(found)), key=lambda at: boxes[at].left)
+    for position, first in enumerate(order):
+        for second in order[position + 1:]:
+            if boxes[second].left > boxes[first].right:
+                break
+            if boxes[first].overlaps(boxes[second]) or boxes[first].touches(boxes[second]):
+                group[root(first)] = root(second)
+    members = {}
+    for at in range(len(found)):
+        members.setdefault(root(at), []).append(found[at])
+    areas = []
+    for markers_of_group in members.values():
+        area = db.DBox()
+        for marker in markers_of_group:
+            area += marker[1]
+        areas.append((area.enlarged(args.confirm_margin, args.confirm_margin), markers_of_group))
+    return sorted(areas, key=lambda entry: (entry[0].left, entry[0].bottom))
+
+
+def same_marker(deep, flat):
+    return deep[0] == flat[0] and (deep[1].overlaps(flat[1]) or deep[1].touches(flat[1]))
+
+
+if args.confirm_flat and any(found for _, found, *_ in collected):
+    if not args.reread:
+        (out / "confirm").mkdir(exist_ok=True)
+    clips = []
+    for title, found, deck, switches, finished, halo in collected:
+        for number, (area, group) in enumerate(groups_of(found, args.confirm_margin)):
+            clips.append((f"confirm_{title}_{number}", title, area, group, deck, switches, finished, halo))
+    if len(clips) > 400:
+        miss(f"{len(clips)} groups of markers, too many to run again in flat mode")
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        confirm_runs = []
+        for label, title, area, group, deck, switches, finished, halo in clips:
+            box = area.to_itype(dbu)
+            if not args.reread:
+                path = out / "confirm" / f"{label}.gds"
+                cell = layout.cell(layout.clip(top.cell_index(), box.enlarged(round(halo / dbu), round(halo / dbu))))
+                cell.name = f"{top.name}_{label}"
+                options = db.SaveLayoutOptions()
+                options.select_cell(cell.cell_index())
+                layout.write(str(path), options)
+            flat_switches = switches | {"run_mode": "flat"}
+            confirm_runs.append(pool.submit(run_deck, label, deck, flat_switches, finished, results,
+                                            out / "confirm" / f"{label}.gds", f"{top.name}_{label}", 1))
+        for run in confirm_runs:
+            run.result()
+    failed = [f"the flat run {label} {results[label]['error']}" for label, *_ in clips
+              if "error" in results.get(label, {"error": "left no result"})]
+    if failed:
+        miss("; ".join(failed) + f" (see {out})")
+    seconds = [results[label]["seconds"] for label, *_ in clips]
+    print(f"confirm       {len(clips)} clips run again in flat mode, {args.jobs} side by side, {min(seconds) / 60:.1f} to "
+          f"{max(seconds) / 60:.1f} min, peak {max(results[label]['peak_gb'] for label, *_ in clips):.2f} GB each at most")
+    confirmed = {}
+    dropped_count = 0
+    for label, title, area, group, *_ in clips:
+        cell_name = f"{top.name}_{label}"
+        source = db.Layout()
+        source.read(str(out / "confirm" / f"{label}.gds"))
+        rules, flat = markers(read_report(Path(results[label]["report"]), cell_name), cell_name, source)
+        # the flat run must name every rule that its window runs name, and at least the group's own rules
+        missing = sorted({marker[0] for marker in group} - rules) + [
+            pattern.pattern for pattern in expected.get(title, []) if not any(pattern.match(rule) for rule in rules)]
+        if missing:
+            miss(f"the flat run {label} names no {', '.join(missing[:10])}" + (f" and {len(missing) - 10} more" if len(missing) > 10 else ""))
+        flat = [marker for marker in flat if area.contains(marker[1].center())]
+        kept = [marker for marker in group if any(same_marker(marker, other) for other in flat)]
+        alone = [other for other in flat if not any(same_marker(marker, other) for marker in group)]
+        dropped = [marker for marker in group if marker not in kept]
+        confirmed.setdefault(title, []).extend(kept + alone)
+        dropped_count += len(dropped)
+        with open(out / "markers.txt", "a") as listing:
+            for rule, box, cells, _ in dropped:
+                centre = box.center()
+                line = (f"note  {title} {rule} at ({centre.x:.3f}, {centre.y:.3f}), found in {' and '.join(dict.fromkeys(cells))}, "
+                        f"{owner(box)}: not found by the flat run {label}")
+                listing.write(line + "\n")
+        print(f"confirm       {label}: {area.width():.0f} x {area.height():.0f} um at ({area.left:.0f}, {area.bottom:.0f}), "
+              f"{len(group)} {title} markers, {len(kept)} found again, {len(alone)} found by the flat run alone")
+    collected = [(title, confirmed.get(title, []), *rest) for title, found, *rest in collected]
+    if dropped_count:
+        print(f"note          {dropped_count} markers of the deep runs that the flat runs do not find, listed in "
+              f"{out / 'markers.txt'}")
+for title, found, *_ in collected:
+    for rule, count in print_markers(found, title).items():
+        total[f"{title} {rule}"] = count
 if uncovered:
     miss("rules that the report does not name, so their tables did not run: " + "; ".join(uncovered))
 summary = (f"main and extra rules on {top.name}, {len(partitions)} partitions and {len(srams)} SRAMs, "

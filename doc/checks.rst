@@ -646,7 +646,9 @@ times, such as a partition or a cell of an SRAM, counted once. All markers are l
 ``build/checks/merged_drc`` and the first 200 of each rule are printed.
 The last line starts with ``ok`` or ``MISS`` and gives the counts by rule.
 
-Every marker is a miss. So are a missing or unreadable GDS, a top cell that
+Every marker that counts is a miss: with the flat confirmation below, a
+marker that its flat run finds, and without it, every marker. So are a
+missing or unreadable GDS, a top cell that
 places a cell without its layout, another count of SRAMs with their own
 layout than ``MERGED_DRC_SRAMS`` (24), a run or window that ends with an
 error or does not log its end, a report that cannot be read or is on
@@ -654,6 +656,35 @@ another cell, a rule that a report does not name, a marker that cannot be
 placed in the top, and a check that runs over ``MERGED_DRC_MINUTES``. The
 time-out is one deadline for all runs together, and a run still going then
 is stopped.
+
+Flat confirmation
+~~~~~~~~~~~~~~~~~
+
+A deep run judges each cell once, in the context that its placements share,
+and splits placements that a rule tells apart by orientation into variants;
+a flat run judges the shapes as they lie. With ``MERGED_DRC_CONFIRM``
+(``--confirm-flat``, the default) the check runs each deck again in flat
+mode around its markers. Markers of one run (front, back or extra) that lie
+within two margins of each other form a group, the margin being
+``MERGED_DRC_CONFIRM_MARGIN`` (20 um). The group's area is its markers'
+extent grown by the margin. The check writes a clip of that area grown by
+the run's halo (40 um for the extra deck, 50 um for the main deck) and runs
+the same deck with the same switches in flat mode on it, one thread a clip,
+``MERGED_DRC_JOBS`` clips side by side, within the check's one deadline.
+
+- A deep marker counts when the flat run finds the same rule on a marker
+  that overlaps or touches it.
+- A marker of the flat run with its centre in the group's area counts when
+  no deep marker of the group matches it, so a flat run cannot hide what it
+  finds there. Its markers in the halo are those of the cut and are dropped.
+- A deep marker that the flat run does not find does not count. It is
+  listed in ``markers.txt`` as a note with the clip that did not find it,
+  and the check prints how many there are.
+
+A flat run that ends with an error, does not log its end or leaves no
+readable report is a miss, and so are more than 400 groups. The flat runs
+judge only the groups' areas: a layout on which a deep run misses a fault
+that a flat run would find is not covered by them.
 
 Back half windows seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1277,6 +1308,17 @@ outline, but has not been made a fault yet. The antenna check would take
      - M2.b missed at (2429.910, 652.340), found in the partition and the
        top together, beside 1,442 markers of shapes that the clip cuts at
        its edges
+   * - whole merged GDS, flat confirmation
+     - a copy of the partition's merged GDS that
+       ``tests/faults/metal2_endcap_gds.py`` writes, with one Via1 whose
+       Metal2 wire ends flush with it, 4.8 um west of the SRAM
+       ``g_lane[0].u_lane.u_windows.u_even.u_macro``, run with ``--decks
+       extra --windows 2x2 --srams 6 --confirm-flat``
+     - M2.c and M2.c1 at (585.8, 666.8) missed, both found again by the
+       flat run of their clip; the 12 M2.c1 markers of the deep windows at
+       the six SRAMs' row decoders, which the same run gives on the
+       partition's GDS without the via, found by none of the six flat runs
+       about them and listed as notes
    * - SRAM seams
      - the release 1.2 GDS of both levels, with the backs of the SRAM pairs
        abutted
