@@ -52,3 +52,42 @@ Each verdict is ``SIGNOFF FAIL``, on the goals check alone: the fourth goal,
 out, and a goal without its figure is an error, not a pass. The throughput
 goals themselves pass in both configurations. The whole runs below judge
 every goal with its figure.
+
+Whole runs
+----------
+
+A clean clone at d93bb07, placed beside the lock of the testbench and
+limits, ran ``make signoff SIGNOFF_ARGS=--release`` with an empty build
+folder, started 19:59 UTC. It built both levels and the metal-only change
+from the committed files and ran every configuration under the release bars:
+
+::
+
+  SIGNOFF PASS sau_part: 31 passed; not applicable: frozen, rebuilt, levels     (20:08)
+  SIGNOFF PASS birch_sau: 32 passed; not applicable: frozen, rebuilt            (20:26)
+  SIGNOFF PASS birch_sau-eco: 33 passed; not applicable: rebuilt                (20:44)
+
+The goals check of both top configurations, from their ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - ``birch_sau``
+     - ``birch_sau-eco``
+   * - ``parallel_updates_per_lane``, at least 1.0
+     - pass, 1
+     - pass, 1
+   * - ``bench_spread_updates_per_cycle``, at least 4.0
+     - pass, 4
+     - pass, 4
+   * - ``bench_latency_cycles``, at most 40
+     - pass, 38
+     - pass, 38
+   * - ``die_area_um2``, at most 7,000,000
+     - pass, 6,999,298
+     - pass, 6,999,298
+
+Both record checks passed, 20 of 20 figures within 2% of
+``runs/signoff.csv``: setup +0.241 ns and hold +0.150 ns at the top in both
+configurations, 228.9 mW at the workload, the same as release 1.6's runs.

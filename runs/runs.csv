@@ -48,3 +48,6 @@ sau_part_seams_2,2026-12-26,7d147b6,sau_part,final stage and sign-off drc lvs,0.
 sau_part_signoff_8,2026-12-26,af8fa8a,sau_part,sign-off,0.320,0.000,0.077,,0,511254,35061
 birch_sau_signoff_8,2026-12-26,af8fa8a,birch_sau,sign-off,0.241,0.000,0.150,,0,809638,46085
 birch_sau_eco_1,2026-12-26,42841bf,birch_sau-eco,sign-off,0.241,0.000,0.150,,0,809638,46085
+sau_part_goals_1,2026-12-26,d93bb07,sau_part,sign-off,0.320,0.000,0.077,,0,511254,35061
+birch_sau_goals_1,2026-12-26,d93bb07,birch_sau,sign-off,0.241,0.000,0.150,,0,809638,46085
+birch_sau_eco_goals_1,2026-12-26,d93bb07,birch_sau-eco,sign-off,0.241,0.000,0.150,,0,809638,46085
