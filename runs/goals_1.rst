@@ -91,3 +91,14 @@ The goals check of both top configurations, from their ``report.json``:
 Both record checks passed, 20 of 20 figures within 2% of
 ``runs/signoff.csv``: setup +0.241 ns and hold +0.150 ns at the top in both
 configurations, 228.9 mW at the workload, the same as release 1.6's runs.
+
+The same make call then ran the power job and the own checks, ending at
+22:29 UTC. The power job ended as in release 1.6: ``SIGNOFF PARTIAL`` for
+``sau_part-power`` and ``birch_sau-power``, with the goals open that the
+pending list holds (the partition's clock network 5.66 mW against 4.62 mW,
+the slot 228.94 mW against 221 mW, the top's clock network 5.51 mW against
+4.55 mW). The own checks of the base passed 167 items and missed 2, and
+those of the change passed 136 and missed 2, the port loads check's two
+fast edges in each (``upd_addr`` 0.032 ns against the include's 0.034 ns,
+``upd_clear`` 0.048 ns against 0.085 ns), so ``make signoff`` ended with
+status 1 on those open items alone.
