@@ -20,8 +20,9 @@ targets are ``check-scan``, ``check-xprop``, ``check-boundary``,
 ``check-port-loads``, ``check-antenna``, ``check-sram-drc`` and
 ``check-spares``, which ``own-checks`` runs whatever each gives, and
 ``check-merged-drc`` and ``check-density``, which run on
-their own, since the first takes about 13 core-hours on the slot and
-cannot finish within a release run and the second is a half-hour report of
+their own, since the first takes about 2.5 hours on 13 cores on the slot
+(run record "Whole merged GDS with flat confirmation") and would double a
+release run and the second is a half-hour report of
 the chip's fill work. ``check-masks`` and the other checks of a metal-only
 change run in ``own-checks-eco``.
 They read what the layout flow left in ``build/``
@@ -832,8 +833,11 @@ edges. On clips of whole SRAMs grown by 40 um, ``u_part2`` and ``u_part0``
 M2.c1 at the row decoders, at (362.46, 449.375) and (2817.55, 449.375), and
 the flat mode none inside either clip, with 130 on each clip's cut edges.
 The SRAM places its two row decoders mirrored at one origin, and the deep
-run keeps the markers in orientation variants of the decoder. A flat run of
-the windows would settle all 46. Until then they stay misses.
+run keeps the markers in orientation variants of the decoder. This run was
+made before the check had its flat confirmation, so all 46 were misses.
+The check with the flat confirmation ran on the same layout and passed:
+none of the 24 flat runs about the SRAMs' row decoders finds any of them
+(run record "Whole merged GDS with flat confirmation").
 
 Run on the release 1.4 candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1411,7 +1415,10 @@ own-checks`` passes but two of the port loads check, where the top's
 fastest input edges at the fast corner of ``upd_addr`` and ``upd_clear``
 are sharper than the ``sg13g2_buf_1`` model of the partition's include can
 give. The whole merged GDS check and the density report ran on their own,
-with the results that the same record gives.
+with the results that the same record gives. On release 1.6's merged GDS
+the whole merged GDS check with its flat confirmation passes: the deep runs'
+46 M2.c1 markers at the SRAMs' row decoders are found by none of the flat
+runs about them (run record "Whole merged GDS with flat confirmation").
 
 The results on the layouts of the release 1.4 candidate, whose whole
 sign-off runs at commit 40a1abc ended open on their power goals alone, are

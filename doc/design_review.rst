@@ -516,4 +516,5 @@ Later findings
        if the report's example is not among them.
      - ``make check-merged-drc``, seen to miss on a window's GDS with one
        instance moved by 1 um; on release 1.6 the extra deck's M2.c1
-       markers number 46 where the old placement gave release 1.5's 23
+       markers number 46 where the old placement gave release 1.5's 23,
+       and the check's flat confirmation finds none of them

@@ -92,7 +92,11 @@ Targets of the change
        SRAMs (23 placed as release 1.5's check placed them, at the same
        places), none at the top; missed. A flat run of the deck on a clip
        gives none of them (``make check-merged-drc`` on the working
-       build's GDS, which the release run rebuilt from the same DEFs)
+       build's GDS, which the release run rebuilt from the same DEFs).
+       After the release the check runs the deck again in flat mode about
+       its markers; on the same layout, rebuilt at d93bb07, no flat run
+       finds the 46 and the check passes (run record "Whole merged GDS with
+       flat confirmation")
 
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~

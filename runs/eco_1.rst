@@ -282,7 +282,9 @@ of ``u_part2``, the deck in deep mode gives three of them and in flat mode
 none, only markers at the clip's cut edges; the SRAM places its two
 decoders mirrored at one origin, and the deep run keeps markers in the
 mirrored variants. They look like an artefact of the deep mode, but stay
-misses until a flat run of the windows settles them. The change does not
+misses until a flat run of the windows settles them. The check's later flat
+confirmation found none of them on the same layout (run record "Whole
+merged GDS with flat confirmation"). The change does not
 touch the partitions. No marker lies at the top level, and none near the
 change's cells. This is the first run of the main deck's back half to its
 end on the slot: in the deck's own tiling mode over the whole die it had
