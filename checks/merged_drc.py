@@ -32,6 +32,7 @@ parser.add_argument("--decks", nargs="+", choices=("front", "back", "back-whole"
                     help="back runs in windows, back-whole in one deep run, main is both halves in one tiling run")
 parser.add_argument("--threads", type=int, default=3, help="threads of the main deck's tiles or the density deck")
 parser.add_argument("--windows", default="4x3", help="columns x rows of the extra deck's windows")
+parser.add_argument("--extra-mode", choices=("deep", "flat"), default="deep", help="mode of the extra deck's window runs")
 parser.add_argument("--halo", type=float, default=40, help="um of layout about each extra deck window's own area")
 parser.add_argument("--back-windows", default="4x3", help="columns x rows of the main deck's back half windows")
 parser.add_argument("--back-halo", type=float, default=50, help="um of layout about each back half window's own area")
@@ -276,7 +277,7 @@ else:
         windowed["back"] = {"deck": main_deck, "switches": main | back, "finished": main_finished, "grid": args.back_windows,
                             "halo": args.back_halo, "reach": BACK_REACH, "clips": window_grid("back", args.back_windows, round(0.005 / dbu))}
     if "extra" in args.decks:
-        windowed["extra"] = {"deck": extra_deck, "switches": {"run_mode": "deep", "no_recommended": "false"},
+        windowed["extra"] = {"deck": extra_deck, "switches": {"run_mode": args.extra_mode, "no_recommended": "false"},
                              "finished": r"run for maximum ruleSet completed in", "grid": args.windows, "halo": args.halo,
                              "reach": EXTRA_REACH, "clips": window_grid("extra", args.windows, 1)}
     for label, window in windowed.items():

@@ -682,8 +682,11 @@ the same deck with the same switches in flat mode on it, one thread a clip,
   listed in ``markers.txt`` as a note with the clip that did not find it,
   and the check prints how many there are.
 
-A flat run that ends with an error, does not log its end or leaves no
-readable report is a miss, and so are more than 400 groups. The flat runs
+The script's ``--extra-mode flat`` runs the extra deck's windows
+themselves in flat mode, for a run that judges the whole layout flat; the
+make target keeps them deep. A flat run that ends with an error, does not
+log its end or leaves no readable report is a miss, and so are more than 400
+groups. The flat runs
 judge only the groups' areas: a layout on which a deep run misses a fault
 that a flat run would find is not covered by them.
 
