@@ -55,9 +55,31 @@ SRAMs, and the flat run of the via's clip found both again, which the check
 counted as misses, while the six SRAMs' groups were found by none (own
 checks, section Seen to fail).
 
+Flat run of the extra deck's windows
+------------------------------------
+
+The check at 048b1ff then ran the extra deck alone with its windows in flat
+mode, on the same GDS, started 23:17 UTC and ended 01:17 UTC:
+
+::
+
+  python3 checks/merged_drc.py /work/r17/build/birch_sau-eco/final/birch_sau.gds --srams 24 --decks extra \
+      --extra-mode flat --windows 4x3 --halo 40 --jobs 6 --timeout 140 --out build/checks/merged_drc_eco_flat
+
+  deck          extra: 12 of 12 windows of 4x3 with a halo of 40 um, 6 side by side, 29.0 to 60.4 min, peak 5.79 GB each at most
+  check         116.8 min of runs
+  extra         272 rules declared, named in the reports of 12 of 12 windows, 0 markers with their centre in a window's own area, 0 after joining
+  main          0 of 37 tables named in the reports
+  MISS  merged DRC: rules that the report does not name, so their tables did not run: main table psd ...
+
+The flat windows find no marker of the extra deck anywhere in the layout,
+the row decoders included, and every report names all 272 rules. The run
+misses only because it left out the main deck, which the run above judged.
+The windows over the partitions' inner halves took about 30 minutes, the
+outer ones 55 to 60 (deep: 48 and 24 to 30).
+
 What was not run
 ----------------
 
-No flat run of the extra deck over whole windows or the whole layout was
-made; the flat runs judge the 24 groups' areas alone. A fault that a deep
-run misses and a flat run would find elsewhere is not covered by them.
+The main deck ran in deep mode only, front and back; no flat run of it was
+made. It gave no marker, so no flat confirmation ran for it.
