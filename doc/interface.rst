@@ -321,11 +321,11 @@ arithmetic shift.
 The reference model states the error of these steps against a floating-point
 computation. Since ``R`` is rounded down to a whole range unit, the phase of a
 contribution lags by less than ``2 pi k / 2^16`` radians, and the table's bin
-adds up to 127/65536 of a turn, so the total lag is at most
-``2 pi (k + 127) / 2^16`` radians. A phase rate ``k`` of at most 1,024 keeps
-it within 0.111 rad, and the core should keep to it. ``TILE_PITCH`` must not
-be written while an operation is in flight, since operations in flight may
-then use either value.
+and the rounding of its entries add less than 128/65536 of a turn, so the
+total lag is under ``2 pi (k + 128) / 2^16`` radians. A phase rate ``k`` of
+at most 1,024 keeps it within 0.111 rad, and the core should keep to it.
+``TILE_PITCH`` must not be written while an operation is in flight, since
+operations in flight may then use either value.
 
 Merge and accumulation
 ----------------------
@@ -388,14 +388,16 @@ domain's release. An unload commanded during the clear starts after it.
 AXI4-Lite registers
 -------------------
 
-The slave takes one access at a time. It takes a write's address and data
-together, at one edge, once both are valid, and takes no read while either of
-them is valid. When a read and a write are both waiting, the write goes
-first. A write is answered only after it has taken effect in the ``clk``
-domain, and each write acts exactly once. Byte lanes whose ``s_axi_wstrb``
-bit is 0 are not written. A mapped address answers
-OKAY (``2'b00``); any other answers SLVERR (``2'b10``), returns 0 and
-changes nothing. Address bits 1:0 are ignored.
+The slave takes one access at a time. Between accesses the slave chooses at
+each ``axi_clk`` edge: a write if ``s_axi_awvalid`` and ``s_axi_wvalid`` are
+both 1, otherwise a read if ``s_axi_arvalid`` is 1 and both of those are 0. It
+takes the chosen access at the next ``axi_clk`` edge, a write's address and
+data together, whatever the other valid signals are then, so a write that
+becomes valid in that cycle waits for the read. A write is answered only
+after it has taken effect in the ``clk`` domain, and each write acts exactly
+once. Byte lanes whose ``s_axi_wstrb`` bit is 0 are not written. A mapped
+address answers OKAY (``2'b00``); any other answers SLVERR (``2'b10``),
+returns 0 and changes nothing. Address bits 1:0 are ignored.
 
 .. list-table::
    :header-rows: 1

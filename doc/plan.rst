@@ -465,6 +465,4 @@ taken at the next edge and the slave sees the reset only through its
 synchroniser. The run's master drops its requests and ready signals once the
 synchroniser asserts, so it takes no response at the third edge and offers
 no address there; those two cases of the interface are not exercised by
-this run. The first run of ``reset_window`` failed against an earlier text
-of the interface that promised no response to an access taken after the
-fall.
+this run.

@@ -109,7 +109,7 @@ module sau_axi_regs import birch_sau_pkg::*; (
     end else begin
       phase <= ~phase;
 
-      // a waiting write goes ahead of a read
+      // between accesses: a write if awvalid and wvalid are 1, else a read if arvalid alone is 1; taken at the next edge regardless
       if (write_start) begin
         write_take <= 1'b1;
       end else if (idle && !s_axi_awvalid && !s_axi_wvalid && s_axi_arvalid) begin
